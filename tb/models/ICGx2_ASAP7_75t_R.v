@@ -1,0 +1,18 @@
+// Behavioural model of the kit's clock gate for local simulation
+
+module ICGx2_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latched;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
