@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed twice before design work by readers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. The plan was then
+changed as below. The last column names the test or run that shows each case
+handled. Figures and run names refer to the runs table in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With four seam pixels the left lane cannot score column 960 and the
+       right lane cannot score 959, so a corner on the seam gives two records
+       or a false one.
+     - serious
+     - Each lane keeps five seam pixels and scores one column beyond its
+       stripe for suppression only. Seam regions are loaded identically in
+       both lanes. A row takes 2W - 4 cycles.
+     - top bench run ``seam`` (corners on columns 958 to 961 of every
+       camera, compared with the whole-image result); lane bench run
+       ``seam_pair``
+   * - 2
+     - At a change of level the left stripe's next image starts while the
+       right stripe still sends its last row. A seam copy lands in the wrong
+       image and the lanes deadlock.
+     - serious
+     - The source starts a camera's next left image only after the right
+       stripe's last row. The top rebuilds the lane flags from its own counts
+       and flags a beat out of order in a sticky status bit. A lane never
+       waits for a misplaced seam beat.
+     - top bench runs ``frameset`` and ``order_error``
+   * - 3
+     - With registered valid and ready across the lane edge, the lane learns
+       of a full buffer a cycle late and sends a record twice.
+     - moderate
+     - The record interface uses credits like the pixel interface, with two
+       credits at reset.
+     - lane bench run ``dense`` (random credit return, records one to one);
+       top bench scoreboard
+   * - 4
+     - Counted from the grant at the centre, a record of lane 3 can leave six
+       cycles after it leaves the lane.
+     - moderate
+     - The latency is counted from the lane port through four fixed stages,
+       with the skid buffer beside the output register.
+     - latency assertions in ``kpd_top``, active in every top bench run
+   * - 5
+     - The region table macro has no write mask, so four 32-bit writes keep
+       only the last word.
+     - moderate
+     - Words 0 to 2 go to a 96-bit staging register and word 3 writes the
+       whole entry in a free cycle.
+     - lane bench run ``table``
+   * - 6
+     - When the 16th record FIFO entry fills, steps already taken still
+       produce records, so a long stop of ``m_axis_tready`` loses records.
+     - serious
+     - Steps stop while the FIFO has K = 8 or fewer free entries, which
+       covers the records in flight and the end-of-image record.
+     - top bench run ``backpressure`` (10,000 cycles of ``m_axis_tready``
+       low over a dense pattern); lane bench run ``dense``
+   * - 7
+     - A reset of one side of the APB toggle pair makes the core perform a
+       write that was reported failed, or creates a phantom access.
+     - serious
+     - Replaced by second review case 3.
+     - top bench run ``resets``
+   * - 8
+     - A one-cycle ``rst_n``, or one with ``clk`` stopped, releases the top
+       before the lane-edge registers, so stale credits enter the counters.
+     - moderate
+     - The core reset is stretched to 16 ``clk`` cycles after release, and
+       the credit counters are released by the reset copy that returns from
+       the lane edge.
+     - top bench run ``resets`` (one-cycle pulse and stopped ``clk``)
+   * - 9
+     - A registered ``s_axis_tready`` stays high at the edge where an
+       asynchronous reset lands, so a beat is accepted and dropped.
+     - minor
+     - ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are gated by
+       the asynchronously asserted reset.
+     - top bench run ``resets`` (reset just before an edge)
+   * - 10
+     - All east-west top wires must cross the 10 um band on M2, M4 and M6.
+       Separate record paths per lane need about 450 tracks where about 270
+       are usable.
+     - serious
+     - One pixel bus and one merged record stream per band half, about 160
+       wires at the centre. Configuration, scan and reset run in the north
+       and south margins and reach the lane pins on M7.
+     - top global route, overflow and congestion at the band centre
+   * - 11
+     - The eight one-cycle steps at a row start need six column sums in six
+       cycles, so rows take 3,856 cycles and the block falls to
+       1.992 Gpix/s.
+     - serious
+     - The Harris column stage forms one column per cycle (21 products a
+       cycle).
+     - top bench run ``workload`` (``FIGURE gpix_per_s``); lane bench run
+       ``throughput``
+   * - 12
+     - The locked cell count was read as the ceiling of the synthesized
+       count.
+     - not a fault
+     - The locked count is twice the estimate by intent.
+     - first lane synthesis, cell count in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Suppression decides a corner a row after it was scored. Only its 8-bit
+       score is kept in the score buffer, and no macro has room for its
+       Harris response and polarity, so the record would carry the values of
+       the pixel a row below.
+     - serious
+     - Record bits 28:13 and 4 are reserved as zero. The score field is the
+       suppressed score, and the region is derived from the corner's own
+       coordinates.
+     - lane and top bench scoreboards (every record compared with the
+       reference model)
+   * - 2
+     - After a core reset in mid-image the stripe counts restart at zero
+       while the source continues mid-row, so images stay displaced.
+     - serious
+     - After a reset or an order error a camera is out of step. Its beats
+       are accepted and discarded until the left stripe starts an image, and
+       the right stripe is taken from its next start of image.
+     - top bench runs ``resets`` and ``order_error``
+   * - 3
+     - Reloading each toggle from the other side's copy on reset repeats a
+       write after a lone ``presetn``, and at power-up a toggle can circulate
+       and create an access.
+     - serious
+     - Both toggles are cleared while either domain is in reset, with each
+       reset passed to the other domain through a synchronizer. Accesses
+       during a core reset end with ``apb_pslverr``.
+     - top bench run ``resets`` (each reset in each APB phase, both
+       together)
+   * - 4
+     - After a time-out the next access sees equal toggles and completes
+       without being performed.
+     - serious
+     - After a time-out the request, address and data are held, and every
+       later access ends with ``apb_pslverr`` until the late answer has
+       arrived and been discarded.
+     - top bench run ``timeout`` (two accesses with ``clk`` stopped)
+   * - 5
+     - A registered ``scan_en`` reaches lane flops two cycles after top
+       flops of the same chain, so capture happens in different cycles.
+     - serious
+     - ``scan_en`` and ``scan_mode`` are buffered nets without registers at
+       both levels. Boundary registers stand only on ``scan_in`` and
+       ``scan_out``, as chain members.
+     - scan shift simulation and the RTL's port structure

@@ -1,0 +1,99 @@
+Integration notes
+=================
+
+Hirson-KPD is delivered as one hard block, ``kpd_top``, with eight
+instances of the hardened lane ``kpd_lane`` inside. You integrate it as a
+macro with its own GDS, LEF, Liberty and netlist. This note covers what you
+must provide around it.
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off views of both levels from a clean checkout
+into ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Lane
+     - Top
+   * - GDS
+     - ``kpd_lane.gds``
+     - ``kpd_top.gds``, with the lane GDS merged
+   * - LEF
+     - ``kpd_lane.lef``
+     - ``kpd_top.lef``
+   * - Liberty
+     - ``kpd_lane_{ss,tt,ff}.lib``
+     - ``kpd_top_{ss,tt,ff}.lib``
+   * - netlist
+     - ``kpd_lane.v``
+     - ``kpd_top.v``
+   * - SPEF
+     - ``kpd_lane_{max,min}.spef``
+     - ``kpd_top_{max,min}.spef``
+   * - SDC
+     - ``kpd_lane.sdc``
+     - ``kpd_top.sdc``
+
+Each Liberty view is written in a tool session that loads its own corner
+only, from the constraints without a driving cell on the clock port, so the
+fast view keeps its own clock-to-output times.
+
+Clocks and resets
+-----------------
+
+``clk`` must run at 1.0 GHz and ``pclk`` at 200 MHz or slower. The two are
+asynchronous. Both resets are active low and may be asserted
+asynchronously. ``rst_n`` must stay low for at least 4 ns and ``presetn``
+for at least 10 ns. After ``rst_n`` rises, allow 18 ``clk`` cycles before the
+core takes traffic, and note that every camera is out of step until its next
+left-stripe start of image.
+
+Ports and budgets
+-----------------
+
+``clk`` enters on the south edge at the centre channel beside the pixel
+pins, and the record pins leave north at the centre channel. APB, ``pclk``
+and scan pins are on the west edge. The top's budgets count from the mean
+clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - ``s_axis_*``
+     - 0.0, 0.4 ns
+     - 0.0, 0.4 ns
+   * - ``m_axis_*``
+     - 0.0, 0.5 ns
+     - 0.0, 0.5 ns
+   * - ``apb_*``
+     - 0.0, 2.0 ns (``pclk``)
+     - 0.0, 2.0 ns (``pclk``)
+   * - ``scan_*`` (shift mode)
+     - 0.0, 4.0 ns
+     - 0.0, 4.0 ns
+
+Drive every input from a cell no stronger than ``BUFx2_ASAP7_75t_R`` and
+load every output with at most 10 fF.
+
+Power
+-----
+
+The block's grid reaches M9. Feed ``VDD`` and ``VSS`` from bumps at a 50 um
+pitch on M9. The block's own static drop is within 2.0% of the supply at
+the top and 1.0% in each lane, taking 1.5 mW for each 256x64 macro and 3 mW
+for each 256x128 macro.
+
+Test
+----
+
+The block has nine scan chains on ``scan_in[8:0]`` and ``scan_out[8:0]``.
+Chains 0 to 7 run through the top's core flops and lanes 0 to 7, and chain 8
+holds the ``pclk`` flops. Hold ``scan_mode`` high during test. ``scan_en``
+selects shift. Shift runs at 100 MHz on both clocks. The scan flops of the
+kit have an inverting output, so a chain inverts every bit at each flop.
