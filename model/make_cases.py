@@ -297,6 +297,7 @@ class Camera:
         self.ctrl = ctrl
         self.grids = grids
         self.table = table
+        self.broken = None
 
 
 def run_top(cameras, beats):
@@ -324,20 +325,17 @@ def run_top(cameras, beats):
     return top, lanes, writes
 
 
-def check_whole_image(cameras, lanes, top):
+def check_whole_image(cameras, lanes):
     # Every complete image, split over two lanes, must give exactly the
-    # records of the unsplit image
+    # keypoints of the unsplit image
     checked = 0
     for camera in cameras:
         left = [image for image in lanes[2 * camera.camera].images if image.height is not None]
         right = [image for image in lanes[2 * camera.camera + 1].images if image.height is not None]
         registers = full_registers(0, camera.ctrl, camera.grids, camera.table)
-        complete = [(level, pixels) for level, pixels in camera.images]
-        if top is not None and top.errors:
-            complete = [item for number, item in enumerate(complete)
-                        if not any(e[1] == camera.camera for e in top.errors) or number != camera.broken]
+        complete = [item for number, item in enumerate(camera.images) if number != camera.broken]
         if len(left) != len(complete) or len(right) != len(complete):
-            raise AssertionError("camera %d: %d/%d complete lane images, %d expected"
+            raise AssertionError("camera %d: %d and %d complete lane images, %d expected"
                                  % (camera.camera, len(left), len(right), len(complete)))
         for (level, pixels), image_left, image_right in zip(complete, left, right):
             expected = km.whole_image(pixels, level, registers.config())
@@ -475,10 +473,9 @@ def lane_cases():
     else:
         raise AssertionError("no seam image covers columns 958 to 961")
     camera = Camera(1, [(0, pixels)], 0x0510, grids, table)
-    camera.broken = None
     beats, _ = interleave({1: camera_steps(1, camera.images)})
     top, lanes, writes = run_top([camera], beats)
-    check_whole_image([camera], lanes, top)
+    check_whole_image([camera], lanes)
     print("seam_pair keypoints on columns %s, equal scores across the seam in rows %s, attempt %d"
           % (sorted(columns), ties, attempt))
     for lane_id in (2, 3):
@@ -488,10 +485,165 @@ def lane_cases():
                         lane.records(), 1, cycles)
 
 
+# Top cases
+
+def top_grids(rng, shifts):
+    return [grid_for(rng, level, shift) for level, shift in enumerate(shifts)]
+
+
+def lane_ctrl(rng):
+    return int(rng.choice([0x10, 0x0C, 0x14, 0x20])) | int(rng.integers(4, 8)) << 8
+
+
+def write_top_case(name, cameras, beats, window=(0, 0), stall=0, expect_status=0):
+    top, lanes, writes = run_top(cameras, beats)
+    if top.status != expect_status:
+        raise AssertionError("%s: TOP_STATUS %x, %x intended (%s)" % (name, top.status, expect_status, top.errors))
+    checked = check_whole_image(cameras, lanes)
+    apb = []
+    for lane_id in sorted(writes):
+        for address, data in writes[lane_id]:
+            if address >= km.TABLE_WORD:
+                paddr = 0x8000 | lane_id << 12 | (address - km.TABLE_WORD) << 2
+            else:
+                paddr = 0x4000 | lane_id << 11 | address << 2
+            apb.append((paddr, data))
+    if len(apb) > APB_WRITE_LIMIT:
+        raise AssertionError("%s: %d APB writes" % (name, len(apb)))
+    per_lane = [lane.records() for lane in lanes]
+    records = [record for lane in per_lane for record in lane]
+    start, end = window
+    meta = [top.status, len(beats), len(records)] + [len(lane) for lane in per_lane] \
+        + [start, end, 8 * (end - start), stall]
+    size = write_hex(OUT / ("top_%s_beats.hex" % name), 72, [top_beat_word(b) for b in beats])
+    size += write_hex(OUT / ("top_%s_config.hex" % name), 48, [a << 32 | d for a, d in apb])
+    size += write_hex(OUT / ("top_%s_records.hex" % name), 64, records)
+    size += write_hex(OUT / ("top_%s_meta.hex" % name), 32, meta)
+    print("top  %-12s %5d beats, %4d records %s, %3d APB writes, %d images checked whole, "
+          "status %x, %7d bytes" % (name, len(beats), len(records), [len(r) for r in per_lane],
+                                   len(apb), checked, top.status, size))
+    return top, lanes
+
+
+def build(cameras):
+    return interleave({camera.camera: camera_steps(camera.camera, camera.images) for camera in cameras})
+
+
+def workload(rng):
+    cameras = []
+    for number in range(4):
+        image = background(rng, 16, 1920)
+        scatter(rng, image, 60)
+        cameras.append(Camera(number, [(0, finish(image))], lane_ctrl(rng),
+                              top_grids(rng, (7, 7, 6)), random_table(rng)))
+    beats, marks = build(cameras)
+    # Time rows 9 to 14 of the left stripes from the rotation that starts
+    # each row, so every beat in the window belongs to a full centre row
+    window = (marks[(0, 0, 9, 0)], marks[(0, 0, 15, 0)])
+    write_top_case("workload", cameras, beats, window=window)
+
+
+def frameset(rng):
+    orders = ([0, 1, 2], [1, 2, 0], [2, 0, 1], [0, 2, 1])
+    cameras = []
+    for number in range(4):
+        images = []
+        for level in orders[number]:
+            image = background(rng, int(rng.integers(9, 13)), km.image_width(level))
+            scatter(rng, image, 25 + 10 * level)
+            images.append((level, finish(image)))
+        cameras.append(Camera(number, images, lane_ctrl(rng), top_grids(rng, (8, 7, 6)), random_table(rng)))
+    beats, _ = build(cameras)
+    write_top_case("frameset", cameras, beats)
+
+
+def seam(rng):
+    cameras = []
+    covered = set()
+    for number in range(4):
+        for attempt in range(50):
+            ctrl = lane_ctrl(rng)
+            grids = top_grids(rng, (8, 7, 6))
+            table = random_table(rng)
+            images = []
+            for level, height, rows in ((0, 20, (4, 7)), (1, 12, (4, 7)), (2, 10, (4,))):
+                width = km.image_width(level)
+                image = background(rng, height, width)
+                scatter(rng, image, 20)
+                seam_features(rng, image, width // 2, rows)
+                if level == 0:
+                    seam_tie(image, table, grids[0], width // 2, 14)
+                images.append((level, image))
+            images = [(level, finish(image)) for level, image in images]
+            columns, ties = seam_keypoints(images[0][1], 0, full_registers(0, ctrl, grids, table))
+            if len(columns) >= 3 and ties:
+                break
+        covered |= columns
+        cameras.append(Camera(number, images, ctrl, grids, table))
+    if covered != {958, 959, 960, 961}:
+        raise AssertionError("seam keypoints only on columns %s" % sorted(covered))
+    beats, _ = build(cameras)
+    write_top_case("seam", cameras, beats)
+
+
+def dense(rng):
+    cameras = []
+    for number in range(4):
+        image = background(rng, 24, 480)
+        dense_dots(rng, image, 3)
+        cameras.append(Camera(number, [(2, finish(image))], lane_ctrl(rng),
+                              top_grids(rng, (8, 7, 5)), random_table(rng)))
+    beats, _ = build(cameras)
+    write_top_case("dense", cameras, beats, stall=10000)
+
+
+def order_error(rng):
+    # Camera 1 loses beat 20 of its left row 22 in its second image. The
+    # row's tlast then comes one beat early by the count, the camera is out
+    # of step until its third image, and the second image is cut short.
+    cameras = []
+    for number in range(4):
+        images = []
+        for height in (12, 30, 12):
+            image = background(rng, height, 480)
+            if number == 1 and height == 30:
+                scatter(rng, image, 25, rows=(0, 10))
+                image[10:] = np.rint(image[10:].mean())
+            else:
+                scatter(rng, image, 30)
+            images.append((2, finish(image)))
+        cameras.append(Camera(number, images, lane_ctrl(rng), top_grids(rng, (8, 7, 5)), random_table(rng)))
+    cameras[1].broken = 1
+    beats, marks = build(cameras)
+    dropped = marks[(1, 1, 22, 20)] + 1
+    if beats[dropped][1] != 2:
+        raise AssertionError("order_error: beat %d is not a left beat of camera 1" % dropped)
+    beats = beats[:dropped] + beats[dropped + 1:]
+    top, lanes = write_top_case("order_error", cameras, beats, expect_status=0x2)
+    if len(top.errors) != 1:
+        raise AssertionError("order_error: %d errors" % len(top.errors))
+    for lane_id in (2, 3):
+        cut = [image for image in lanes[lane_id].images if image.height is None]
+        if len(cut) != 1:
+            raise AssertionError("order_error: lane %d has %d cut images" % (lane_id, len(cut)))
+        check_abort_margin(cut[0])
+    print("order_error: %s at beat %d, %d beats discarded" % (top.errors[0][2], top.errors[0][0], top.discarded))
+
+
+def top_cases():
+    rng = np.random.default_rng(7202)
+    workload(rng)
+    frameset(rng)
+    seam(rng)
+    dense(rng)
+    order_error(rng)
+
+
 def main():
     OUT.mkdir(parents=True, exist_ok=True)
     print("writing cases into %s" % OUT)
     lane_cases()
+    top_cases()
     print("done")
 
 
