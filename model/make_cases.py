@@ -165,15 +165,18 @@ def seam_tie(image, table, grid, seam, y):
             table[entry] = km.encode_entry([CIRCLE[k] for k in range(8)], [64, 0, 0, 64], 20)
 
 
-def seam_keypoints(pixels, level, registers):
+def seam_keypoints(pixels, level, registers, tie_row):
+    # Return the keypoint columns next to the seam, and whether the tie on
+    # tie_row gives its keypoint on the left column only
     width = km.image_width(level)
     result = km.detect(pixels, 0, level, registers.config(), (4, width - 5), (4, width - 5),
                        height=pixels.shape[0])
     seam = width // 2
     columns = {x for _, x, _, _ in result.keypoints if seam - 2 <= x <= seam + 1}
-    ties = [y for y in range(pixels.shape[0])
-            if result.scores[y, seam - 1] == result.scores[y, seam] > 0]
-    return columns, ties
+    points = {(y, x) for y, x, _, _ in result.keypoints}
+    tie = result.scores[tie_row, seam - 1] == result.scores[tie_row, seam] > 0 \
+        and (tie_row, seam - 1) in points and (tie_row, seam) not in points
+    return columns, bool(tie)
 
 
 def finish(image):
@@ -428,7 +431,7 @@ def lane_cases():
 
     # dense: lane 1, level 2, corners on most columns
     image = background(rng, 20, 480)
-    dense_dots(rng, image, 3)
+    dense_dots(rng, image, 2)
     grids = [0, 0, km.encode_grid(40, 8, 5, 0)]
     camera = Camera(0, [(2, finish(image))], 0x0808, grids, random_table(rng))
     lane_case_from_camera("dense", 1, camera)
@@ -467,8 +470,8 @@ def lane_cases():
         table = random_table(rng)
         seam_tie(image, table, grids[0], 960, 17)
         pixels = finish(image)
-        columns, ties = seam_keypoints(pixels, 0, full_registers(0, 0x0510, grids, table))
-        if len(columns) >= 3 and ties:
+        columns, tie = seam_keypoints(pixels, 0, full_registers(0, 0x0510, grids, table), 17)
+        if len(columns) >= 3 and tie:
             break
     else:
         raise AssertionError("no seam image covers columns 958 to 961")
@@ -476,8 +479,7 @@ def lane_cases():
     beats, _ = interleave({1: camera_steps(1, camera.images)})
     top, lanes, writes = run_top([camera], beats)
     check_whole_image([camera], lanes)
-    print("seam_pair keypoints on columns %s, equal scores across the seam in rows %s, attempt %d"
-          % (sorted(columns), ties, attempt))
+    print("seam_pair keypoints on columns %s, tie kept at (959, 17), attempt %d" % (sorted(columns), attempt))
     for lane_id in (2, 3):
         lane = lanes[lane_id]
         cycles = km.step_cycles(0, 24)
@@ -575,9 +577,11 @@ def seam(rng):
                     seam_tie(image, table, grids[0], width // 2, 14)
                 images.append((level, image))
             images = [(level, finish(image)) for level, image in images]
-            columns, ties = seam_keypoints(images[0][1], 0, full_registers(0, ctrl, grids, table))
-            if len(columns) >= 3 and ties:
+            columns, tie = seam_keypoints(images[0][1], 0, full_registers(0, ctrl, grids, table), 14)
+            if len(columns) >= 3 and tie:
                 break
+        else:
+            raise AssertionError("camera %d: no seam image with a kept tie" % number)
         covered |= columns
         cameras.append(Camera(number, images, ctrl, grids, table))
     if covered != {958, 959, 960, 961}:
@@ -590,7 +594,7 @@ def dense(rng):
     cameras = []
     for number in range(4):
         image = background(rng, 24, 480)
-        dense_dots(rng, image, 3)
+        dense_dots(rng, image, 2)
         cameras.append(Camera(number, [(2, finish(image))], lane_ctrl(rng),
                               top_grids(rng, (8, 7, 5)), random_table(rng)))
     beats, _ = build(cameras)
