@@ -497,7 +497,7 @@ def lane_ctrl(rng):
     return int(rng.choice([0x10, 0x0C, 0x14, 0x20])) | int(rng.integers(4, 8)) << 8
 
 
-def write_top_case(name, cameras, beats, window=(0, 0), stall=0, expect_status=0):
+def write_top_case(name, cameras, beats, window=(0, 0), rows=(0, 0), stall=0, expect_status=0):
     top, lanes, writes = run_top(cameras, beats)
     if top.status != expect_status:
         raise AssertionError("%s: TOP_STATUS %x, %x intended (%s)" % (name, top.status, expect_status, top.errors))
@@ -515,7 +515,7 @@ def write_top_case(name, cameras, beats, window=(0, 0), stall=0, expect_status=0
     per_lane = [lane.records() for lane in lanes]
     records = [record for lane in per_lane for record in lane]
     start, end = window
-    meta = [top.status, len(beats), len(records)] + [len(lane) for lane in per_lane] \
+    meta = [rows[0], rows[1], top.status, len(beats), len(records)] + [len(lane) for lane in per_lane] \
         + [start, end, 8 * (end - start), stall]
     size = write_hex(OUT / ("top_%s_beats.hex" % name), 72, [top_beat_word(b) for b in beats])
     size += write_hex(OUT / ("top_%s_config.hex" % name), 48, [a << 32 | d for a, d in apb])
@@ -542,7 +542,7 @@ def workload(rng):
     # Time rows 9 to 14 of the left stripes from the rotation that starts
     # each row, so every beat in the window belongs to a full centre row
     window = (marks[(0, 0, 9, 0)], marks[(0, 0, 15, 0)])
-    write_top_case("workload", cameras, beats, window=window)
+    write_top_case("workload", cameras, beats, window=window, rows=(9, 15))
 
 
 def frameset(rng):
@@ -634,6 +634,19 @@ def order_error(rng):
     print("order_error: %s at beat %d, %d beats discarded" % (top.errors[0][2], top.errors[0][0], top.discarded))
 
 
+def small(rng):
+    cameras = []
+    for number in range(4):
+        images = []
+        for height in (10, 12):
+            image = background(rng, height, 480)
+            scatter(rng, image, 30)
+            images.append((2, finish(image)))
+        cameras.append(Camera(number, images, lane_ctrl(rng), top_grids(rng, (8, 7, 5)), random_table(rng)))
+    beats, _ = build(cameras)
+    write_top_case("small", cameras, beats)
+
+
 def top_cases():
     rng = np.random.default_rng(7202)
     workload(rng)
@@ -641,6 +654,7 @@ def top_cases():
     seam(rng)
     dense(rng)
     order_error(rng)
+    small(rng)
 
 
 def main():
