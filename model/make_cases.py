@@ -388,16 +388,12 @@ def lane_case_from_camera(name, lane_id, camera):
     return top, lanes
 
 
-def grid_for(rng, level, shift, rows_used=True):
+def grid_for(rng, level, shift):
     width = km.image_width(level)
     columns = (width + (1 << shift) - 1) >> shift
     base = int(rng.integers(0, 256))
     x0 = int(rng.integers(0, 1 << shift))
     return km.encode_grid(base, columns + int(rng.integers(0, 3)), shift, x0)
-
-
-def score_counts(lanes):
-    return sum(len(lane.records()) for lane in lanes)
 
 
 # Lane cases
