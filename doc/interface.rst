@@ -148,8 +148,9 @@ runs one row behind the left one:
 
 - The right stripe sends row r only after the left stripe has sent all of
   row r.
-- The left stripe sends the last beat of row r + 1 only after the right
-  stripe has sent all of row r - 1 (for r >= 1).
+- The left stripe sends the first beat of row r + 1 only after the right
+  stripe has sent the first beat of row r, and the last beat of row r + 1
+  only after the right stripe has sent all of row r.
 - The left stripe starts the camera's next image only after the right stripe
   has sent the last row of the current one.
 
@@ -164,9 +165,10 @@ the camera's sticky bit in ``TOP_STATUS``.
   absence on the last one.
 - ``tuser[1]`` on a beat that is not the last of a row, or on a right-stripe
   row other than the left stripe's last row.
-- A right-stripe beat of row r before the left stripe has finished row r, or a
-  left-stripe beat of row r + 1 (r >= 1) whose row would end before the right
-  stripe has finished row r - 1.
+- A right-stripe beat of row r before the left stripe has finished row r.
+- A left-stripe first beat of row r + 1 before the right stripe has sent the
+  first beat of row r, or a left-stripe last beat of row r + 1 before the
+  right stripe has finished row r.
 - A left-stripe start of image while the right stripe has not finished the
   previous image.
 - Level 3, or a level on a right stripe's first beat that differs from the
@@ -277,7 +279,7 @@ Region
 
 The region of a pixel (x, y) at level L is::
 
-    index = (base_L + (y >> shift_L) * columns_L + ((x - x0_L) mod 2048) >> shift_L) mod 256
+    index = (base_L + (y >> shift_L) * columns_L + (((x - x0_L) mod 2048) >> shift_L)) mod 256
 
 with base, columns, shift and x0 from ``GRID_L0`` to ``GRID_L2``. The lane
 reads that table entry for every centre and once more, for the record, for
@@ -355,7 +357,7 @@ greater than the scores of its neighbours above and to the left, (x - 1,
 y - 1), (x, y - 1), (x + 1, y - 1) and (x - 1, y), and at least equal to the
 scores of the neighbours below and to the right, (x + 1, y), (x - 1, y + 1),
 (x, y + 1) and (x + 1, y + 1). A plateau therefore gives one keypoint, its
-last pixel in raster order.
+first pixel in raster order.
 
 Lane ports
 ----------
