@@ -33,6 +33,10 @@ module kpd_lane #(
   // Scan chains are stitched by the flow
   assign scan_out = '0;
 
+  // Score events wait about 17 cycles for the Harris response, so 2-cycle
+  // centre steps need more than eight places to run without a stall.
+  localparam int EVENT_DEPTH = (SAMPLES_PER_CYCLE > 4) ? 16 : 8;
+
   // Input registers
   logic        rst;
   logic [2:0]  lane_id_q;
@@ -153,7 +157,7 @@ module kpd_lane #(
   logic [4:0]  fifo_free;
   logic        step_go;
   logic        step_centre;
-  logic [3:0]  event_count;
+  logic [4:0]  event_count;
   logic        score_idle;
   logic        event_push;
   logic [1:0]  event_kind;
@@ -163,7 +167,8 @@ module kpd_lane #(
   logic        centre_go;
 
   kpd_step_control #(
-    .SAMPLES_PER_CYCLE (SAMPLES_PER_CYCLE)
+    .SAMPLES_PER_CYCLE (SAMPLES_PER_CYCLE),
+    .EVENT_DEPTH       (EVENT_DEPTH)
   ) u_step (
     .clk            (clk),
     .rst            (rst),
@@ -330,7 +335,9 @@ module kpd_lane #(
   logic        image_done;
   logic        image_start;
 
-  kpd_score u_score (
+  kpd_score #(
+    .EVENT_DEPTH (EVENT_DEPTH)
+  ) u_score (
     .clk            (clk),
     .rst            (rst),
     .lane_side      (lane_id_q[0]),

@@ -1,6 +1,8 @@
 // Score pairing and score stream
 
-module kpd_score (
+module kpd_score #(
+  parameter int EVENT_DEPTH = 8
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic               lane_side,
@@ -12,7 +14,7 @@ module kpd_score (
   input  logic [1:0]         event_kind,
   input  logic               event_first,
   input  logic               event_last,
-  output logic [3:0]         event_count,
+  output logic [4:0]         event_count,
   output logic               idle,
   input  logic               image_begin,
 
@@ -38,13 +40,15 @@ module kpd_score (
   localparam logic [1:0] EVENT_FLUSH = 2'd1;
   localparam logic [1:0] EVENT_DONE = 2'd2;
 
-  logic [3:0]  event_entry [8];
-  logic [2:0]  event_write;
-  logic [2:0]  event_read;
-  logic [7:0]  pass_entry;
-  logic [2:0]  pass_write;
-  logic [2:0]  pass_read;
-  logic [3:0]  pass_count;
+  localparam int POINTER = $clog2(EVENT_DEPTH);
+
+  logic [3:0]         event_entry [EVENT_DEPTH];
+  logic [POINTER-1:0] event_write;
+  logic [POINTER-1:0] event_read;
+  logic [EVENT_DEPTH-1:0] pass_entry;
+  logic [POINTER-1:0] pass_write;
+  logic [POINTER-1:0] pass_read;
+  logic [4:0]         pass_count;
 
   logic [3:0]  head;
   logic        head_valid;
@@ -67,7 +71,7 @@ module kpd_score (
 
   // Event queue
   assign head = event_entry[event_read];
-  assign head_valid = event_count != 4'd0;
+  assign head_valid = event_count != 5'd0;
   assign head_centre = head[1:0] == EVENT_CENTRE;
   assign pop = head_valid && (!head_centre || response_valid);
 
@@ -82,10 +86,10 @@ module kpd_score (
       event_count <= '0;
     end else begin
       if (event_push)
-        event_write <= event_write + 3'd1;
+        event_write <= event_write + 1'b1;
       if (pop)
-        event_read <= event_read + 3'd1;
-      event_count <= event_count + {3'd0, event_push} - {3'd0, pop};
+        event_read <= event_read + 1'b1;
+      event_count <= event_count + 5'(event_push) - 5'(pop);
     end
   end
 
@@ -101,17 +105,17 @@ module kpd_score (
       pass_count <= '0;
     end else begin
       if (pass_valid)
-        pass_write <= pass_write + 3'd1;
+        pass_write <= pass_write + 1'b1;
       if (response_valid)
-        pass_read <= pass_read + 3'd1;
-      pass_count <= pass_count + {3'd0, pass_valid} - {3'd0, response_valid};
+        pass_read <= pass_read + 1'b1;
+      pass_count <= pass_count + 5'(pass_valid) - 5'(response_valid);
     end
   end
 
   // A response pairs with the oldest centre, whose test is already done
   always_ff @(posedge clk)
     if (!rst && response_valid)
-      assert (head_valid && head_centre && pass_count != 4'd0)
+      assert (head_valid && head_centre && pass_count != 5'd0)
         else $error("kpd_score: Harris response without a finished centre");
 
   // Shift and range
@@ -175,6 +179,6 @@ module kpd_score (
     end
   end
 
-  assign idle = event_count == 4'd0 && !stage_valid && !score_valid && !image_done;
+  assign idle = event_count == 5'd0 && !stage_valid && !score_valid && !image_done;
 
 endmodule

@@ -1,7 +1,8 @@
 // Lane step sequencer
 
 module kpd_step_control #(
-  parameter int SAMPLES_PER_CYCLE = 4
+  parameter int SAMPLES_PER_CYCLE = 4,
+  parameter int EVENT_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -33,7 +34,7 @@ module kpd_step_control #(
   output logic        step_centre,
 
   // Score events
-  input  logic [3:0]  event_count,
+  input  logic [4:0]  event_count,
   input  logic        score_idle,
   output logic        event_push,
   output logic [1:0]  event_kind,
@@ -46,7 +47,6 @@ module kpd_step_control #(
 );
 
   localparam int STEP_CYCLES = 16 / SAMPLES_PER_CYCLE;
-  localparam int EVENT_DEPTH = 8;
   localparam logic [1:0] EVENT_CENTRE = 2'd0;
   localparam logic [1:0] EVENT_FLUSH = 2'd1;
   localparam logic [1:0] EVENT_DONE = 2'd2;
@@ -82,7 +82,7 @@ module kpd_step_control #(
 
   // Readiness
   assign fifo_room = fifo_free > 5'd8;
-  assign event_room = event_count < 4'(EVENT_DEPTH);
+  assign event_room = event_count < 5'(EVENT_DEPTH);
   assign centre = row_centres && column_centres;
   assign last_column = pixel == pixel_end;
 
@@ -170,7 +170,7 @@ module kpd_step_control #(
 
   // Flush pass and end of image
   assign half_width = 10'd960 >> active_level;
-  assign flush_go = flushing && fifo_room && event_count <= 4'd1;
+  assign flush_go = flushing && fifo_room && event_count <= 5'd1;
   assign done_go = done_pending && fifo_room && event_room;
 
   always_ff @(posedge clk) begin
