@@ -564,8 +564,14 @@ class Top:
             return self.error(camera, index, "left tlast by count")
         if eoi and not row_end:
             return self.error(camera, index, "left end of image inside a row")
-        if row_end and left.row >= 2 and state.right.rows_done < left.row - 1:
-            return self.error(camera, index, "left row ends before right caught up")
+        right = state.right
+        if left.row >= 1 and left.beat == 0:
+            started = right.rows_done >= left.row or (
+                right.active and right.row == left.row - 1 and right.beat > 0)
+            if not started:
+                return self.error(camera, index, "left row starts before right started the previous one")
+        if row_end and left.row >= 1 and right.rows_done < left.row:
+            return self.error(camera, index, "left row ends before right finished the previous one")
 
         lane = 2 * camera
         first = left.row == 0 and left.beat == 0
