@@ -171,10 +171,12 @@ module kpd_lane_config (
       active_level <= snapshot_level;
       active_harris_k <= harris_k;
       active_score_shift <= score_shift;
-      grid_base <= base;
-      grid_columns <= columns;
-      grid_shift <= shift;
-      grid_x0 <= x0;
+      for (int l = 0; l < 3; l++) begin
+        grid_base[l] <= base[l];
+        grid_columns[l] <= columns[l];
+        grid_shift[l] <= shift[l];
+        grid_x0[l] <= x0[l];
+      end
     end
   end
 

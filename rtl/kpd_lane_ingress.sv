@@ -65,9 +65,8 @@ module kpd_lane_ingress (
   assign head_level = flags_q[read_pointer][5:4];
 
   // The top holds four credits, so a fifth beat is a protocol error
-  always_ff @(posedge clk)
+  always @(posedge clk)
     if (!rst)
-      assert (!(beat_valid && count == 3'd4 && !take))
-        else $error("kpd_lane_ingress: beat arrived with the FIFO full");
+      assert (!(beat_valid && count == 3'd4 && !take));
 
 endmodule

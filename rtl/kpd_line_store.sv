@@ -142,7 +142,8 @@ module kpd_line_store (
   );
 
   always_ff @(posedge current_clk) begin
-    current_words <= prefetch_words;
+    for (int i = 0; i < 8; i++)
+      current_words[i] <= prefetch_words[i];
     current_beat <= load_data;
     current_mask <= load_row_mask;
   end

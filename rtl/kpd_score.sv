@@ -113,10 +113,9 @@ module kpd_score #(
   end
 
   // A response pairs with the oldest centre, whose test is already done
-  always_ff @(posedge clk)
+  always @(posedge clk)
     if (!rst && response_valid)
-      assert (head_valid && head_centre && pass_count != 5'd0)
-        else $error("kpd_score: Harris response without a finished centre");
+      assert (head_valid && head_centre && pass_count != 5'd0);
 
   // Shift and range
   assign shifted = response >>> score_shift;
