@@ -22,11 +22,12 @@ module kpd_stripe_order (
 
   logic       in_step;
   logic [1:0] level;
-  logic [1:0] lead;
+  logic       left_ahead;
   logic       left_active;
   logic       left_first_row;
   logic       left_done;
   logic [6:0] left_beat;
+  logic       left_at_start;
   logic       left_at_end;
   logic       right_active;
   logic       right_wait;
@@ -51,12 +52,14 @@ module kpd_stripe_order (
   logic clean_start;
   logic right_idle;
   logic right_last_row;
+  logic right_in_row;
 
   assign left_beat_in   = beat_valid & ~beat_right;
   assign right_beat_in  = beat_valid & beat_right;
   assign clean_start    = beat_sof & ~beat_eoi & ~beat_last;
   assign right_idle     = ~right_active & ~right_wait;
-  assign right_last_row = left_done & (lead == 2'd1);
+  assign right_last_row = left_done & left_ahead;
+  assign right_in_row   = right_active & ~right_at_start;
 
   // Check the left stripe
   logic left_resync;
@@ -75,7 +78,8 @@ module kpd_stripe_order (
                        | (left_running & (beat_sof
                                           | (beat_last != left_at_end)
                                           | (beat_eoi & ~left_at_end)
-                                          | (left_at_end & lead[1])));
+                                          | (left_at_start & left_ahead & ~right_in_row)
+                                          | (left_at_end & left_ahead)));
   assign left_continue = left_running & ~left_error;
   assign left_row_end  = left_continue & left_at_end;
 
@@ -90,12 +94,12 @@ module kpd_stripe_order (
 
   assign right_start     = right_beat_in & in_step & ~right_active & (beat_sof | ~right_wait);
   assign right_running   = right_beat_in & in_step & right_active;
-  assign right_begin     = right_start & clean_start & (beat_level == level) & (lead != 2'd0);
+  assign right_begin     = right_start & clean_start & (beat_level == level) & left_ahead;
   assign right_error     = (right_start & ~right_begin)
                          | (right_running & (beat_sof
                                              | (beat_last != right_at_end)
                                              | (beat_eoi & ~(right_at_end & right_last_row))
-                                             | (lead == 2'd0)));
+                                             | ~left_ahead));
   assign right_continue  = right_running & ~right_error;
   assign right_row_start = right_begin | (right_continue & right_at_start);
   assign right_row_end   = right_continue & right_at_end;
@@ -115,7 +119,7 @@ module kpd_stripe_order (
   always_ff @(posedge clk) begin
     if (rst || order_error) begin
       in_step      <= 1'b0;
-      lead         <= 2'd0;
+      left_ahead   <= 1'b0;
       left_active  <= 1'b0;
       left_done    <= 1'b0;
       right_active <= 1'b0;
@@ -123,14 +127,14 @@ module kpd_stripe_order (
     end else begin
       if (left_begin) begin
         in_step     <= 1'b1;
-        lead        <= 2'd0;
+        left_ahead  <= 1'b0;
         left_active <= 1'b1;
         left_done   <= 1'b0;
         right_wait  <= ~in_step;
       end
 
       if (left_row_end) begin
-        lead <= lead + 2'd1;
+        left_ahead <= 1'b1;
         if (beat_eoi) begin
           left_active <= 1'b0;
           left_done   <= 1'b1;
@@ -143,7 +147,7 @@ module kpd_stripe_order (
       end
 
       if (right_row_end) begin
-        lead <= lead - 2'd1;
+        left_ahead <= 1'b0;
         if (right_last_row) begin
           right_active <= 1'b0;
         end
@@ -157,15 +161,18 @@ module kpd_stripe_order (
       level          <= beat_level;
       left_first_row <= 1'b1;
       left_beat      <= 7'd1;
+      left_at_start  <= 1'b0;
       left_at_end    <= 1'b0;
     end else if (left_continue) begin
       if (left_at_end) begin
         left_first_row <= 1'b0;
         left_beat      <= 7'd0;
+        left_at_start  <= 1'b1;
         left_at_end    <= 1'b0;
       end else begin
-        left_beat   <= left_beat + 7'd1;
-        left_at_end <= (left_beat == next_to_last);
+        left_beat     <= left_beat + 7'd1;
+        left_at_start <= 1'b0;
+        left_at_end   <= (left_beat == next_to_last);
       end
     end
   end

@@ -110,7 +110,8 @@ module kpd_top_egress (
 
   // Output register with its skid buffer
   logic        out_valid;
-  logic [64:0] out_data;
+  logic        out_last;
+  logic [63:0] out_data;
   logic        skid_valid;
   logic [64:0] skid_data;
   logic        out_free;
@@ -121,10 +122,16 @@ module kpd_top_egress (
   always_ff @(posedge clk) begin
     if (core_rst) begin
       out_valid  <= 1'b0;
+      out_last   <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_free) begin
       out_valid  <= skid_valid | centre_push;
       skid_valid <= 1'b0;
+      if (skid_valid) begin
+        out_last <= skid_data[64];
+      end else if (centre_push) begin
+        out_last <= centre_data[64];
+      end
     end else if (centre_push) begin
       skid_valid <= 1'b1;
     end
@@ -133,9 +140,9 @@ module kpd_top_egress (
   always_ff @(posedge clk) begin
     if (out_free) begin
       if (skid_valid) begin
-        out_data <= skid_data;
+        out_data <= skid_data[63:0];
       end else if (centre_push) begin
-        out_data <= centre_data;
+        out_data <= centre_data[63:0];
       end
     end
   end
@@ -147,7 +154,7 @@ module kpd_top_egress (
   end
 
   assign m_axis_tvalid = out_valid & ~core_rst_async;
-  assign m_axis_tdata  = out_data[63:0];
-  assign m_axis_tlast  = out_data[64];
+  assign m_axis_tdata  = out_data;
+  assign m_axis_tlast  = out_last;
 
 endmodule
