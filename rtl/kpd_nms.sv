@@ -119,18 +119,16 @@ module kpd_nms (
   end
 
   always_ff @(posedge clk) begin
-    if (score_valid) begin
-      item_score <= score_value;
-      item_x <= score_x;
-      item_first <= score_first;
-      item_last <= score_last;
-      item_column <= score_first ? 10'd0 : column_count;
-      item_centre_live <= score_y >= 11'd5;
-      item_above_live <= score_y >= 11'd6;
+    item_score <= score_value;
+    item_x <= score_x;
+    item_first <= score_first;
+    item_last <= score_last;
+    item_column <= score_first ? 10'd0 : column_count;
+    item_centre_live <= score_y >= 11'd5;
+    item_above_live <= score_y >= 11'd6;
+    item_row <= image_done ? image_rows_m1 : score_y - 11'd1;
+    if (score_valid)
       column_count <= score_first ? 10'd1 : column_count + 10'd1;
-    end
-    if (score_valid || image_done)
-      item_row <= image_done ? image_rows_m1 : score_y - 11'd1;
   end
 
   // Hold the grid of the row
@@ -206,14 +204,13 @@ module kpd_nms (
       above_window <= {above_pick, item_first ? 16'd0 : above_window[2:1]};
       centre_window <= {centre_pick, item_first ? 16'd0 : centre_window[2:1]};
       below_window <= {item_score, item_first ? 16'd0 : below_window[2:1]};
-      window_first <= item_first;
-      window_last <= item_last;
-      window_x <= item_x;
-      window_previous_inside <= (x_below_half || x_at_half) ^ lane_id[0];
-      window_last_inside <= x_below_half ^ lane_id[0];
     end
-    if (item_valid || item_done)
-      window_row <= item_row;
+    window_first <= item_first;
+    window_last <= item_last;
+    window_x <= item_x;
+    window_row <= item_row;
+    window_previous_inside <= (x_below_half || x_at_half) ^ lane_id[0];
+    window_last_inside <= x_below_half ^ lane_id[0];
   end
 
   // Request score buffer accesses
@@ -237,9 +234,7 @@ module kpd_nms (
   end
 
   always_ff @(posedge clk) begin
-    if (item_valid) begin
-      write_address <= {~item_row[0], word};
-    end
+    write_address <= {~item_row[0], word};
     if (item_valid && word_start) begin
       read_word <= row_end ? 7'd0 : word + 7'd1;
       read_centre_parity <= row_end ? ~item_row[0] : item_row[0];

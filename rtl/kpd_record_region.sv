@@ -65,14 +65,12 @@ module kpd_record_region (
   end
 
   always_ff @(posedge clk) begin
-    if (decide_valid) begin
-      first_done <= decide_done;
-      first_previous <= decide_previous;
-      first_x <= decide_x;
-      first_row <= decide_row;
-      first_score <= decide_score;
-      first_level <= decide_level;
-    end
+    first_done <= decide_done;
+    first_previous <= decide_previous;
+    first_x <= decide_x;
+    first_row <= decide_row;
+    first_score <= decide_score;
+    first_level <= decide_level;
   end
 
   // Offset the column and scale the row
@@ -88,15 +86,13 @@ module kpd_record_region (
   end
 
   always_ff @(posedge clk) begin
-    if (first_valid) begin
-      second_done <= first_done;
-      second_x <= corner_x;
-      second_row <= first_row;
-      second_score <= first_score;
-      second_level <= first_level;
-      second_offset_x <= offset_x;
-      second_scaled_row <= scaled_row[7:0];
-    end
+    second_done <= first_done;
+    second_x <= corner_x;
+    second_row <= first_row;
+    second_score <= first_score;
+    second_level <= first_level;
+    second_offset_x <= offset_x;
+    second_scaled_row <= scaled_row[7:0];
   end
 
   // Scale the column and multiply the row
@@ -114,16 +110,14 @@ module kpd_record_region (
   end
 
   always_ff @(posedge clk) begin
-    if (second_valid) begin
-      third_done <= second_done;
-      third_x <= second_x;
-      third_row <= second_row;
-      third_score <= second_score;
-      third_level <= second_level;
-      third_scaled_x <= scaled_x[7:0];
-      third_product_low <= product_low;
-      third_product_high <= product_high;
-    end
+    third_done <= second_done;
+    third_x <= second_x;
+    third_row <= second_row;
+    third_score <= second_score;
+    third_level <= second_level;
+    third_scaled_x <= scaled_x[7:0];
+    third_product_low <= product_low;
+    third_product_high <= product_high;
   end
 
   // Add up the index
