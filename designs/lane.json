@@ -1,6 +1,28 @@
 {
   "top": "kpd_lane",
-  "files": [],
+  "files": [
+    "rtl/kpd_clock_gate.sv",
+    "rtl/kpd_fast.sv",
+    "rtl/kpd_gather.sv",
+    "rtl/kpd_harris.sv",
+    "rtl/kpd_harris_column.sv",
+    "rtl/kpd_harris_response.sv",
+    "rtl/kpd_harris_tensor.sv",
+    "rtl/kpd_lane.sv",
+    "rtl/kpd_lane_config.sv",
+    "rtl/kpd_lane_egress.sv",
+    "rtl/kpd_lane_ingress.sv",
+    "rtl/kpd_line_store.sv",
+    "rtl/kpd_nms.sv",
+    "rtl/kpd_record_fifo.sv",
+    "rtl/kpd_record_region.sv",
+    "rtl/kpd_region_index.sv",
+    "rtl/kpd_score.sv",
+    "rtl/kpd_sram_256x128.sv",
+    "rtl/kpd_sram_256x64.sv",
+    "rtl/kpd_step_control.sv",
+    "rtl/kpd_window.sv"
+  ],
   "inc": [],
   "clocks": [
     {
@@ -23,7 +45,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 10,
     "plusargs": [
       "+test=throughput",
       "+test=seam_pair",

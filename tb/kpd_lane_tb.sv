@@ -130,6 +130,9 @@ module kpd_lane_tb;
   // Credits and records
   int pix_credits = PIX_CREDITS;
   int kp_held = 0;
+  int kp_held_peak = 0;
+  int pix_credits_low = PIX_CREDITS;
+  bit pixels_done = 1'b0;
   int kp_to_return = 0;
   int kp_policy = 0;
   int kp_phase_left = 0;
@@ -230,7 +233,8 @@ module kpd_lane_tb;
       finish_run();
     end
     if (!finished && cycle - last_activity > STALL_LIMIT) begin
-      report_error($sformatf("watchdog, nothing moved at the ports for %0d cycles", STALL_LIMIT));
+      report_error($sformatf("watchdog, nothing moved at the ports for %0d cycles (%0d beats sent, %0d pixel credits held, %0d records, %0d record credits out, access open %0d)",
+                             STALL_LIMIT, beats_sent, pix_credits, records_seen, kp_held, cfg_pending));
       finish_run();
     end
   end
@@ -359,6 +363,8 @@ module kpd_lane_tb;
           report_error($sformatf("kp_last is %0d with %s", kp_last, describe(kp_data)));
         kp_held++;
         kp_to_return++;
+        if (kp_held > kp_held_peak)
+          kp_held_peak = kp_held;
         match_record(kp_data);
         records_seen++;
         last_record_cycle = cycle;
@@ -632,6 +638,8 @@ module kpd_lane_tb;
       if (pix_credits > 0 && !chance(0, gap_percent)) begin
         drive_beat(first + sent);
         pix_credits--;
+        if (pix_credits < pix_credits_low)
+          pix_credits_low = pix_credits;
         beats_sent++;
         last_activity = cycle;
         sent++;
@@ -814,15 +822,22 @@ module kpd_lane_tb;
   task automatic run_dense();
     start_run("dense");
     load_config(1'b1, 2);
-    kp_policy = 2;
-    $display("cycle %0d: configuration loaded, record credits withheld in stretches", cycle);
-    for (int image = 0; image < image_count; image++) begin
-      add_records(image, 1'b0, 1'b0);
-      send_image(image, 20);
-      $display("cycle %0d: image %0d sent, %0d records so far", cycle, image, records_seen);
+    $display("cycle %0d: configuration loaded", cycle);
+
+    // Withhold record credits for long stretches, then return one in ten at random
+    for (int pass = 0; pass < 2; pass++) begin
+      kp_policy = (pass == 0) ? 2 : 1;
+      kp_return_percent = 10;
+      for (int image = 0; image < image_count; image++) begin
+        add_records(image, 1'b0, 1'b0);
+        send_image(image, 20);
+        $display("cycle %0d: image %0d sent, %0d records so far", cycle, image, records_seen);
+      end
+      wait_records(400000, (pass == 0) ? "records under withheld credits" : "records under random credits");
     end
-    wait_records(400000, "records");
     kp_policy = 0;
+    if (kp_held_peak != KP_CREDITS)
+      report_error($sformatf("at most %0d records were waiting for credits, the lane has %0d", kp_held_peak, KP_CREDITS));
     settle(2000);
   endtask
 
@@ -869,6 +884,7 @@ module kpd_lane_tb;
     int entry;
     int other;
     int rest;
+    int passes;
     logic [31:0] word;
     logic [31:0] pattern [4];
     logic [127:0] keep;
@@ -898,6 +914,7 @@ module kpd_lane_tb;
         send_beats(image_first_beat[0] + 8 * image_row_beats[0], rest, gap);
         for (int image = 1; image < image_count; image++)
           send_image(image, gap);
+        pixels_done = 1'b1;
         $display("cycle %0d: all beats sent", cycle);
       end
 
@@ -908,15 +925,6 @@ module kpd_lane_tb;
             for (int w = 0; w < 4; w++)
               cfg_check(TABLE_BASE + 12'(4 * i + w), "table read-back");
         $display("cycle %0d: table read back", cycle);
-
-        // Rewrite every entry in use with its own content
-        for (int i = 0; i < 256; i++)
-          if (case_entry[i]) begin
-            keep = model_table[i];
-            for (int w = 0; w < 4; w++)
-              cfg_write_word(TABLE_BASE + 12'(4 * i + w), keep[32 * w +: 32]);
-          end
-        $display("cycle %0d: entries in use rewritten with their own content", cycle);
 
         // Load two unused entries whole
         entry = free_entries[random_below(0, free_entries.size())];
@@ -958,12 +966,26 @@ module kpd_lane_tb;
         for (int w = 0; w < 4; w++)
           cfg_check(TABLE_BASE + 12'(4 * other + w), "second word 3 from the same staging");
 
+        $display("cycle %0d: partial writes checked", cycle);
+
+        // Rewrite every entry in use with its own content until the last beat is sent
+        passes = 0;
+        while (!pixels_done) begin
+          for (int i = 0; i < 256; i++)
+            if (case_entry[i]) begin
+              keep = model_table[i];
+              for (int w = 0; w < 4; w++)
+                cfg_write_word(TABLE_BASE + 12'(4 * i + w), keep[32 * w +: 32]);
+            end
+          passes++;
+        end
+        $display("cycle %0d: entries in use rewritten %0d times with their own content", cycle, passes);
+
         // Read back the entries in use once more
         for (int i = 0; i < 256; i++)
           if (case_entry[i])
             for (int w = 0; w < 4; w++)
-              cfg_check(TABLE_BASE + 12'(4 * i + w), "table read-back after the partial writes");
-        $display("cycle %0d: partial writes checked", cycle);
+              cfg_check(TABLE_BASE + 12'(4 * i + w), "table read-back after the rewrites");
       end
     join
     wait_records(200000, "records");
@@ -1124,7 +1146,7 @@ module kpd_lane_tb;
         free_entries.push_back(i);
     $display("cycle %0d: configuration loaded", cycle);
 
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 6; round++) begin
       // Traffic up to a random point, with the staging register left full
       for (int w = 0; w < 3; w++)
         cfg_write_word(TABLE_BASE + 12'(w), random_word(0) | 32'h1);
@@ -1133,9 +1155,9 @@ module kpd_lane_tb;
         0: cut = random_range(0, 1, 8 * row_beats);
         1: cut = random_range(0, 9 * row_beats, image_beats[0] - 1);
         2: cut = image_beats[0];
-        default: cut = random_range(0, 8 * row_beats, image_beats[0]);
+        default: cut = random_range(0, 1, image_beats[0]);
       endcase
-      if (round == 3)
+      if (round >= 3)
         kp_policy = 2;
       send_beats(first, cut, 20);
       if (round == 2)
@@ -1148,8 +1170,11 @@ module kpd_lane_tb;
       // An access left open into the reset
       if (round == 1)
         cfg_issue(1'b1, LANE_CTRL, 32'h0000_1fff);
-      if (round == 3)
-        cfg_issue(1'b0, TABLE_BASE + 12'(random_below(0, 1024)), '0);
+      if (round >= 3 && free_entries.size() > 0) begin
+        entry = free_entries[random_below(0, free_entries.size())];
+        cfg_issue(chance(0, 50), TABLE_BASE + 12'(4 * entry + random_below(0, 4)), random_word(0));
+        model_known[entry] = 1'b0;
+      end
       repeat (random_range(0, 0, 2))
         @(negedge clk);
       $display("cycle %0d: reset after %0d beats and %0d records", cycle, cut, records_seen);
@@ -1237,8 +1262,11 @@ module kpd_lane_tb;
     end
     wait_records(200000, "records");
     settle(2000);
-    if (measure)
+    if (measure) begin
       check_row_cycles(print_figure);
+      if (pix_credits_low != 0)
+        report_error($sformatf("the lane never held four beats, at least %0d credits stayed home", pix_credits_low));
+    end
   endtask
 
   // Main sequence
