@@ -75,9 +75,11 @@ module kpd_line_store (
   // Macro requests
   assign read_active = beat_load || (sequence_step != 3'd0 && sequence_step != 3'd4);
   assign write_active = sequence_step == 3'd4;
-  assign pair = beat_load ? 2'd0 : sequence_step[1:0];
-  assign slot = (beat_load ? next_row : prefetch_row) + {1'b0, pair};
-  assign read_address = beat_load ? next_address : prefetch_address;
+  // An idle sequence presents the next beat's address, so that beat_load
+  // reaches only the macro enables
+  assign pair = sequence_step[1:0];
+  assign slot = (sequence_step == 3'd0 ? next_row : prefetch_row) + {1'b0, pair};
+  assign read_address = sequence_step == 3'd0 ? next_address : prefetch_address;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -116,7 +118,9 @@ module kpd_line_store (
   assign capture_high = macro_data[capture_macro ^ 2'd2];
 
   for (genvar k = 0; k < 4; k++) begin : g_prefetch
-    logic gated_clk;
+    logic        gated_clk;
+    logic [63:0] low_word;
+    logic [63:0] high_word;
 
     kpd_clock_gate u_gate (
       .clk         (clk),
@@ -126,9 +130,12 @@ module kpd_line_store (
     );
 
     always_ff @(posedge gated_clk) begin
-      prefetch_words[k] <= capture_low;
-      prefetch_words[k + 4] <= capture_high;
+      low_word <= capture_low;
+      high_word <= capture_high;
     end
+
+    assign prefetch_words[k] = low_word;
+    assign prefetch_words[k + 4] = high_word;
   end
 
   // Current beat group

@@ -98,10 +98,12 @@ module kpd_region_index (
   // Table reads
   // A table write makes the fetched or arriving entry stale, so that entry
   // is read again; a step that starts after the write then sees the new one.
-  assign read_request = !restart && !initialize && !pending && (!entry_ready || consume) && (refetch || index_valid);
+  // A read in the restart cycle is discarded when it returns, which keeps
+  // the beat load out of the table port timing
+  assign read_request = !initialize && !pending && (!entry_ready || consume) && (refetch || index_valid);
   assign read_index = refetch ? fetch_index : index;
   assign advance = read_request && !refetch;
-  assign capture = pending && !table_write && !restart;
+  assign capture = pending && !table_write && !restart && !initialize;
 
   always_ff @(posedge clk) begin
     if (rst) begin
