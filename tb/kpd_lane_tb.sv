@@ -434,19 +434,9 @@ module kpd_lane_tb;
   end
 
   // Case loading
-  function automatic bit file_exists(string path);
-    int handle = $fopen(path, "r");
-    if (handle == 0)
-      return 1'b0;
-    $fclose(handle);
-    return 1'b1;
-  endfunction
-
   task automatic load_case(string name);
     string prefix = {"tests/cases/lane_", name};
     int record_image;
-    int rows;
-    bit row_known;
     foreach (beat_file[i])
       beat_file[i] = '0;
     foreach (record_file[i])
@@ -455,11 +445,12 @@ module kpd_lane_tb;
       config_file[i] = '0;
     foreach (meta_file[i])
       meta_file[i] = '0;
-    if (!file_exists({prefix, "_beats.hex"}) || !file_exists({prefix, "_config.hex"}) ||
-        !file_exists({prefix, "_records.hex"}) || !file_exists({prefix, "_meta.hex"})) begin
-      report_error($sformatf("case files %s_*.hex are missing", prefix));
-      finish_run();
-    end
+
+    // Fill each count with ones, so that a missing file leaves an impossible count
+    beat_file[0] = '1;
+    config_file[0] = '1;
+    record_file[0] = '1;
+    meta_file[0] = '1;
     $readmemh({prefix, "_beats.hex"}, beat_file);
     $readmemh({prefix, "_config.hex"}, config_file);
     $readmemh({prefix, "_records.hex"}, record_file);
@@ -471,8 +462,8 @@ module kpd_lane_tb;
     case_lane = meta_file[1][2:0];
     if (beat_count <= 0 || beat_count >= BEAT_DEPTH || record_count <= 0 || record_count >= RECORD_DEPTH ||
         config_count < 0 || config_count >= CONFIG_DEPTH || meta_count <= 0) begin
-      report_error($sformatf("case %s has unusable counts: %0d beats, %0d writes, %0d records, %0d meta words",
-                             name, beat_count, config_count, record_count, meta_count));
+      report_error($sformatf("case files %s_*.hex are missing or unusable: %0d beats, %0d writes, %0d records, %0d meta words",
+                             prefix, beat_count, config_count, record_count, meta_count));
       finish_run();
     end
 
@@ -779,7 +770,7 @@ module kpd_lane_tb;
     if (pix_credits != PIX_CREDITS)
       report_error($sformatf("%0d of %0d pixel credits came back", pix_credits, PIX_CREDITS));
     if (kp_held != 0)
-      report_error($sformatf("%0d record credits were never used up", kp_held));
+      report_error($sformatf("%0d record credits were still out at the end", kp_held));
     if (!records_complete())
       report_error("records missing at the end");
   endtask
