@@ -27,9 +27,6 @@ module kpd_apb_slave (
   localparam logic [1:0] WAIT    = 2'd1;
   localparam logic [1:0] RESPOND = 2'd2;
 
-  // Wait states allowed for the end of a core reset to be seen
-  localparam logic [7:0] RESET_GRACE = 8'd8;
-
   // Synchronize the acknowledge toggle
   logic acknowledge_sync;
 
@@ -51,9 +48,7 @@ module kpd_apb_slave (
   assign pair_idle = acknowledge_sync == request;
 
   // Run the access
-  // An access that starts while the core is in reset waits a few cycles,
-  // because the end of a core reset is seen here only after the round trip
-  // through the synchronizers. After a time-out the request, address and data stay as they are until
+  // After a time-out the request, address and data stay as they are until
   // the late acknowledge arrives, so that the core can still finish the
   // access once its clock runs again.
   always_ff @(posedge pclk) begin
@@ -75,14 +70,14 @@ module kpd_apb_slave (
       case (state)
         IDLE: begin
           if (apb_psel) begin
-            if (timed_out) begin
+            if (core_in_reset || timed_out) begin
               state     <= RESPOND;
               pready_q  <= 1'b1;
               pslverr_q <= 1'b1;
             end else begin
               state  <= WAIT;
-              issued <= pair_idle && !core_in_reset;
-              if (pair_idle && !core_in_reset) begin
+              issued <= pair_idle;
+              if (pair_idle) begin
                 request <= ~request;
               end
             end
@@ -90,7 +85,7 @@ module kpd_apb_slave (
         end
 
         WAIT: begin
-          if (core_in_reset && (issued || timer >= RESET_GRACE)) begin
+          if (core_in_reset) begin
             state     <= RESPOND;
             issued    <= 1'b0;
             pready_q  <= 1'b1;
@@ -106,7 +101,7 @@ module kpd_apb_slave (
             timed_out <= issued;
             pready_q  <= 1'b1;
             pslverr_q <= 1'b1;
-          end else if (!issued && pair_idle && !core_in_reset) begin
+          end else if (!issued && pair_idle) begin
             issued  <= 1'b1;
             request <= ~request;
           end
@@ -131,7 +126,7 @@ module kpd_apb_slave (
 
   // Hold the access for the core
   always_ff @(posedge pclk) begin
-    if (state == IDLE && apb_psel && !timed_out) begin
+    if (state == IDLE && apb_psel && !core_in_reset && !timed_out) begin
       held_address <= apb_paddr[15:2];
       held_write   <= apb_pwrite;
       held_wdata   <= apb_pwdata;
