@@ -66,7 +66,7 @@ module kpd_lane_xreset_tb;
     repeat (400) begin
       @(negedge clk);
       checked_cycles = checked_cycles + 1;
-      if ($isunknown({pix_credit, kp_valid, kp_last, cfg_rvalid})) begin
+      if ((^{pix_credit, kp_valid, kp_last, cfg_rvalid}) === 1'bx) begin
         unknown_count = unknown_count + 1;
         if (unknown_count <= 10)
           $display("XRESET unknown at %0t: pix_credit=%b kp_valid=%b kp_last=%b cfg_rvalid=%b",

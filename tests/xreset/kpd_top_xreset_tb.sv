@@ -41,7 +41,7 @@ module kpd_top_xreset_tb;
 
   // Count unknown control outputs on every core edge
   task automatic check_core(input string phase);
-    if ($isunknown({s_axis_tready, m_axis_tvalid})) begin
+    if ((^{s_axis_tready, m_axis_tvalid}) === 1'bx) begin
       unknown_count = unknown_count + 1;
       if (unknown_count <= 10)
         $display("XRESET unknown at %0t (%s): s_axis_tready=%b m_axis_tvalid=%b",
@@ -50,7 +50,7 @@ module kpd_top_xreset_tb;
   endtask
 
   task automatic check_apb(input string phase);
-    if ($isunknown({apb_pready, apb_pslverr})) begin
+    if ((^{apb_pready, apb_pslverr}) === 1'bx) begin
       unknown_count = unknown_count + 1;
       if (unknown_count <= 10)
         $display("XRESET unknown at %0t (%s): apb_pready=%b apb_pslverr=%b",
