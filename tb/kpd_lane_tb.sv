@@ -206,6 +206,12 @@ module kpd_lane_tb;
     end
   endfunction
 
+  // Print a progress line, unless the verdict is out
+  function automatic void note(string text);
+    if (!finished)
+      $display("%s", text);
+  endfunction
+
   function automatic string describe(logic [63:0] record);
     return $sformatf("%016h (lane %0d level %0d x %0d y %0d score %0d region %0d eoi %0d)",
                      record, record[63:61], record[60:59], record[58:48], record[47:37],
@@ -465,6 +471,7 @@ module kpd_lane_tb;
       report_error($sformatf("case files %s_*.hex are missing or unusable: %0d beats, %0d writes, %0d records, %0d meta words",
                              prefix, beat_count, config_count, record_count, meta_count));
       finish_run();
+      return;
     end
 
     // Split the beats into images
@@ -474,6 +481,7 @@ module kpd_lane_tb;
         if (image_count == MAX_IMAGES) begin
           report_error("case has too many images");
           finish_run();
+          return;
         end
         image_first_beat[image_count] = i;
         image_beats[image_count] = 0;
@@ -486,6 +494,7 @@ module kpd_lane_tb;
       if (image_count == 0) begin
         report_error("case beats do not start with pix_sof");
         finish_run();
+        return;
       end
       image_beats[image_count - 1]++;
       if (beat_file[i][66])
@@ -515,12 +524,14 @@ module kpd_lane_tb;
       if (record_image >= image_count) begin
         report_error($sformatf("case record %0d belongs to no image", i));
         finish_run();
+        return;
       end
       image_records[record_image]++;
       if (record[3]) begin
         if (!image_complete[record_image]) begin
           report_error($sformatf("case has an end-of-image record for cut image %0d", record_image));
           finish_run();
+          return;
         end
         record_image++;
         if (record_image < image_count)
@@ -531,10 +542,12 @@ module kpd_lane_tb;
       if (image_complete[i] && (image_records[i] == 0 || !record_file[image_first_record[i] + image_records[i]][3])) begin
         report_error($sformatf("case image %0d has no end-of-image record", i));
         finish_run();
+        return;
       end
     if (meta_count < 5 || int'(meta_file[2]) != beat_count || int'(meta_file[3]) != record_count) begin
       report_error("case meta does not match its beats and records");
       finish_run();
+      return;
     end
 
     // Take the register and table content that the case loads
@@ -551,12 +564,12 @@ module kpd_lane_tb;
         case_grid[address - 1] = data & GRID_MASK;
     end
 
-    $display("case %s: lane %0d, %0d images, %0d beats, %0d writes, %0d records, %0d step cycles",
-             name, case_lane, image_count, beat_count, config_count, record_count, meta_file[5]);
+    note($sformatf("case %s: lane %0d, %0d images, %0d beats, %0d writes, %0d records, %0d step cycles",
+             name, case_lane, image_count, beat_count, config_count, record_count, meta_file[5]));
     for (int i = 0; i < image_count; i++) begin
-      string note = image_complete[i] ? "" : ", cut";
-      $display("  image %0d: level %0d, %0d rows of %0d beats, %0d records%s",
-               i, image_level[i], image_rows[i], image_row_beats[i], image_records[i], note);
+      string cut_mark = image_complete[i] ? "" : ", cut";
+      note($sformatf("  image %0d: level %0d, %0d rows of %0d beats, %0d records%s",
+               i, image_level[i], image_rows[i], image_row_beats[i], image_records[i], cut_mark));
     end
   endtask
 
@@ -620,6 +633,10 @@ module kpd_lane_tb;
     pix_eoi = beat[66];
     pix_seam = beat[67];
     pix_level = beat[69:68];
+
+    // Vary the level on other beats, since only the one with pix_sof counts
+    if (!beat[64])
+      pix_level = 2'(random_word(0));
   endtask
 
   // Send beats first to first + count - 1 under the credit protocol, from a falling edge
@@ -761,7 +778,7 @@ module kpd_lane_tb;
       end
       @(negedge clk);
     end
-    $display("cycle %0d: %s complete, %0d records so far", cycle, what, records_seen);
+    note($sformatf("cycle %0d: %s complete, %0d records so far", cycle, what, records_seen));
   endtask
 
   task automatic settle(int cycles);
@@ -801,11 +818,11 @@ module kpd_lane_tb;
   task automatic run_levels();
     start_run("levels");
     load_config(1'b1, 0);
-    $display("cycle %0d: configuration loaded", cycle);
+    note($sformatf("cycle %0d: configuration loaded", cycle));
     for (int image = 0; image < image_count; image++)
       add_records(image, 1'b0, 1'b0);
     send_beats(1, beat_count, 0);
-    $display("cycle %0d: %0d images sent back to back", cycle, image_count);
+    note($sformatf("cycle %0d: %0d images sent back to back", cycle, image_count));
     wait_records(200000, "records");
     settle(2000);
   endtask
@@ -813,7 +830,7 @@ module kpd_lane_tb;
   task automatic run_dense();
     start_run("dense");
     load_config(1'b1, 2);
-    $display("cycle %0d: configuration loaded", cycle);
+    note($sformatf("cycle %0d: configuration loaded", cycle));
 
     // Withhold record credits for long stretches, then return one in ten at random
     for (int pass = 0; pass < 2; pass++) begin
@@ -822,7 +839,7 @@ module kpd_lane_tb;
       for (int image = 0; image < image_count; image++) begin
         add_records(image, 1'b0, 1'b0);
         send_image(image, 20);
-        $display("cycle %0d: image %0d sent, %0d records so far", cycle, image, records_seen);
+        note($sformatf("cycle %0d: image %0d sent, %0d records so far", cycle, image, records_seen));
       end
       wait_records(400000, (pass == 0) ? "records under withheld credits" : "records under random credits");
     end
@@ -861,8 +878,8 @@ module kpd_lane_tb;
       if (period != row_cycles(0))
         report_error($sformatf("centre row %0d took %0d cycles, expected %0d", row - 1, period, row_cycles(0)));
     end
-    $display("cycle %0d: rows of %0d pixels took %0d cycles at the edge and %0d in the centre",
-             cycle, width, edge_period, period);
+    note($sformatf("cycle %0d: rows of %0d pixels took %0d cycles at the edge and %0d in the centre",
+             cycle, width, edge_period, period));
     if (print_figure && !finished) begin
       $display("FIGURE lane_row_cycles %0d", period);
       $display("FIGURE lane_edge_row_cycles %0d", edge_period);
@@ -896,7 +913,7 @@ module kpd_lane_tb;
       send_beats(image_first_beat[0], 8 * image_row_beats[0], 70);
       load_config(1'b1, 1);
     join
-    $display("cycle %0d: table loaded during rows 0 to 7, %0d accesses", cycle, cfg_count);
+    note($sformatf("cycle %0d: table loaded during rows 0 to 7, %0d accesses", cycle, cfg_count));
 
     fork
       // Keep the pixels flowing
@@ -906,7 +923,7 @@ module kpd_lane_tb;
         for (int image = 1; image < image_count; image++)
           send_image(image, gap);
         pixels_done = 1'b1;
-        $display("cycle %0d: all beats sent", cycle);
+        note($sformatf("cycle %0d: all beats sent", cycle));
       end
 
       begin
@@ -915,7 +932,7 @@ module kpd_lane_tb;
           if (case_entry[i])
             for (int w = 0; w < 4; w++)
               cfg_check(TABLE_BASE + 12'(4 * i + w), "table read-back");
-        $display("cycle %0d: table read back", cycle);
+        note($sformatf("cycle %0d: table read back", cycle));
 
         // Load two unused entries whole
         entry = free_entries[random_below(0, free_entries.size())];
@@ -957,7 +974,7 @@ module kpd_lane_tb;
         for (int w = 0; w < 4; w++)
           cfg_check(TABLE_BASE + 12'(4 * other + w), "second word 3 from the same staging");
 
-        $display("cycle %0d: partial writes checked", cycle);
+        note($sformatf("cycle %0d: partial writes checked", cycle));
 
         // Rewrite every entry in use with its own content until the last beat is sent
         passes = 0;
@@ -970,7 +987,7 @@ module kpd_lane_tb;
             end
           passes++;
         end
-        $display("cycle %0d: entries in use rewritten %0d times with their own content", cycle, passes);
+        note($sformatf("cycle %0d: entries in use rewritten %0d times with their own content", cycle, passes));
 
         // Read back the entries in use once more
         for (int i = 0; i < 256; i++)
@@ -1066,7 +1083,7 @@ module kpd_lane_tb;
     cfg_write_word(TABLE_BASE + 12'(4 * entry + 3), random_word(0));
     for (int w = 0; w < 4; w++)
       cfg_check(TABLE_BASE + 12'(4 * entry + w), "staging after writes to unlisted words");
-    $display("cycle %0d: register map checked, %0d accesses", cycle, cfg_count);
+    note($sformatf("cycle %0d: register map checked, %0d accesses", cycle, cfg_count));
 
     // LANE_STATUS follows lane_id through resets
     for (int i = 0; i < 8; i++)
@@ -1087,7 +1104,7 @@ module kpd_lane_tb;
     end
     lane_id = case_lane;
     apply_reset(RESET_CYCLES, 1'b0);
-    $display("cycle %0d: LANE_STATUS lane id checked for every lane_id", cycle);
+    note($sformatf("cycle %0d: LANE_STATUS lane id checked for every lane_id", cycle));
 
     // Registers written during an image wait for the next image
     load_config(1'b1, 0);
@@ -1105,7 +1122,7 @@ module kpd_lane_tb;
         for (int level = 0; level < 3; level++)
           cfg_write_word(12'(level + 1), random_word(0));
         cfg_check(LANE_CTRL, "write in mid-image");
-        $display("cycle %0d: registers overwritten in mid-image", cycle);
+        note($sformatf("cycle %0d: registers overwritten in mid-image", cycle));
       end
     join
     wait_records(200000, "image with registers overwritten");
@@ -1135,7 +1152,7 @@ module kpd_lane_tb;
     for (int i = 0; i < 256; i++)
       if (!case_entry[i])
         free_entries.push_back(i);
-    $display("cycle %0d: configuration loaded", cycle);
+    note($sformatf("cycle %0d: configuration loaded", cycle));
 
     for (int round = 0; round < 6; round++) begin
       // Traffic up to a random point, with the staging register left full
@@ -1168,7 +1185,7 @@ module kpd_lane_tb;
       end
       repeat (random_range(0, 0, 2))
         @(negedge clk);
-      $display("cycle %0d: reset after %0d beats and %0d records", cycle, cut, records_seen);
+      note($sformatf("cycle %0d: reset after %0d beats and %0d records", cycle, cut, records_seen));
       apply_reset(RESET_CYCLES, 1'b1);
       kp_policy = 0;
 
@@ -1214,7 +1231,7 @@ module kpd_lane_tb;
     int last;
     start_run("abort");
     load_config(1'b1, 0);
-    $display("cycle %0d: configuration loaded", cycle);
+    note($sformatf("cycle %0d: configuration loaded", cycle));
 
     // The case as written, with its cut image
     for (int image = 0; image < image_count; image++)
@@ -1232,8 +1249,8 @@ module kpd_lane_tb;
     for (int i = 0; i < 4; i++) begin
       add_records(last, 1'b1, 1'b1);
       send_beats(image_first_beat[last], cut[i], 15);
-      $display("cycle %0d: image cut after %0d of %0d beats, %0d records so far", cycle, cut[i],
-               image_beats[last], records_seen);
+      note($sformatf("cycle %0d: image cut after %0d of %0d beats, %0d records so far", cycle, cut[i],
+               image_beats[last], records_seen));
     end
     add_records(last, 1'b0, 1'b0);
     send_image(last, 15);
@@ -1244,12 +1261,12 @@ module kpd_lane_tb;
   task automatic run_case(string name, int gap_percent, bit measure, bit print_figure);
     start_run(name);
     load_config(1'b1, 0);
-    $display("cycle %0d: configuration loaded", cycle);
+    note($sformatf("cycle %0d: configuration loaded", cycle));
     credit_cycles.delete();
     for (int image = 0; image < image_count; image++) begin
       add_records(image, 1'b0, 1'b0);
       send_image(image, gap_percent);
-      $display("cycle %0d: image %0d sent", cycle, image);
+      note($sformatf("cycle %0d: image %0d sent", cycle, image));
     end
     wait_records(200000, "records");
     settle(2000);
@@ -1267,7 +1284,7 @@ module kpd_lane_tb;
     void'($value$plusargs("cycles=%d", cycle_limit));
     random_state[0] = random_state[0] ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
     random_state[1] = random_state[1] ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
-    $display("lane bench: test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    note($sformatf("lane bench: test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns));
     pixels_idle();
     cfg_idle();
 
@@ -1285,9 +1302,8 @@ module kpd_lane_tb;
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
-    if (!finished)
-      $display("cycle %0d: %s done, %0d records, %0d configuration accesses, %0d errors",
-               cycle, test_name, records_seen, cfg_count, error_count);
+    note($sformatf("cycle %0d: %s done, %0d records, %0d configuration accesses, %0d errors",
+                   cycle, test_name, records_seen, cfg_count, error_count));
     finish_run();
   end
 
