@@ -39,8 +39,8 @@ module kpd_top_tb;
   // Ports
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        presetn = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        presetn = 1'b1;
   logic [63:0] s_axis_tdata = '0;
   logic [2:0]  s_axis_tdest = '0;
   logic [3:0]  s_axis_tuser = '0;
@@ -102,6 +102,7 @@ module kpd_top_tb;
   real pclk_period_ns = 5.003;
   real watchdog_ns = 1.0e6;
   bit clocks_ready = 1'b0;
+  bit reset_applied = 1'b0;
   bit clk_run = 1'b1;
   int error_count = 0;
 
@@ -114,17 +115,28 @@ module kpd_top_tb;
 
   // Messages
 
+  // Nothing is printed once the verdict is out
+  bit verdict_given = 1'b0;
+
   function automatic void note(string text);
-    $display("[%t] %s", $realtime, text);
+    if (!verdict_given)
+      $display("[%t] %s", $realtime, text);
   endfunction
 
   function automatic void fail(string text);
+    if (verdict_given)
+      return;
     error_count++;
     $display("[%t] ERROR %s", $realtime, text);
-    if (error_count >= 40) begin
-      $display("BENCH FAIL: stopped after %0d errors", error_count);
-      $finish;
-    end
+    if (error_count >= 40)
+      give_up($sformatf("stopped after %0d errors", error_count));
+  endfunction
+
+  function automatic void give_up(string reason);
+    if (!verdict_given)
+      $display("BENCH FAIL: %s", reason);
+    verdict_given = 1'b1;
+    $finish;
   endfunction
 
   // Choose between two strings
@@ -247,15 +259,6 @@ module kpd_top_tb;
     end
   endfunction
 
-  function automatic bit case_file_exists(string path);
-    int handle;
-    handle = $fopen(path, "r");
-    if (handle == 0)
-      return 1'b0;
-    $fclose(handle);
-    return 1'b1;
-  endfunction
-
   // Load one case
   // Records are split per lane into images, each closed by its end-of-image
   // record, so that the k-th start of image of a stripe maps to its k-th chunk.
@@ -271,17 +274,11 @@ module kpd_top_tb;
       sof_count[i] = 0;
     foreach (chunk_open[i])
       chunk_open[i] = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      string path;
-      path = {prefix, pick(i == 0, "_beats.hex", pick(i == 1, "_config.hex", pick(i == 2, "_records.hex",
-                                                                                "_meta.hex")))};
-      if (!case_file_exists(path)) begin
-        fail({"case file missing: ", path});
-        $display("BENCH FAIL: case %s cannot be loaded", name);
-        $finish;
-      end
-    end
     case_name = name;
+    beat_memory[0] = '0;
+    config_memory[0] = '0;
+    record_memory[0] = '0;
+    meta_memory[0] = '0;
     $readmemh({prefix, "_beats.hex"}, beat_memory);
     $readmemh({prefix, "_config.hex"}, config_memory);
     $readmemh({prefix, "_records.hex"}, record_memory);
@@ -290,12 +287,13 @@ module kpd_top_tb;
     config_count = int'(config_memory[0]);
     record_count = int'(record_memory[0]);
     meta_count = int'(meta_memory[0]);
-    if (beat_count < 1 || beat_count >= BEAT_DEPTH || config_count >= CONFIG_DEPTH
-        || record_count >= RECORD_DEPTH || meta_count >= META_DEPTH) begin
-      fail($sformatf("case %s: counts out of range (%0d beats, %0d writes, %0d records, %0d meta)",
+    // Catch a missing file by its count word
+    if (beat_count < 1 || beat_count >= BEAT_DEPTH || config_count < 1 || config_count >= CONFIG_DEPTH
+        || record_count < 1 || record_count >= RECORD_DEPTH || meta_count < 17 || meta_count >= META_DEPTH) begin
+      fail($sformatf("case %s: files missing or counts out of range (%0d beats, %0d writes, %0d records, %0d meta)",
                      name, beat_count, config_count, record_count, meta_count));
-      $display("BENCH FAIL: case %s cannot be loaded", name);
-      $finish;
+      give_up({"case ", name, " cannot be loaded"});
+      return;
     end
 
     // Split records into images
@@ -644,7 +642,7 @@ module kpd_top_tb;
         source_offering = 1'b0;
       end
       #0.001;
-      if (rst_n && s_axis_tready !== ready_before)
+      if (reset_applied && rst_n && s_axis_tready !== ready_before)
         fail("s_axis_tready moved with the beat offered in the same cycle");
     end
   end
@@ -673,9 +671,9 @@ module kpd_top_tb;
   bit          core_reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (m_axis_tvalid && m_axis_tready)
+    if (m_axis_tvalid && m_axis_tready && reset_applied)
       record_arrived(m_axis_tdata, m_axis_tlast);
-    if (held_pending && rst_n && !core_reset_seen) begin
+    if (held_pending && rst_n && !core_reset_seen && reset_applied) begin
       if (!m_axis_tvalid)
         fail("m_axis_tvalid fell before its record moved");
       else if (m_axis_tdata !== held_record || m_axis_tlast !== held_last)
@@ -698,7 +696,7 @@ module kpd_top_tb;
   always @(negedge rst_n) begin
     core_reset_seen = 1'b1;
     edges_since_core_reset = 0;
-    if (clocks_ready) begin
+    if (reset_applied) begin
       for (int l = 0; l < 8; l++) begin
         cut_open_segments(l);
         image_open[l] = 1'b0;
@@ -729,7 +727,7 @@ module kpd_top_tb;
       edges_since_core_reset = 0;
     else if (edges_since_core_reset < 1000)
       edges_since_core_reset++;
-    if (edges_since_core_reset <= CORE_STRETCH_EDGES && (s_axis_tready || m_axis_tvalid))
+    if (reset_applied && edges_since_core_reset <= CORE_STRETCH_EDGES && (s_axis_tready || m_axis_tvalid))
       fail($sformatf("stream port open %0d edges after rst_n rose (s_axis_tready %b, m_axis_tvalid %b)",
                      edges_since_core_reset, s_axis_tready, m_axis_tvalid));
   end
@@ -745,7 +743,7 @@ module kpd_top_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_phase = PHASE_IDLE;
-    if (clocks_ready) begin
+    if (reset_applied) begin
       #0.01;
       if (!presetn && apb_pready)
         fail("presetn fell but apb_pready stays high");
@@ -753,7 +751,7 @@ module kpd_top_tb;
   end
 
   always @(posedge pclk)
-    if (!presetn && apb_pready && clocks_ready)
+    if (!presetn && apb_pready && reset_applied)
       fail("apb_pready high while presetn is low");
 
   // Transfer server
@@ -981,8 +979,8 @@ module kpd_top_tb;
     if (source_next < index && source_next < source_end) begin
       fail($sformatf("%s: only %0d of %0d beats accepted after %0.0f ns", what, source_next - 1, index - 1,
                      limit_ns));
-      $display("BENCH FAIL: stream stopped");
-      $finish;
+      give_up("stream stopped");
+      return;
     end
   endtask
 
@@ -993,8 +991,8 @@ module kpd_top_tb;
       #5;
     if (source_next < source_end) begin
       fail($sformatf("%s: stream stopped at beat %0d of %0d", what, source_next, source_end - 1));
-      $display("BENCH FAIL: stream stopped");
-      $finish;
+      give_up("stream stopped");
+      return;
     end
     if (source_end == beat_count + 1)
       status_expected |= case_status;
@@ -1122,9 +1120,13 @@ module kpd_top_tb;
       for (int e = 0; e < 256; e++)
         table_known[l][e] = 1'b0;
     clear_expectations();
+    // Pull both resets low with an edge, so that they act before any clock
+    // edge on a design that starts from random state
     #3;
     rst_n = 1'b0;
     presetn = 1'b0;
+    #0.1;
+    reset_applied = 1'b1;
     #20;
     presetn = 1'b1;
     #3;
@@ -1648,16 +1650,23 @@ module kpd_top_tb;
     recover_core("rst_n with clk stopped");
 
     // rst_n just before an edge with a beat and a record on offer
-    // Prefer an edge where a beat and a record would both move
+    // Find an edge where a beat and a record would both move
+    // m_axis_tready is held low until a record waits, then raised for the
+    // edge that the reset lands just before.
     traffic_to_random_point("rst_n before an edge");
+    sink_stall_until_ns = $realtime + 4000.0 * clk_period_ns;
     for (int tries = 0; tries < 4000; tries++) begin
       @(negedge clk);
       #0.002;
-      if (s_axis_tvalid && s_axis_tready && (tries >= 2000 || (m_axis_tvalid && m_axis_tready)))
+      if (s_axis_tvalid && s_axis_tready && (tries >= 3000 || m_axis_tvalid))
         break;
     end
+    m_axis_tready = 1'b1;
+    sink_stall_until_ns = 0.0;
     if (!(s_axis_tvalid && s_axis_tready))
       fail("rst_n before an edge: no beat was on offer");
+    if (!m_axis_tvalid)
+      note("rst_n before an edge: no record was waiting");
     #(clk_period_ns / 2.0 - 0.042);
     note($sformatf("rst_n before an edge: s_axis_tready %b s_axis_tvalid %b, m_axis_tvalid %b m_axis_tready %b",
                    s_axis_tready, s_axis_tvalid, m_axis_tvalid, m_axis_tready));
@@ -1738,8 +1747,7 @@ module kpd_top_tb;
     wait (clocks_ready);
     #(watchdog_ns);
     fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
-    $display("BENCH FAIL: watchdog");
-    $finish;
+    give_up("watchdog");
   end
 
   initial begin : main
@@ -1789,11 +1797,12 @@ module kpd_top_tb;
       fail("no record was checked");
     note($sformatf("%0d records checked, %0d APB accesses, %0d errors", records_checked, apb_accesses,
                    error_count));
-    if (error_count == 0)
+    if (error_count == 0 && !verdict_given) begin
+      verdict_given = 1'b1;
       $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d errors", error_count);
-    $finish;
+      $finish;
+    end
+    give_up($sformatf("%0d errors", error_count));
   end
 
 endmodule
