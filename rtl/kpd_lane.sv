@@ -117,6 +117,7 @@ module kpd_lane #(
   logic [7:0]        table_index;
   logic [127:0]      table_data;
   logic              table_write;
+  logic [7:0]        table_written;
 
   kpd_lane_config u_config (
     .clk                (clk),
@@ -142,7 +143,8 @@ module kpd_lane #(
     .step_read          (table_read),
     .step_index         (table_index),
     .table_data         (table_data),
-    .table_write        (table_write)
+    .table_write        (table_write),
+    .table_written      (table_written)
   );
 
   // Step sequencer
@@ -250,6 +252,7 @@ module kpd_lane #(
     .read_index   (table_index),
     .table_data   (table_data),
     .table_write  (table_write),
+    .table_written (table_written),
     .consume      (centre_go),
     .entry_ready  (entry_ready),
     .entry        (entry)

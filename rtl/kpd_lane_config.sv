@@ -28,7 +28,8 @@ module kpd_lane_config (
   input  logic         step_read,
   input  logic [7:0]   step_index,
   output logic [127:0] table_data,
-  output logic         table_write
+  output logic         table_write,
+  output logic [7:0]   table_written
 );
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -100,6 +101,7 @@ module kpd_lane_config (
   assign table_write = table_go && cfg_write;
   assign table_enable = step_read || table_go;
   assign table_address = step_read ? step_index : cfg_addr[9:2];
+  assign table_written = cfg_addr[9:2];
 
   kpd_sram_256x128 u_rt (
     .clk        (clk),

@@ -17,6 +17,7 @@ module kpd_region_index (
   output logic [7:0]   read_index,
   input  logic [127:0] table_data,
   input  logic         table_write,
+  input  logic [7:0]   table_written,
 
   // Entry for the next centre step
   input  logic         consume,
@@ -39,6 +40,7 @@ module kpd_region_index (
   logic [7:0]  fetch_index;
   logic        advance;
   logic        capture;
+  logic        stale;
 
   logic [9:0]  half_width;
   logic [10:0] first_column;
@@ -96,14 +98,16 @@ module kpd_region_index (
   end
 
   // Table reads
-  // A table write makes the fetched or arriving entry stale, so that entry
-  // is read again; a step that starts after the write then sees the new one.
+  // A write to the fetched or arriving entry makes it stale, so that entry is
+  // read again; a step that starts after the write then sees the new one.
   // A read in the restart cycle is discarded when it returns, which keeps
-  // the beat load out of the table port timing
+  // the beat load out of the table port timing. A capture in the cycle of a
+  // restart or of a stale write is cancelled below.
   assign read_request = !initialize && !pending && (!entry_ready || consume) && (refetch || index_valid);
   assign read_index = refetch ? fetch_index : index;
   assign advance = read_request && !refetch;
-  assign capture = pending && !table_write && !restart && !initialize;
+  assign stale = table_write && table_written == fetch_index;
+  assign capture = pending && !initialize;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -118,7 +122,7 @@ module kpd_region_index (
         entry_ready <= 1'b0;
       if (capture)
         entry_ready <= 1'b1;
-      if (table_write && (pending || (entry_ready && !consume))) begin
+      if (stale && (pending || (entry_ready && !consume))) begin
         entry_ready <= 1'b0;
         refetch <= 1'b1;
       end
