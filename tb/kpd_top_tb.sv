@@ -383,7 +383,7 @@ module kpd_top_tb;
   int  camera_state [4];
   bit  image_open [8];
   int  sof_ordinal [8];
-  bit  error_beat [int];
+  bit  error_beat [int];   // set when the beat was a start of image before the error
   logic [3:0] status_expected = '0;
 
   function automatic void clear_expectations();
@@ -459,6 +459,8 @@ module kpd_top_tb;
         end
       end
       status_expected[camera] = 1'b1;
+      if (error_beat[index])
+        sof_ordinal[stripe]++;
       return;
     end
     if (s_axis_tuser[0]) begin
@@ -1221,16 +1223,23 @@ module kpd_top_tb;
   endtask
 
   // Stripe order errors
-  // The case carries one error, a tlast one beat early in camera 1. Two more
-  // are placed in the first image of cameras 2 and 3: tuser[0] inside a
-  // right row, and tuser[1] inside a left row. Camera 0 stays clean.
+  // The case carries one error, a tlast one beat early in the second image
+  // of camera 1. More are placed in the other cameras:
+  //   camera 0, second image: a right-stripe level that differs from the left
+  //   camera 2, first image: tuser[0] inside a right row
+  //   camera 2, third image: level 3 on the left start of image
+  //   camera 3, first image: tuser[1] inside a left row
   task automatic run_order_error();
     int row_of [8];
     int position [8];
     int width_of [8];
-    int index_of [4];
+    int image_of [8];
+    int case_error;
+    int level_mismatch;
+    int early_start;
+    int level_three;
+    int early_end;
     int stripe;
-    int target_row;
     logic [31:0] data;
     apply_config(1'b0);
     sink_ready_percent = 90;
@@ -1238,50 +1247,61 @@ module kpd_top_tb;
       row_of[i] = 0;
       position[i] = 0;
       width_of[i] = 120;
+      image_of[i] = -1;
     end
-    foreach (index_of[i])
-      index_of[i] = -1;
-    target_row = 5;
+    case_error = -1;
+    level_mismatch = -1;
+    early_start = -1;
+    level_three = -1;
+    early_end = -1;
     for (int i = 1; i <= beat_count; i++) begin
       stripe = int'(beat_memory[i][66:64]);
       if (beat_memory[i][67]) begin
         width_of[stripe] = 120 >> beat_memory[i][70:69];
         row_of[stripe] = 0;
+        position[stripe] = 0;
+        image_of[stripe]++;
+        if (stripe == 1 && image_of[stripe] == 1)
+          level_mismatch = i;
+        if (stripe == 4 && image_of[stripe] == 2)
+          level_three = i;
       end
-      if (stripe == 2 && index_of[1] < 0 && beat_memory[i][71] != (position[stripe] == width_of[stripe] - 1))
-        index_of[1] = i;
-      if (stripe == 5 && index_of[2] < 0 && row_of[stripe] == target_row && position[stripe] == 7)
-        index_of[2] = i;
-      if (stripe == 6 && index_of[3] < 0 && row_of[stripe] == target_row && position[stripe] == 11)
-        index_of[3] = i;
+      if (stripe == 2 && case_error < 0 && beat_memory[i][71] != (position[stripe] == width_of[stripe] - 1))
+        case_error = i;
+      if (stripe == 5 && image_of[stripe] == 0 && row_of[stripe] == 5 && position[stripe] == 7)
+        early_start = i;
+      if (stripe == 6 && image_of[stripe] == 0 && row_of[stripe] == 5 && position[stripe] == 11)
+        early_end = i;
       position[stripe]++;
       if (beat_memory[i][71]) begin
         row_of[stripe]++;
         position[stripe] = 0;
       end
     end
-    for (int c = 1; c < 4; c++) begin
-      if (index_of[c] < 0) begin
-        fail($sformatf("order_error: no error beat found for camera %0d", c));
-        return;
-      end
+    if (case_error < 0 || level_mismatch < 0 || early_start < 0 || level_three < 0 || early_end < 0) begin
+      fail("order_error: the case does not have the expected images");
+      return;
     end
-    error_beat[index_of[2]] = 1'b1;
-    error_beat[index_of[3]] = 1'b1;
-    beat_memory[index_of[2]][67] = 1'b1;
-    beat_memory[index_of[3]][68] = 1'b1;
-    note($sformatf("order_error: errors at beats %0d (case), %0d and %0d (placed)", index_of[1] - 1,
-                   index_of[2] - 1, index_of[3] - 1));
+    error_beat[level_mismatch] = 1'b1;
+    error_beat[early_start] = 1'b0;
+    error_beat[level_three] = 1'b1;
+    error_beat[early_end] = 1'b0;
+    beat_memory[level_mismatch][70:69] = beat_memory[level_mismatch][70:69] == 2'd2 ? 2'd1 : 2'd2;
+    beat_memory[early_start][67] = 1'b1;
+    beat_memory[level_three][70:69] = 2'd3;
+    beat_memory[early_end][68] = 1'b1;
+    note($sformatf("order_error: case error at beat %0d, placed errors at beats %0d, %0d, %0d and %0d",
+                   case_error - 1, level_mismatch - 1, early_start - 1, level_three - 1, early_end - 1));
 
     // Status while the stream runs on
     start_pass(5);
-    wait_beat(index_of[1] + 2, 4.0e6, "order_error");
+    wait_beat(case_error + 2, 4.0e6, "order_error");
     apb_read(TOP_STATUS_ADDRESS, data);
-    if (data !== 32'h0000_000E)
-      fail($sformatf("order_error: TOP_STATUS reads %h after the camera 1 error, expected 0000000e", data));
+    if (data !== {28'b0, status_expected | 4'b0010})
+      fail($sformatf("order_error: TOP_STATUS reads %h after the camera 1 error, expected %h", data,
+                     status_expected | 4'b0010));
     wait_source_done(4.0e6, "order_error");
     note("order_error: stream kept flowing through the errors");
-    status_expected[1] = 1'b1;
     wait_records(4.0e6, "order_error");
     check_status("order_error after the errors");
 
@@ -1291,12 +1311,13 @@ module kpd_top_tb;
     check_status("order_error after clearing camera 1");
     apb_write(TOP_STATUS_ADDRESS, 32'h0000_0000);
     check_status("order_error after writing zero");
-    apb_write(TOP_STATUS_ADDRESS, 32'hFFFF_FFF4);
+    apb_write(TOP_STATUS_ADDRESS, 32'hFFFF_FFFC);
     status_expected[2] = 1'b0;
-    check_status("order_error after clearing camera 2");
-    apb_write(TOP_STATUS_ADDRESS, 32'h0000_0008);
+    status_expected[3] = 1'b0;
+    check_status("order_error after clearing cameras 2 and 3");
+    apb_write(TOP_STATUS_ADDRESS, 32'h0000_0001);
     status_expected = '0;
-    check_status("order_error after clearing camera 3");
+    check_status("order_error after clearing camera 0");
   endtask
 
   // Register map through APB
@@ -1308,6 +1329,7 @@ module kpd_top_tb;
     logic [15:0] address;
     int lane;
     int entry;
+    int pause;
 
     // Identity and status
     apb_expect(TOP_ID_ADDRESS, TOP_ID_VALUE, "TOP_ID");
@@ -1354,6 +1376,23 @@ module kpd_top_tb;
     apply_config(1'b0);
     sink_ready_percent = 80;
     start_pass(10);
+
+    // Write lane registers in mid-image
+    // They take effect only at the next image's first step, so the source
+    // is held before the next left start of image until they are restored.
+    wait_beat(beat_count / 8, 4.0e6, "apb");
+    pause = source_next;
+    while (pause <= beat_count && !(beat_memory[pause][67] && !beat_memory[pause][64]))
+      pause++;
+    source_end = pause;
+    for (int l = 0; l < 8; l++)
+      for (int word = 0; word < 4; word++)
+        apb_write(lane_register_address(l, word), random_word());
+    check_registers(random_range(0, 7));
+    wait_source_done(4.0e6, "apb mid-image writes");
+    apply_config(1'b1);
+    note($sformatf("apb: lane registers written in mid-image and restored before beat %0d", pause - 1));
+    source_end = beat_count + 1;
     wait_beat(beat_count / 2, 4.0e6, "apb");
     for (int l = 0; l < 8; l++) begin
       apb_read(lane_register_address(l, LANE_STATUS_WORD), data);
@@ -1709,7 +1748,7 @@ module kpd_top_tb;
 
   // Both resets at their minimum lengths from a random start
   task automatic resets_both();
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       string what;
       real offset;
       what = $sformatf("both resets, round %0d", round);
