@@ -250,7 +250,7 @@ module kpd_lane #(
     .x0           (grid_x0[active_level]),
     .read_request (table_read),
     .read_index   (table_index),
-    .table_data   (table_data),
+    .table_data   (table_data[103:0]),
     .table_write  (table_write),
     .table_written (table_written),
     .consume      (centre_go),

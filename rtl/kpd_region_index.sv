@@ -15,7 +15,7 @@ module kpd_region_index (
   // Table port
   output logic         read_request,
   output logic [7:0]   read_index,
-  input  logic [127:0] table_data,
+  input  logic [103:0] table_data,
   input  logic         table_write,
   input  logic [7:0]   table_written,
 
@@ -46,7 +46,7 @@ module kpd_region_index (
   logic [10:0] first_column;
   logic [7:0]  first_band;
   logic [10:0] band_mask;
-  logic [10:0] shifted_offset;
+  logic [7:0]  shifted_offset;
 
   assign half_width = 10'd960 >> level;
   assign first_column = lane_side ? {1'b0, half_width} - 11'd1 : 11'd4;
@@ -62,7 +62,7 @@ module kpd_region_index (
   end
 
   assign band_mask = ~(11'h7ff << shift);
-  assign shifted_offset = column_offset >> shift;
+  assign shifted_offset = 8'(column_offset >> shift);
 
   // Centre sequence of the image
   always_ff @(posedge clk) begin
@@ -94,7 +94,7 @@ module kpd_region_index (
       end
     end
     band_step <= ((row_next + 11'd1) & band_mask) == 11'd0;
-    index <= row_base + shifted_offset[7:0];
+    index <= row_base + shifted_offset;
   end
 
   // Table reads
@@ -148,6 +148,6 @@ module kpd_region_index (
   );
 
   always_ff @(posedge entry_clk)
-    entry <= table_data[103:0];
+    entry <= table_data;
 
 endmodule
