@@ -498,19 +498,23 @@ Configuration
 
 The top issues one access at a time: ``cfg_valid`` is high for one cycle, and
 the next access waits for ``cfg_rvalid``. The lane answers every access,
-read or write, with exactly one ``cfg_rvalid`` pulse, within 16 cycles.
+read or write, with exactly one ``cfg_rvalid`` pulse, within 16 cycles
+(2 cycles at the pins for a register, about 5 for a table word).
 
 Throughput
 ~~~~~~~~~~
 
 The lane takes one step per column. A step whose column completes a centre
-takes 4 cycles (16 / ``SAMPLES_PER_CYCLE``); every other step takes one. A
-lane row of a W-pixel image therefore takes 8 one-cycle steps and W/2 - 3
-centre steps, 2W - 4 cycles, as long as beats are waiting and the record FIFO
-has more than K free entries. Rows 0 to 7 of an image have no centre and take
-one cycle per column. After the last row of an image the lane takes one more
-pass over the columns, at one cycle each, to decide the last centre row, and
-then sends the end-of-image record.
+takes 16 / ``SAMPLES_PER_CYCLE`` cycles (4 at the default); every other step
+takes one. A lane row of a W-pixel image therefore takes
+8 + (W/2 - 3) x 16 / ``SAMPLES_PER_CYCLE`` cycles, which is 2W - 4 at the
+default, as long as beats are waiting and the record FIFO has more than K
+free entries. Rows 0 to 7 of an image have no centre and take one cycle per
+column. After the last row of an image the lane takes one more pass over the
+scored columns, at one cycle each once the last centre has left the Harris
+pipeline, to decide the last centre row, and then sends the end-of-image
+record. A beat with ``pix_sof`` waits until every score of the previous image
+has been passed on, so an image boundary costs a few tens of cycles.
 
 Registers
 ---------
@@ -588,7 +592,10 @@ Lane word addresses (``cfg_addr``):
 
 Unlisted bits read as zero. Other word addresses read as zero and ignore
 writes. ``LANE_CTRL`` and ``GRID_Ln`` may be written at any time, and take
-effect at the next image's first step.
+effect when the next beat with ``pix_sof`` is taken. ``LANE_STATUS`` bit 8
+is set when a beat with ``pix_sof`` is taken and cleared when the image's
+end-of-image record is issued, so an image cut short by a reset of the source
+and not followed by a new start stays in progress.
 
 Region table writes
 ~~~~~~~~~~~~~~~~~~~
