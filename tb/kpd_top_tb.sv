@@ -1385,6 +1385,11 @@ module kpd_top_tb;
     while (pause <= beat_count && !(beat_memory[pause][67] && !beat_memory[pause][64]))
       pause++;
     source_end = pause;
+    for (int l = 0; l < 8; l++) begin
+      apb_read(lane_register_address(l, LANE_STATUS_WORD), data);
+      if (data[8] !== 1'b1 || data[2:0] !== 3'(l))
+        fail($sformatf("LANE_STATUS of lane %0d reads %h in mid-image", l, data));
+    end
     for (int l = 0; l < 8; l++)
       for (int word = 0; word < 4; word++)
         apb_write(lane_register_address(l, word), random_word());
@@ -1394,11 +1399,6 @@ module kpd_top_tb;
     note($sformatf("apb: lane registers written in mid-image and restored before beat %0d", pause - 1));
     source_end = beat_count + 1;
     wait_beat(beat_count / 2, 4.0e6, "apb");
-    for (int l = 0; l < 8; l++) begin
-      apb_read(lane_register_address(l, LANE_STATUS_WORD), data);
-      if (data[8] !== 1'b1 || data[2:0] !== 3'(l))
-        fail($sformatf("LANE_STATUS of lane %0d reads %h in mid-image", l, data));
-    end
     for (int l = 0; l < 8; l++) begin
       int read_back;
       read_back = 0;
