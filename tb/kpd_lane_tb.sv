@@ -1135,6 +1135,17 @@ module kpd_lane_tb;
     add_records(0, 1'b0, 1'b0);
     send_image(0, 0);
     wait_records(200000, "image with registers restored");
+
+    // A reset in mid-image leaves no image in progress
+    add_records(0, 1'b1, 1'b0);
+    send_beats(image_first_beat[0], image_beats[0] / 2, 0);
+    cfg_read_word(LANE_STATUS, word);
+    if (word[8] != 1'b1)
+      report_error($sformatf("LANE_STATUS reads %08h in mid-image before the reset", word));
+    apply_reset(RESET_CYCLES, 1'b0);
+    cfg_read_word(LANE_STATUS, word);
+    if (word != {29'd0, lane_id})
+      report_error($sformatf("LANE_STATUS reads %08h after a reset in mid-image", word));
     settle(2000);
   endtask
 
@@ -1258,16 +1269,18 @@ module kpd_lane_tb;
     settle(2000);
   endtask
 
-  task automatic run_case(string name, int gap_percent, bit measure, bit print_figure);
+  // Send the case's images a number of times back to back
+  task automatic run_case(string name, int passes, int gap_percent, bit measure, bit print_figure);
     start_run(name);
     load_config(1'b1, 0);
     note($sformatf("cycle %0d: configuration loaded", cycle));
     credit_cycles.delete();
-    for (int image = 0; image < image_count; image++) begin
-      add_records(image, 1'b0, 1'b0);
-      send_image(image, gap_percent);
-      note($sformatf("cycle %0d: image %0d sent", cycle, image));
-    end
+    for (int pass = 0; pass < passes; pass++)
+      for (int image = 0; image < image_count; image++) begin
+        add_records(image, 1'b0, 1'b0);
+        send_image(image, gap_percent);
+        note($sformatf("cycle %0d: image %0d sent", cycle, image));
+      end
     wait_records(200000, "records");
     settle(2000);
     if (measure) begin
@@ -1289,10 +1302,10 @@ module kpd_lane_tb;
     cfg_idle();
 
     case (test_name)
-      "throughput": run_case("seam_pair_2", 0, 1'b1, 1'b1);
-      "seam_pair": run_case("seam_pair_3", 0, 1'b1, 1'b0);
-      "basic_left": run_case("basic_left", 5, 1'b0, 1'b0);
-      "basic_right": run_case("basic_right", 5, 1'b0, 1'b0);
+      "throughput": run_case("seam_pair_2", 1, 0, 1'b1, 1'b1);
+      "seam_pair": run_case("seam_pair_3", 1, 0, 1'b1, 1'b0);
+      "basic_left": run_case("basic_left", 2, 5, 1'b0, 1'b0);
+      "basic_right": run_case("basic_right", 2, 5, 1'b0, 1'b0);
       "levels": run_levels();
       "dense": run_dense();
       "table": run_table();
