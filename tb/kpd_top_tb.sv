@@ -1802,11 +1802,16 @@ module kpd_top_tb;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0)
       random_state = 1;
+    // Set the watchdog near 2.5 times the run's length
     case (test_name)
-      "workload": watchdog_ns = 400.0e3;
-      "frameset": watchdog_ns = 400.0e3;
-      "backpressure": watchdog_ns = 400.0e3;
-      default: watchdog_ns = 300.0e3;
+      "workload": watchdog_ns = 150.0e3;
+      "frameset": watchdog_ns = 220.0e3;
+      "seam": watchdog_ns = 250.0e3;
+      "backpressure": watchdog_ns = 110.0e3;
+      "order_error": watchdog_ns = 130.0e3;
+      "apb": watchdog_ns = 90.0e3;
+      "timeout": watchdog_ns = 80.0e3;
+      default: watchdog_ns = 150.0e3;
     endcase
     note($sformatf("run %s%s seed %0d, clk %0.3f ns, pclk %0.3f ns", test_name,
                    pick(group_name == "", "", {" ", group_name}), seed, clk_period_ns, pclk_period_ns));
