@@ -1,0 +1,150 @@
+# Hirson-KPD build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Flow runs share the machine, so the thread count is fixed
+NUM_CORES := 6
+
+# Cells that the flow must not choose. Synthesis also keeps to RVT and plain
+# flip-flops; repair may use SLVT, and sizes the scan flip-flops and clock gates.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+KPD_ROOT := $(CURDIR)
+include flow/rtl.mk
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) FLOW_VARIANT=base
+
+.PHONY: all
+all: lane-place lane-views top-grt
+
+# ---------------------------------------------------------------------------
+# Lane flow
+
+LANE_WORK ?= $(CURDIR)/build/lane
+LANE_RESULTS = $(LANE_WORK)/results/asap7/kpd_lane/base
+LANE_CONFIG = $(CURDIR)/flow/lane/config.mk
+LANE_RTL = $(or $(KPD_LANE_RTL),$(call KPD_RTL,designs/lane.json))
+LANE_FLOW_FILES = $(LANE_CONFIG) flow/common.mk $(wildcard flow/lib/*.tcl) $(wildcard flow/lane/*.tcl) constraints/kpd_lane.sdc
+ORFS_LANE = $(ORFS) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK)
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-views
+lane-synth: $(LANE_RESULTS)/1_synth.odb
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+lane-place: $(LANE_RESULTS)/3_place.odb
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+
+$(LANE_RESULTS)/1_synth.odb: $(LANE_RTL) $(LANE_CONFIG) flow/common.mk constraints/kpd_lane.sdc
+	$(ORFS_LANE) clean_synth
+	$(ORFS_LANE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+$(LANE_WORK)/outline.mk: $(LANE_RESULTS)/1_synth.odb flow/lane/outline.tcl
+	KPD_SYNTH_ODB=$< KPD_OUTLINE=$@ openroad -no_init -exit -threads 1 flow/lane/outline.tcl
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_WORK)/outline.mk $(LANE_FLOW_FILES)
+	$(ORFS_LANE) clean_floorplan clean_place clean_cts
+	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" floorplan
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb
+	$(ORFS_LANE) clean_place clean_cts
+	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" place
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb
+	$(ORFS_LANE) clean_cts
+	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" cts
+
+# Abstract views of the lane, one session a corner
+LANE_VIEW_STAGE ?= 3_place
+LANE_VIEWS = $(LANE_WORK)/views
+LANE_VIEW_TREE = $(if $(filter 3_place,$(LANE_VIEW_STAGE)),0,1)
+
+lane-views: $(LANE_VIEWS)/kpd_lane_slow.lib $(LANE_VIEWS)/kpd_lane_fast.lib
+
+$(LANE_VIEWS)/kpd_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/lib/views.tcl
+	mkdir -p $(LANE_VIEWS)
+	KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(LANE_VIEWS) KPD_VIEW_TREE=$(LANE_VIEW_TREE) \
+	  KPD_SDC=$(CURDIR)/constraints/kpd_lane.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  KPD_VIEW_LIBS="$$($(ORFS_LANE) print-$(shell echo $* | tr a-z A-Z)_LIB_FILES | sed 's/^[A-Z_]*: //')" \
+	  openroad -no_init -exit -threads $(NUM_CORES) flow/lib/views.tcl
+
+$(LANE_VIEWS)/kpd_lane.lef: $(LANE_VIEWS)/kpd_lane_slow.lib
+
+# ---------------------------------------------------------------------------
+# Top flow
+
+TOP_WORK ?= $(CURDIR)/build/top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/kpd_top/base
+TOP_CONFIG = $(CURDIR)/flow/top/config.mk
+TOP_RTL = $(or $(KPD_TOP_RTL),$(call KPD_RTL,design.json))
+TOP_FLOW_FILES = $(TOP_CONFIG) flow/common.mk $(wildcard flow/lib/*.tcl) $(wildcard flow/top/*.tcl) constraints/kpd_top.sdc
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) KPD_LANE_VIEWS=$(LANE_VIEWS)
+
+.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt
+top-netlist: $(TOP_RESULTS)/1_2_yosys.v
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) $(TOP_CONFIG) flow/common.mk constraints/kpd_top.sdc
+	$(ORFS_TOP) clean_synth
+	$(ORFS_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $@
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(LANE_VIEWS)/kpd_lane.lef
+	$(ORFS_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+$(TOP_WORK)/outline.mk: $(LANE_VIEWS)/kpd_lane.lef flow/top/outline.tcl
+	mkdir -p $(TOP_WORK)
+	KPD_LANE_LEF=$< KPD_OUTLINE=$@ tclsh flow/top/outline.tcl
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/outline.mk $(TOP_FLOW_FILES) $(LANE_VIEWS)/kpd_lane_slow.lib $(LANE_VIEWS)/kpd_lane_fast.lib
+	$(ORFS_TOP) clean_floorplan clean_place clean_cts clean_route
+	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(ORFS_TOP) clean_place clean_cts clean_route
+	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" place
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
+	$(ORFS_TOP) clean_cts clean_route
+	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(ORFS_TOP) clean_route
+	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" grt
+
+# ---------------------------------------------------------------------------
+# Checks
+
+# Floorplan and scan targets of the placed lane
+LANE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y IO_PLACER_V
+
+.PHONY: lane-check
+lane-check: $(LANE_RESULTS)/3_place.odb
+	KPD_LEVEL=lane KPD_PLACED=$< KPD_SYNTH=$(LANE_RESULTS)/1_synth.odb \
+	  KPD_SETTINGS="$$($(ORFS_LANE) $(addprefix print-,$(LANE_SETTINGS)))" \
+	  openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
+
+# SLVT share of the placed lane
+.PHONY: lane-slvt
+lane-slvt: $(LANE_RESULTS)/3_place.odb
+	KPD_ODB=$< openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
+
+# Early sign-off: constraints and taps before routing
+.PHONY: lane-early top-early
+lane-early: $(LANE_RESULTS)/3_place.odb
+	signoff run signoff/lane.toml --early $<
+
+top-early: $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/top.toml --early $<
+
+# Continuous integration: the lane through placement with its checks, and
+# the early sign-off of both levels
+.PHONY: ci-flow
+ci-flow: lane-place lane-check lane-slvt lane-early top-early

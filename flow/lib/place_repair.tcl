@@ -1,0 +1,3 @@
+# Placement timing repair
+
+repair_timing_helper -setup

@@ -1,0 +1,24 @@
+# Abstract views
+
+# One corner per session: with several loaded, write_timing_model gives every
+# view the slow clock-to-output.
+set corner $::env(KPD_VIEW_CORNER)
+foreach library $::env(KPD_VIEW_LIBS) {
+  read_liberty $library
+}
+read_db $::env(KPD_VIEW_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Constraints without the driving cell, which the model would add to every arc
+set ::env(KPD_VIEWS) 1
+set ::clock_tree_built $::env(KPD_VIEW_TREE)
+read_sdc $::env(KPD_SDC)
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set name [[ord::get_db_block] getName]
+write_timing_model -library_name ${name}_$corner -cell_name $name $::env(KPD_VIEW_DIR)/${name}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(KPD_VIEW_DIR)/$name.lef
+}
+utl::info FLW 960 "wrote the $corner view of $name from $::env(KPD_VIEW_ODB)"
