@@ -63,13 +63,17 @@ LANE_VIEW_STAGE ?= 3_place
 LANE_VIEWS = $(LANE_WORK)/views
 LANE_VIEW_TREE = $(if $(filter 3_place,$(LANE_VIEW_STAGE)),0,1)
 
-lane-views: $(LANE_VIEWS)/kpd_lane_slow.lib $(LANE_VIEWS)/kpd_lane_fast.lib
+VIEW_LIBS_slow = SLOW_LIB_FILES
+VIEW_LIBS_fast = FAST_LIB_FILES
+VIEW_LIBS_typical = TC_NLDM_LIB_FILES ADDITIONAL_LIBS
+
+lane-views: $(LANE_VIEWS)/kpd_lane_slow.lib $(LANE_VIEWS)/kpd_lane_fast.lib $(LANE_VIEWS)/kpd_lane_typical.lib
 
 $(LANE_VIEWS)/kpd_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/lib/views.tcl
 	mkdir -p $(LANE_VIEWS)
 	KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(LANE_VIEWS) KPD_VIEW_TREE=$(LANE_VIEW_TREE) \
 	  KPD_SDC=$(CURDIR)/constraints/kpd_lane.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  KPD_VIEW_LIBS="$$($(ORFS_LANE) print-$(shell echo $* | tr a-z A-Z)_LIB_FILES | sed 's/^[A-Z_]*: //')" \
+	  KPD_VIEW_LIBS="$$($(ORFS_LANE) $(addprefix print-,$(VIEW_LIBS_$*)) | sed 's/^[A-Z_]*: //')" \
 	  openroad -no_init -exit -threads $(NUM_CORES) flow/lib/views.tcl
 
 $(LANE_VIEWS)/kpd_lane.lef: $(LANE_VIEWS)/kpd_lane_slow.lib
@@ -92,7 +96,7 @@ top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) $(TOP_CONFIG) flow/common.mk constraints/kpd_top.sdc
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) $(TOP_CONFIG) flow/common.mk flow/top/synth.tcl constraints/kpd_top.sdc
 	$(ORFS_TOP) clean_synth
 	$(ORFS_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $@
 

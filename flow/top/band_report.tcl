@@ -1,0 +1,52 @@
+# Band crossing report
+
+# Counts the global-route guides that cross the vertical line through the
+# die centre inside the band, by layer, against the tracks the band holds.
+source $::env(KPD_SETUP)
+
+read_db $::env(KPD_GRT_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+lassign [kpd_band_span] low high
+set band_low [expr {round($low * $dbu)}]
+set band_high [expr {round($high * $dbu)}]
+
+# Guides that cross the centre line within the band
+set crossing {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set layers {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {[$box xMin] < $centre && [$box xMax] > $centre && [$box yMax] > $band_low && [$box yMin] < $band_high} {
+      dict set layers [[$guide getLayer] getName] 1
+    }
+  }
+  foreach layer [dict keys $layers] {
+    dict lappend crossing $layer [$net getName]
+  }
+}
+
+# Tracks across the band height on each horizontal layer
+set total 0
+set tracks_total 0
+foreach layer {M2 M4 M6} {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks 0
+  foreach y [$grid getGridY] {
+    if {$y > $band_low && $y < $band_high} {
+      incr tracks
+    }
+  }
+  set used [expr {[dict exists $crossing $layer] ? [llength [dict get $crossing $layer]] : 0}]
+  puts [format "band_report: %s %4d nets cross the band centre, %4d tracks, %5.1f%%" $layer $used $tracks [expr {100.0 * $used / $tracks}]]
+  incr total $used
+  if {$layer ne "M2"} {
+    incr tracks_total $tracks
+  }
+}
+puts [format "band_report: %d nets cross the band centre against %d tracks on M4 and M6" $total $tracks_total]

@@ -1,0 +1,39 @@
+# Top flow settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = kpd_top
+export DESIGN_NICKNAME = kpd_top
+KPD_BLOCK = $(KPD_ROOT)/flow/top
+
+# Lane views, written from the lane's own database
+KPD_LANE_VIEWS ?= $(KPD_ROOT)/build/lane/views
+export ADDITIONAL_LEFS += $(KPD_LANE_VIEWS)/kpd_lane.lef
+export SLOW_LIB_FILES += $(KPD_LANE_VIEWS)/kpd_lane_slow.lib
+export FAST_LIB_FILES += $(KPD_LANE_VIEWS)/kpd_lane_fast.lib
+
+# Synthesis
+KPD_TOP_RTL ?= $(call KPD_RTL,design.json)
+export VERILOG_FILES = $(KPD_TOP_RTL)
+export SYNTH_BLACKBOXES = kpd_lane
+export SYNTH_CANONICALIZE_TCL = $(KPD_BLOCK)/synth.tcl
+export SDC_FILE = $(KPD_ROOT)/constraints/kpd_top.sdc
+export KPD_SDC = $(SDC_FILE)
+
+# Floorplan: the outline comes from the lane's
+-include $(WORK_HOME)/outline.mk
+export KPD_SETUP = $(KPD_BLOCK)/setup.tcl
+export POST_FLOORPLAN_TCL = $(KPD_BLOCK)/floorplan.tcl
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.27
+export PDN_TCL = $(KPD_BLOCK)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KPD_BLOCK)/scan.tcl
+export PLACE_DENSITY = 0.60
+
+# Clock tree
+export PRE_CTS_TCL = $(KPD_BLOCK)/clock.tcl

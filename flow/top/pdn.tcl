@@ -1,0 +1,30 @@
+# Top power grid
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails for the band and channel cells, M7 straps over the whole die
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+
+# M8 and M9 straps under the bumps, 50 um apart for each supply
+# VDD bumps sit at (25 + 50i, 25 + 50j) and VSS bumps 25 um further on in both directions.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 24.2
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 24.2
+
+# Vias
+# Cuts between M6 and M7 and between M8 and M9 are spread to meet the
+# deck's via spacing, which pdngen's default arrays break.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Lane pins on M6 meet the M7 straps
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells kpd_lane -halo {0 0 0 0}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}

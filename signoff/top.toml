@@ -1,0 +1,94 @@
+include = "signoff/top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/top/results/asap7/kpd_top/base/1_2_yosys.v"
+odb = "build/top/results/asap7/kpd_top/base/6_final.odb"
+gds = "build/top/results/asap7/kpd_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kpd_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kpd_top.sdc"]
+
+[[macro]]
+name = "kpd_lane"
+lef = "build/lane/views/kpd_lane.lef"
+gds = "build/lane/results/asap7/kpd_lane/base/6_final.gds"
+lib = { slow = "build/lane/views/kpd_lane_slow.lib", typical = "build/lane/views/kpd_lane_typical.lib", fast = "build/lane/views/kpd_lane_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# Shift mode keeps the functional budgets on the functional ports
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement, through the lanes' own chains"
+
+# Bumps on the M9 straps: VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um
+[power]
+sources.VDD = [
+  ["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0],
+  ["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0], ["M9", 75.0, 175.0],
+  ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0], ["M9", 125.0, 175.0],
+  ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0], ["M9", 175.0, 175.0],
+  ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0], ["M9", 225.0, 175.0],
+  ["M9", 275.0, 25.0], ["M9", 275.0, 75.0], ["M9", 275.0, 125.0], ["M9", 275.0, 175.0],
+  ["M9", 325.0, 25.0], ["M9", 325.0, 75.0], ["M9", 325.0, 125.0], ["M9", 325.0, 175.0],
+  ["M9", 375.0, 25.0], ["M9", 375.0, 75.0], ["M9", 375.0, 125.0], ["M9", 375.0, 175.0],
+  ["M9", 425.0, 25.0], ["M9", 425.0, 75.0], ["M9", 425.0, 125.0], ["M9", 425.0, 175.0],
+  ["M9", 475.0, 25.0], ["M9", 475.0, 75.0], ["M9", 475.0, 125.0], ["M9", 475.0, 175.0],
+  ["M9", 525.0, 25.0], ["M9", 525.0, 75.0], ["M9", 525.0, 125.0], ["M9", 525.0, 175.0],
+  ["M9", 575.0, 25.0], ["M9", 575.0, 75.0], ["M9", 575.0, 125.0], ["M9", 575.0, 175.0],
+  ["M9", 625.0, 25.0], ["M9", 625.0, 75.0], ["M9", 625.0, 125.0], ["M9", 625.0, 175.0],
+  ["M9", 675.0, 25.0], ["M9", 675.0, 75.0], ["M9", 675.0, 125.0], ["M9", 675.0, 175.0],
+  ["M9", 725.0, 25.0], ["M9", 725.0, 75.0], ["M9", 725.0, 125.0], ["M9", 725.0, 175.0],
+  ["M9", 775.0, 25.0], ["M9", 775.0, 75.0], ["M9", 775.0, 125.0], ["M9", 775.0, 175.0],
+  ["M9", 825.0, 25.0], ["M9", 825.0, 75.0], ["M9", 825.0, 125.0], ["M9", 825.0, 175.0],
+  ["M9", 875.0, 25.0], ["M9", 875.0, 75.0], ["M9", 875.0, 125.0], ["M9", 875.0, 175.0],
+  ["M9", 925.0, 25.0], ["M9", 925.0, 75.0], ["M9", 925.0, 125.0], ["M9", 925.0, 175.0],
+]
+sources.VSS = [
+  ["M9", 50.0, 50.0], ["M9", 50.0, 100.0], ["M9", 50.0, 150.0], ["M9", 100.0, 50.0],
+  ["M9", 100.0, 100.0], ["M9", 100.0, 150.0], ["M9", 150.0, 50.0], ["M9", 150.0, 100.0],
+  ["M9", 150.0, 150.0], ["M9", 200.0, 50.0], ["M9", 200.0, 100.0], ["M9", 200.0, 150.0],
+  ["M9", 250.0, 50.0], ["M9", 250.0, 100.0], ["M9", 250.0, 150.0], ["M9", 300.0, 50.0],
+  ["M9", 300.0, 100.0], ["M9", 300.0, 150.0], ["M9", 350.0, 50.0], ["M9", 350.0, 100.0],
+  ["M9", 350.0, 150.0], ["M9", 400.0, 50.0], ["M9", 400.0, 100.0], ["M9", 400.0, 150.0],
+  ["M9", 450.0, 50.0], ["M9", 450.0, 100.0], ["M9", 450.0, 150.0], ["M9", 500.0, 50.0],
+  ["M9", 500.0, 100.0], ["M9", 500.0, 150.0], ["M9", 550.0, 50.0], ["M9", 550.0, 100.0],
+  ["M9", 550.0, 150.0], ["M9", 600.0, 50.0], ["M9", 600.0, 100.0], ["M9", 600.0, 150.0],
+  ["M9", 650.0, 50.0], ["M9", 650.0, 100.0], ["M9", 650.0, 150.0], ["M9", 700.0, 50.0],
+  ["M9", 700.0, 100.0], ["M9", 700.0, 150.0], ["M9", 750.0, 50.0], ["M9", 750.0, 100.0],
+  ["M9", 750.0, 150.0], ["M9", 800.0, 50.0], ["M9", 800.0, 100.0], ["M9", 800.0, 150.0],
+  ["M9", 850.0, 50.0], ["M9", 850.0, 100.0], ["M9", 850.0, 150.0], ["M9", 900.0, 50.0],
+  ["M9", 900.0, 100.0], ["M9", 900.0, 150.0],
+]
