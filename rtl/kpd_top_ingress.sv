@@ -41,12 +41,12 @@ module kpd_top_ingress (
     if (core_rst) begin
       accept_valid <= 1'b0;
     end else begin
-      accept_valid <= s_axis_tvalid & ready;
+      accept_valid <= s_axis_tvalid & s_axis_tready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s_axis_tvalid && ready) begin
+    if (s_axis_tvalid && s_axis_tready) begin
       accept_data <= s_axis_tdata;
       accept_dest <= s_axis_tdest;
       accept_user <= s_axis_tuser;
@@ -152,8 +152,10 @@ module kpd_top_ingress (
     assign credit_enough[lane] = credit[lane] >= need;
   end
 
+  // Clear ready from the synchronizer as well, because after a reset with
+  // clk stopped the registered resets assert only as clk restarts.
   always_ff @(posedge clk) begin
-    if (credit_rst) begin
+    if (credit_rst || core_rst_async) begin
       ready <= 1'b0;
     end else begin
       ready <= &credit_enough;
