@@ -89,6 +89,7 @@
   "spec": "doc/interface.rst",
   "model": "model/kpd_model.py",
   "macros": [
+    "kpd_lane",
     "fakeram_256x64",
     "fakeram_256x128"
   ],
