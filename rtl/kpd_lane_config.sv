@@ -79,8 +79,10 @@ module kpd_lane_config (
           x0[l] <= cfg_wdata[30:20];
         end
       end
-      if (table_access && cfg_addr[1:0] != 2'd3)
-        staging[32 * cfg_addr[1:0] +: 32] <= cfg_wdata;
+      for (int w = 0; w < 3; w++) begin
+        if (table_access && cfg_addr[1:0] == 2'(w))
+          staging[32 * w +: 32] <= cfg_wdata;
+      end
     end
   end
 

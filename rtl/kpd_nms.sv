@@ -180,7 +180,10 @@ module kpd_nms (
     if (item_valid) begin
       centre_current <= centre_word;
       above_current <= above_word;
-      below_word[8*slot +: 8] <= item_score;
+      for (int column = 0; column < 8; column++) begin
+        if (slot == 3'(column))
+          below_word[8 * column +: 8] <= item_score;
+      end
     end
   end
 
