@@ -56,7 +56,8 @@
       "+test=table",
       "+test=registers",
       "+test=reset",
-      "+test=abort"
+      "+test=abort",
+      "+test=near"
     ]
   },
   "spec": "doc/interface.rst",

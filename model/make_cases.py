@@ -362,15 +362,20 @@ def check_abort_margin(image):
         raise AssertionError("aborted image has no records to check")
 
 
-def write_lane_case(name, lane_id, beats, writes, records, complete_images, cycles):
+def write_lane_case(name, lane_id, beats, writes, records, complete_images, cycles, update=None):
+    meta = [lane_id, len(beats), len(records), complete_images, cycles]
     files = {
         "beats": write_hex(OUT / ("lane_%s_beats.hex" % name), 80, [lane_beat_word(b) for b in beats]),
         "config": write_hex(OUT / ("lane_%s_config.hex" % name), 44,
                             [address << 32 | data for address, data in writes]),
         "records": write_hex(OUT / ("lane_%s_records.hex" % name), 64, records),
-        "meta": write_hex(OUT / ("lane_%s_meta.hex" % name), 32,
-                          [lane_id, len(beats), len(records), complete_images, cycles]),
     }
+    if update is not None:
+        pause, update_writes = update
+        meta.append(pause)
+        files["update"] = write_hex(OUT / ("lane_%s_update.hex" % name), 44,
+                                    [address << 32 | data for address, data in update_writes])
+    files["meta"] = write_hex(OUT / ("lane_%s_meta.hex" % name), 32, meta)
     ends = sum(1 for r in records if r >> 3 & 1)
     print("lane %-12s lane %d: %5d beats, %4d records (%d end), %4d writes, %6d bytes"
           % (name, lane_id, len(beats), len(records), ends, len(writes), sum(files.values())))
@@ -394,6 +399,148 @@ def grid_for(rng, level, shift):
     base = int(rng.integers(0, 256))
     x0 = int(rng.integers(0, 1 << shift))
     return km.encode_grid(base, columns + int(rng.integers(0, 3)), shift, x0)
+
+
+# Near-threshold cases
+
+JACOBIAN_EXTREMES = [-128, -127, -65, -64, -1, 0, 1, 63, 64, 127]
+
+
+def noise_bands(rng, height, width, amplitudes, band):
+    # Uniform noise on a flat level, its amplitude changing every band columns
+    image = np.full((height, width), float(rng.integers(100, 156)))
+    for start in range(0, width, band):
+        amplitude = amplitudes[(start // band) % len(amplitudes)]
+        stop = min(start + band, width)
+        image[:, start:stop] += rng.integers(-amplitude, amplitude + 1, (height, stop - start))
+    return image
+
+
+def near_entry(rng, threshold_high):
+    # Offsets take every 4-bit code, so +-4 and the clamped codes all occur
+    shape = rng.choice(["circle", "reverse", "ellipse", "clamp", "codes", "codes"])
+    if shape == "codes":
+        offsets = [(int(rng.integers(-8, 8)), int(rng.integers(-8, 8))) for _ in range(8)]
+    else:
+        offsets = ring_offsets(rng, shape)
+    kind = rng.integers(0, 3)
+    if kind == 0:
+        jacobian = [0, 0, 0, 0]
+    elif kind == 1:
+        jacobian = [int(rng.choice(JACOBIAN_EXTREMES)) for _ in range(4)]
+    else:
+        jacobian = [64 + int(rng.integers(-6, 7)), int(rng.integers(-6, 7)),
+                    int(rng.integers(-6, 7)), 64 + int(rng.integers(-6, 7))]
+    return km.encode_entry(offsets, jacobian, int(rng.integers(0, threshold_high + 1)))
+
+
+def lane_pixels(top, lane_id):
+    # Rows of the one image that a lane receives
+    rows = []
+    row = []
+    for data, sof, eol, eoi, seam, level in top.lane_beats[lane_id]:
+        pixels = [(data >> (8 * i)) & 0xFF for i in range(8)]
+        if seam:
+            pixels = pixels[3:] if lane_id & 1 else pixels[:km.SEAM_PIXELS]
+        row.extend(pixels)
+        if eol:
+            rows.append(row)
+            row = []
+    return np.array(rows, dtype=np.uint8)
+
+
+def switched_records(lane_id, level, pixels, before, after, switch_row, stale_first=False):
+    # Records of one complete image whose table changes once the centres of
+    # rows up to switch_row - 4 are done. With stale_first, the first centre
+    # after the change still uses the old entry, as a lane that missed the
+    # write to its fetched entry would.
+    geometry = km.lane_geometry(lane_id, level)
+    height = pixels.shape[0]
+    x_first = geometry["x_first"]
+    results = [km.detect(pixels, x_first, level, registers.config(), geometry["scored"],
+                         geometry["recorded"], height=height) for registers in (before, after)]
+    scores = results[1].scores.copy()
+    scores[:switch_row - 3] = results[0].scores[:switch_row - 3]
+    if stale_first:
+        u = geometry["scored"][0] - x_first
+        scores[switch_row - 3, u] = results[0].scores[switch_row - 3, u]
+    keep, decided = km.suppress(scores, np.ones_like(scores, dtype=bool))
+    columns_x = np.arange(pixels.shape[1]) + x_first
+    in_range = (columns_x >= geometry["recorded"][0]) & (columns_x <= geometry["recorded"][1])
+    grid = after.config().grids[level]
+    records = [km.keypoint_record(lane_id, level, int(u + x_first), int(y), int(scores[y, u]),
+                                  int(km.region_index(u + x_first, y, grid)))
+               for y, u in zip(*np.nonzero(keep & decided & in_range[None, :]))]
+    return records + [km.end_record(lane_id, level, height)]
+
+
+def score_spread(records):
+    scores = [record >> 29 & 0xFF for record in records if not record >> 3 & 1]
+    return sum(1 for score in scores if 1 < score < 255), len(scores)
+
+
+def near_low(rng):
+    # Lane 6, level 2: small noise and thresholds 0 to 6 put most ring
+    # samples within a few levels of their limit. After row 10 the lane is
+    # paused and the entry of centre (4, 7), which it has already fetched,
+    # is rewritten, so the first centre after the pause must use the new one.
+    lane_id = 6
+    level = 2
+    switch_row = 10
+    for attempt in range(50):
+        image = noise_bands(rng, 16, 480, (2, 3, 5, 8, 12, 20, 40), 24)
+        table = [near_entry(rng, 6) for _ in range(256)]
+        grids = [0, 0, km.encode_grid(int(rng.integers(0, 256)), 37, 0, int(rng.integers(0, 8)))]
+        ctrl = 0x0300 | int(rng.integers(0, 8))
+        camera = Camera(3, [(level, finish(image))], ctrl, grids, table)
+        beats, _ = interleave({3: camera_steps(3, camera.images)})
+        top, lanes, writes = run_top([camera], beats)
+        lane = lanes[lane_id]
+        pixels = lane_pixels(top, lane_id)
+        before = km.LaneRegisters(lane_id)
+        for address, data in writes[lane_id]:
+            before.write(address, data)
+        if switched_records(lane_id, level, pixels, before, before, switch_row) != lane.records():
+            raise AssertionError("near_low: switched records differ from the lane model")
+
+        # Replace the fetched entry with one of another threshold and ring
+        entry = int(km.region_index(4, switch_row - 3, grids[level]))
+        replacement = km.encode_entry([CIRCLE[(k + 3) % 16] for k in range(8)], [64, 0, 0, 64],
+                                      0 if (table[entry] >> 96 & 0xFF) > 3 else 200)
+        update = [(km.TABLE_WORD + 4 * entry + word, data)
+                  for word, data in enumerate(km.entry_words(replacement))]
+        after = km.LaneRegisters(lane_id)
+        for address, data in writes[lane_id] + update:
+            after.write(address, data)
+        records = switched_records(lane_id, level, pixels, before, after, switch_row)
+        stale = switched_records(lane_id, level, pixels, before, after, switch_row, stale_first=True)
+        if records != stale:
+            break
+    else:
+        raise AssertionError("near_low: no image tells the rewritten entry from the fetched one")
+    pause = (switch_row + 1) * (km.beats_per_row(level) + 1)
+    spread, count = score_spread(records)
+    print("near_low: entry %d rewritten after row %d, %d of %d scores inside 2 to 254, attempt %d"
+          % (entry, switch_row, spread, count, attempt))
+    write_lane_case("near_low", lane_id, top.lane_beats[lane_id], writes[lane_id], records, 1,
+                    km.step_cycles(level, 16), update=(pause, update))
+
+
+def near_high(rng):
+    # Lane 1, level 2: full-range noise, edges and extreme Jacobians give
+    # large responses, and a large SCORE_SHIFT keeps their high bits in the
+    # scores
+    lane_id = 1
+    level = 2
+    image = noise_bands(rng, 14, 480, (127, 60, 30, 127, 90), 16)
+    scatter(rng, image, 30)
+    table = [near_entry(rng, 24) for _ in range(256)]
+    grids = [0, 0, km.encode_grid(int(rng.integers(0, 256)), 23, 1, int(rng.integers(0, 2)))]
+    ctrl = 0x0A04
+    camera = Camera(0, [(level, finish(image))], ctrl, grids, table)
+    top, lanes = lane_case_from_camera("near_high", lane_id, camera)
+    spread, count = score_spread(lanes[lane_id].records())
+    print("near_high: %d of %d scores inside 2 to 254" % (spread, count))
 
 
 # Lane cases
@@ -481,6 +628,11 @@ def lane_cases():
         cycles = km.step_cycles(0, 24)
         write_lane_case("seam_pair_%d" % lane_id, lane_id, top.lane_beats[lane_id], writes[lane_id],
                         lane.records(), 1, cycles)
+
+    # near_low and near_high: ring samples close to their limits, large responses
+    near = np.random.default_rng(7303)
+    near_low(near)
+    near_high(near)
 
 
 # Top cases

@@ -89,10 +89,13 @@ module kpd_lane_tb;
   // Case files
   logic [79:0] beat_file [0:BEAT_DEPTH-1];
   logic [43:0] config_file [0:CONFIG_DEPTH-1];
+  logic [43:0] update_file [0:CONFIG_DEPTH-1];
   logic [63:0] record_file [0:RECORD_DEPTH-1];
   logic [31:0] meta_file [0:META_DEPTH-1];
   int          beat_count = 0;
   int          config_count = 0;
+  int          update_count = 0;
+  int          update_beat = 0;
   int          record_count = 0;
   int          meta_count = 0;
   logic [2:0]  case_lane = 3'd0;
@@ -548,6 +551,23 @@ module kpd_lane_tb;
       report_error("case meta does not match its beats and records");
       finish_run();
       return;
+    end
+
+    // Writes for the pause after beat word 5, when the case has one
+    update_beat = (meta_count >= 6) ? int'(meta_file[6]) : 0;
+    update_count = 0;
+    if (update_beat > 0) begin
+      foreach (update_file[i])
+        update_file[i] = '0;
+      update_file[0] = '1;
+      $readmemh({prefix, "_update.hex"}, update_file);
+      update_count = int'(update_file[0]);
+      if (update_beat >= beat_count || update_count <= 0 || update_count >= CONFIG_DEPTH) begin
+        report_error($sformatf("case %s has a pause after beat %0d of %0d with %0d writes",
+                               name, update_beat, beat_count, update_count));
+        finish_run();
+        return;
+      end
     end
 
     // Take the register and table content that the case loads
@@ -1269,6 +1289,40 @@ module kpd_lane_tb;
     settle(2000);
   endtask
 
+  // Send each near-threshold case once, pausing the lane where the case
+  // asks and applying its table writes while no step is under way
+  task automatic run_near();
+    string names [2] = '{"near_low", "near_high"};
+    int wait_start;
+    foreach (names[n]) begin
+      start_run(names[n]);
+      load_config(1'b1, 0);
+      note($sformatf("cycle %0d: configuration loaded", cycle));
+      for (int image = 0; image < image_count; image++)
+        add_records(image, 1'b0, 1'b0);
+      if (update_beat > 0) begin
+        send_beats(1, update_beat, 10);
+
+        // Let the lane take every beat and finish its steps
+        wait_start = cycle;
+        while (pix_credits != PIX_CREDITS && cycle - wait_start < 2000)
+          @(negedge clk);
+        if (pix_credits != PIX_CREDITS)
+          report_error($sformatf("only %0d pixel credits came back in the pause", pix_credits));
+        repeat (300)
+          @(negedge clk);
+        for (int i = 1; i <= update_count; i++)
+          cfg_write_word(update_file[i][43:32], update_file[i][31:0]);
+        note($sformatf("cycle %0d: paused after beat %0d, %0d table writes applied", cycle, update_beat,
+                       update_count));
+        send_beats(1 + update_beat, beat_count - update_beat, 10);
+      end else
+        send_beats(1, beat_count, 10);
+      wait_records(200000, names[n]);
+      settle(500);
+    end
+  endtask
+
   // Send the case's images a number of times back to back
   task automatic run_case(string name, int passes, int gap_percent, bit measure, bit print_figure);
     start_run(name);
@@ -1312,6 +1366,7 @@ module kpd_lane_tb;
       "registers": run_registers();
       "reset": run_reset();
       "abort": run_abort();
+      "near": run_near();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
