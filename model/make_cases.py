@@ -417,10 +417,13 @@ def noise_bands(rng, height, width, amplitudes, band):
 
 
 def near_entry(rng, threshold_high):
-    # Offsets take every 4-bit code, so +-4 and the clamped codes all occur
-    shape = rng.choice(["circle", "reverse", "ellipse", "clamp", "codes", "codes"])
+    # Offsets take every 4-bit code, so +-4 and the clamped codes all occur,
+    # and inner positions come often in both sample slots of a gather cycle
+    shape = rng.choice(["circle", "reverse", "ellipse", "clamp", "codes", "inner", "inner"])
     if shape == "codes":
         offsets = [(int(rng.integers(-8, 8)), int(rng.integers(-8, 8))) for _ in range(8)]
+    elif shape == "inner":
+        offsets = [(int(rng.integers(-3, 4)), int(rng.integers(-3, 4))) for _ in range(8)]
     else:
         offsets = ring_offsets(rng, shape)
     kind = rng.integers(0, 3)
