@@ -78,12 +78,9 @@
       "+test=seam",
       "+test=backpressure +seed=3",
       "+test=order_error +seed=4",
-      "+test=apb +seed=5",
       "+test=timeout +seed=6",
       "+test=resets +group=core +seed=11",
-      "+test=resets +group=short +seed=12",
-      "+test=resets +group=apb +seed=13",
-      "+test=resets +group=both +seed=14"
+      "+test=resets +group=apb +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

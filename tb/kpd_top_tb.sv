@@ -734,6 +734,27 @@ module kpd_top_tb;
                      edges_since_core_reset, s_axis_tready, m_axis_tvalid));
   end
 
+  // Record port between records
+  // The output register loads only with a record that it presents, so
+  // m_axis_tdata and m_axis_tlast hold while m_axis_tvalid is low. The
+  // reset and its stretch clear m_axis_tlast and are skipped.
+  logic [63:0] idle_record = '0;
+  logic        idle_last = 1'b0;
+  bit          idle_known = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_applied || !rst_n || edges_since_core_reset <= CORE_STRETCH_EDGES + 4) begin
+      idle_known = 1'b0;
+    end else begin
+      if (idle_known && !m_axis_tvalid && (m_axis_tdata !== idle_record || m_axis_tlast !== idle_last))
+        fail($sformatf("m_axis_tdata or m_axis_tlast moved while m_axis_tvalid was low (%h %b, was %h %b)",
+                       m_axis_tdata, m_axis_tlast, idle_record, idle_last));
+      idle_known = 1'b1;
+    end
+    idle_record = m_axis_tdata;
+    idle_last = m_axis_tlast;
+  end
+
   // APB
   int  apb_phase = PHASE_IDLE;
   bit  apb_reset_seen = 1'b0;
@@ -755,6 +776,34 @@ module kpd_top_tb;
   always @(posedge pclk)
     if (!presetn && apb_pready && reset_applied)
       fail("apb_pready high while presetn is low");
+
+  // APB outputs between transfers
+  // apb_pready is high only in an access phase, and apb_prdata and
+  // apb_pslverr change only with its rise, so the last answer stays on the
+  // bus. Edges near presetn are skipped, because the slave can still load
+  // an answer at the edge that registers the reset.
+  logic [31:0] apb_last_rdata = '0;
+  logic        apb_last_error = 1'b0;
+  logic        apb_last_ready = 1'b0;
+  int          apb_edges_out_of_reset = 0;
+
+  always @(posedge pclk) begin
+    if (!presetn || !reset_applied)
+      apb_edges_out_of_reset = 0;
+    else if (apb_edges_out_of_reset < 1000)
+      apb_edges_out_of_reset++;
+    if (apb_edges_out_of_reset > 1) begin
+      if (apb_pready && !(apb_psel && apb_penable))
+        fail($sformatf("apb_pready high outside an access phase (psel %b penable %b)", apb_psel,
+                       apb_penable));
+      if (!(apb_pready && !apb_last_ready) && (apb_prdata !== apb_last_rdata || apb_pslverr !== apb_last_error))
+        fail($sformatf("apb_prdata or apb_pslverr moved without apb_pready rising (%h %b, was %h %b)",
+                       apb_prdata, apb_pslverr, apb_last_rdata, apb_last_error));
+    end
+    apb_last_rdata = apb_prdata;
+    apb_last_error = apb_pslverr;
+    apb_last_ready = apb_pready;
+  end
 
   // Transfer server
   // One process drives every transfer, so that the bus code is built once.
@@ -1320,16 +1369,9 @@ module kpd_top_tb;
     check_status("order_error after clearing camera 0");
   endtask
 
-  // Register map through APB
-  task automatic run_apb();
-    logic [31:0] data;
-    logic [31:0] value;
-    logic [127:0] entry_value;
-    logic [127:0] other;
+  // Register map through APB, before any configuration
+  task automatic check_register_map();
     logic [15:0] address;
-    int lane;
-    int entry;
-    int pause;
 
     // Identity and status
     apb_expect(TOP_ID_ADDRESS, TOP_ID_VALUE, "TOP_ID");
@@ -1366,21 +1408,15 @@ module kpd_top_tb;
       apb_write(address, random_word());
       apb_expect(address, 32'h0, "unused lane word");
     end
-    for (int l = 0; l < 8; l++) begin
-      apb_write(lane_register_address(l, 0), LANE_CTRL_RESET);
-      for (int word = 1; word < 4; word++)
-        apb_write(lane_register_address(l, word), 32'h0);
-    end
+    note("register map checked");
+  endtask
 
-    // Region table with traffic running
-    apply_config(1'b0);
-    sink_ready_percent = 80;
-    start_pass(10);
-
-    // Write lane registers in mid-image
-    // They take effect only at the next image's first step, so the source
-    // is held before the next left start of image until they are restored.
-    wait_beat(beat_count / 8, 4.0e6, "apb");
+  // Write lane registers in mid-image
+  // They take effect only at the next image's first step, so the source
+  // is held before the next left start of image until they are restored.
+  task automatic write_registers_mid_image(string what);
+    logic [31:0] data;
+    int pause;
     pause = source_next;
     while (pause <= beat_count && !(beat_memory[pause][67] && !beat_memory[pause][64]))
       pause++;
@@ -1394,11 +1430,19 @@ module kpd_top_tb;
       for (int word = 0; word < 4; word++)
         apb_write(lane_register_address(l, word), random_word());
     check_registers(random_range(0, 7));
-    wait_source_done(4.0e6, "apb mid-image writes");
+    wait_source_done(4.0e6, {what, " mid-image writes"});
     apply_config(1'b1);
-    note($sformatf("apb: lane registers written in mid-image and restored before beat %0d", pause - 1));
+    note($sformatf("%s: lane registers written in mid-image and restored before beat %0d", what, pause - 1));
     source_end = beat_count + 1;
-    wait_beat(beat_count / 2, 4.0e6, "apb");
+  endtask
+
+  // Staging register rules and table read-back
+  task automatic check_table_rules();
+    logic [31:0] value;
+    logic [127:0] entry_value;
+    logic [127:0] other;
+    int lane;
+    int entry;
     for (int l = 0; l < 8; l++) begin
       int read_back;
       read_back = 0;
@@ -1409,8 +1453,6 @@ module kpd_top_tb;
         end
       end
     end
-
-    // Staging register rules on the scratch entries
     lane = random_range(0, 7);
     entry = scratch_entry[lane];
     entry_value = random_entry();
@@ -1438,30 +1480,25 @@ module kpd_top_tb;
         write_entry(l, scratch_entry[l], random_entry());
         expect_entry(l, scratch_entry[l], "scratch entry");
       end
-
-    // Finish the pass
-    wait_source_done(4.0e6, "apb");
-    wait_records(4.0e6, "apb");
-    for (int l = 0; l < 8; l++) begin
-      apb_read(lane_register_address(l, LANE_STATUS_WORD), data);
-      if (data[8] !== 1'b0)
-        fail($sformatf("LANE_STATUS of lane %0d reads %h after its image ended", l, data));
-    end
-    check_status("apb");
-    note($sformatf("apb: wait states per access from %0d to %0d", apb_wait_min, apb_wait_max));
+    note("table staging rules checked");
   endtask
 
-  // Access to a stopped core
+  // Register map, table rules and an access to a stopped core
+  // The register writes in mid-image and the table checks run on the same
+  // pass that the clock stop interrupts.
   task automatic run_timeout();
     logic [31:0] data;
     bit error;
     bit aborted;
     int waits;
     int lane;
+    check_register_map();
     apply_config(1'b0);
-    prepare_scratch();
-    sink_ready_percent = 90;
-    start_pass(5);
+    sink_ready_percent = 85;
+    start_pass(8);
+    wait_beat(beat_count / 8, 4.0e6, "timeout");
+    write_registers_mid_image("timeout");
+    check_table_rules();
     wait_beat(beat_count / 2, 4.0e6, "timeout");
 
     // Stop clk with traffic in flight
@@ -1494,7 +1531,13 @@ module kpd_top_tb;
     check_no_phantom("timeout");
     wait_source_done(4.0e6, "timeout");
     wait_records(4.0e6, "timeout");
+    for (int l = 0; l < 8; l++) begin
+      apb_read(lane_register_address(l, LANE_STATUS_WORD), data);
+      if (data[8] !== 1'b0)
+        fail($sformatf("LANE_STATUS of lane %0d reads %h after its image ended", l, data));
+    end
     check_status("timeout");
+    note($sformatf("timeout: wait states per access from %0d to %0d", apb_wait_min, apb_wait_max));
   endtask
 
   // Reset injection
@@ -1635,7 +1678,7 @@ module kpd_top_tb;
   task automatic traffic_to_random_point(string what);
     int point;
     start_pass(random_range(0, 20));
-    point = random_range(beat_count / 5, (beat_count * 7) / 10);
+    point = random_range(beat_count / 8, (beat_count * 2) / 5);
     wait_beat(point, 4.0e6, what);
     note($sformatf("%s: traffic at beat %0d of %0d", what, source_next, beat_count));
   endtask
@@ -1767,14 +1810,17 @@ module kpd_top_tb;
     prepare_scratch();
     sink_ready_percent = 85;
     case (group_name)
-      "core": resets_core();
-      "short": resets_short();
-      "apb": resets_apb();
-      "both": resets_both();
+      "core": begin
+        resets_core();
+        resets_short();
+      end
+      "apb": begin
+        resets_apb();
+        resets_both();
+      end
       default: fail({"unknown reset group ", group_name});
     endcase
-    if (group_name != "apb")
-      run_pass(random_range(0, 20), 4.0e6, "fresh frame");
+    run_pass(random_range(0, 20), 4.0e6, "fresh frame");
     check_status({"resets ", group_name});
     note($sformatf("resets: %0d reset pulses applied", resets_applied));
   endtask
@@ -1811,7 +1857,6 @@ module kpd_top_tb;
       "seam": watchdog_ns = 250.0e3;
       "backpressure": watchdog_ns = 110.0e3;
       "order_error": watchdog_ns = 130.0e3;
-      "apb": watchdog_ns = 90.0e3;
       "timeout": watchdog_ns = 80.0e3;
       default: watchdog_ns = 150.0e3;
     endcase
@@ -1833,7 +1878,6 @@ module kpd_top_tb;
       "seam": run_seam();
       "backpressure": run_backpressure();
       "order_error": run_order_error();
-      "apb": run_apb();
       "timeout": run_timeout();
       "resets": run_resets();
       default: fail({"unknown test ", test_name});
