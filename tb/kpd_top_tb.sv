@@ -937,7 +937,7 @@ module kpd_top_tb;
     request_compare = 1'b0;
     request_write = 1'b0;
     request_address = address;
-    request_data = '0;
+    request_data = random_word();
     request_now = 1'b0;
     request_pending = 1'b1;
     wait (!request_pending);
@@ -951,7 +951,7 @@ module kpd_top_tb;
     request_label = what;
     request_write = 1'b0;
     request_address = address;
-    request_data = '0;
+    request_data = random_word();
     request_now = 1'b0;
     request_pending = 1'b1;
     wait (!request_pending);
@@ -1349,6 +1349,24 @@ module kpd_top_tb;
     if (data !== {28'b0, status_expected | 4'b0010})
       fail($sformatf("order_error: TOP_STATUS reads %h after the camera 1 error, expected %h", data,
                      status_expected | 4'b0010));
+    // Clear camera 2, let its level-3 error set the bit again, then pulse
+    // presetn. The clear is made an odd access after the toggles were
+    // cleared, so both toggles are high at the reset, and a core that
+    // missed the APB reset would repeat the clear.
+    if (apb_accesses % 2 == 0)
+      apb_expect(TOP_ID_ADDRESS, TOP_ID_VALUE, "order_error: TOP_ID");
+    apb_write(TOP_STATUS_ADDRESS, 32'h0000_0004);
+    status_expected[2] = 1'b0;
+    wait_beat(level_three + 8, 4.0e6, "order_error");
+    if (status_expected[2] !== 1'b1)
+      fail("order_error: the level-3 error was not taken");
+    clock_cycles(10);
+    apb_reset(APB_RESET_MIN_NS);
+    apb_read(TOP_STATUS_ADDRESS, data);
+    if (data !== {28'b0, status_expected | 4'b0010})
+      fail($sformatf("order_error: TOP_STATUS reads %h after presetn, expected %h", data,
+                     status_expected | 4'b0010));
+
     wait_source_done(4.0e6, "order_error");
     note("order_error: stream kept flowing through the errors");
     wait_records(4.0e6, "order_error");
@@ -1401,7 +1419,9 @@ module kpd_top_tb;
         apb_write(lane_register_address(l, word), random_word());
       apb_write(lane_register_address(l, LANE_STATUS_WORD), 32'hFFFF_FFFF);
     end
+    // Read twice, so that a read which loads a register shows
     for (int l = 0; l < 8; l++) begin
+      check_registers(l);
       check_registers(l);
       check_lane_status(l);
       address = lane_register_address(l, random_range(5, 16'h1FF));
@@ -1516,7 +1536,7 @@ module kpd_top_tb;
       fail("timeout: write to a stopped core did not end with apb_pslverr");
     else if (waits < APB_TIMEOUT_CYCLES - 2 || waits > APB_TIMEOUT_CYCLES + 8)
       fail($sformatf("timeout: time-out after %0d cycles, expected %0d", waits, APB_TIMEOUT_CYCLES));
-    apb_access(1'b0, TOP_ID_ADDRESS, '0, 1'b0, data, error, aborted, waits);
+    apb_access(1'b0, TOP_ID_ADDRESS, random_word(), 1'b0, data, error, aborted, waits);
     note($sformatf("timeout: second access ended after %0d wait states, pslverr %b", waits, error));
     if (aborted || !error)
       fail("timeout: second access while the late answer is owed did not end with apb_pslverr");
@@ -1649,7 +1669,7 @@ module kpd_top_tb;
     int lane;
     string timing;
     lane = random_range(0, 7);
-    apb_access(1'b0, lane_register_address(lane, LANE_STATUS_WORD), '0, 1'b1, data, error, aborted, waits);
+    apb_access(1'b0, lane_register_address(lane, LANE_STATUS_WORD), random_word(), 1'b1, data, error, aborted, waits);
     timing = $sformatf("started %0.3f ns after rst_n rose, ended %0.3f ns after it, %0d wait states",
                        apb_start_time - core_release_time, $realtime - core_release_time, waits);
     if (aborted)
@@ -1701,7 +1721,7 @@ module kpd_top_tb;
     traffic_to_random_point("rst_n with accesses");
     rst_n = 1'b0;
     resets_applied++;
-    apb_access(1'b0, TOP_ID_ADDRESS, '0, 1'b0, data, error, aborted, waits);
+    apb_access(1'b0, TOP_ID_ADDRESS, random_word(), 1'b0, data, error, aborted, waits);
     if (!error)
       fail("access during rst_n ended without apb_pslverr");
     @(negedge pclk);
@@ -1775,7 +1795,7 @@ module kpd_top_tb;
 
     // presetn just before a pclk edge with apb_pready high
     fork
-      apb_access(1'b0, TOP_ID_ADDRESS, '0, 1'b0, data, error, aborted, waits);
+      apb_access(1'b0, TOP_ID_ADDRESS, random_word(), 1'b0, data, error, aborted, waits);
       begin
         wait (apb_psel && apb_penable && apb_pready);
         @(negedge pclk);
