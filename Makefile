@@ -40,8 +40,7 @@ lane-place: $(LANE_RESULTS)/3_place.odb
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 
 $(LANE_RESULTS)/1_synth.odb: $(LANE_RTL) $(LANE_CONFIG) flow/common.mk constraints/kpd_lane.sdc
-	$(ORFS_LANE) clean_synth
-	$(ORFS_LANE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	$(ORFS_LANE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
 
 $(LANE_WORK)/outline.mk: $(LANE_RESULTS)/1_synth.odb flow/lane/outline.tcl
 	KPD_SYNTH_ODB=$< KPD_OUTLINE=$@ openroad -no_init -exit -threads 1 flow/lane/outline.tcl
@@ -97,11 +96,10 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) $(TOP_CONFIG) flow/common.mk flow/top/synth.tcl constraints/kpd_top.sdc
-	$(ORFS_TOP) clean_synth
-	$(ORFS_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $@
+	$(ORFS_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(LANE_VIEWS)/kpd_lane.lef
-	$(ORFS_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	$(ORFS_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-1_synth
 
 $(TOP_WORK)/outline.mk: $(LANE_VIEWS)/kpd_lane.lef flow/top/outline.tcl
 	mkdir -p $(TOP_WORK)
@@ -139,6 +137,17 @@ lane-check: $(LANE_RESULTS)/3_place.odb
 .PHONY: lane-slvt
 lane-slvt: $(LANE_RESULTS)/3_place.odb
 	KPD_ODB=$< openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
+
+# Layout pictures of the placed levels, cells coloured by top-level instance
+.PHONY: lane-picture top-picture
+lane-picture: $(LANE_WORK)/lane_placed.png
+top-picture: $(TOP_WORK)/top_placed.png
+
+$(LANE_WORK)/lane_placed.png: $(LANE_RESULTS)/3_place.odb flow/lib/picture.tcl flow/lib/picture.py
+$(TOP_WORK)/top_placed.png: $(TOP_RESULTS)/3_place.odb flow/lib/picture.tcl flow/lib/picture.py
+$(LANE_WORK)/lane_placed.png $(TOP_WORK)/top_placed.png:
+	KPD_PICTURE_ODB=$< KPD_PICTURE_DATA=$(@:.png=.tsv) openroad -no_init -exit -threads 1 flow/lib/picture.tcl
+	klayout -zz -r flow/lib/picture.py -rd data=$(@:.png=.tsv) -rd out=$@
 
 # Early sign-off: constraints and taps before routing
 .PHONY: lane-early top-early

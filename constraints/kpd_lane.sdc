@@ -79,5 +79,12 @@ set_output_delay {*}$outside -min 0 $config_outputs
 set test_inputs [get_ports {scan_mode scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $budget $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
+if {$mode eq "flow"} {
+  # The flow leaves the enable free, but it only switches between shift
+  # cycles, which run at a tenth of the core clock
+  set_multicycle_path -setup 10 -from [get_ports {scan_en scan_mode}]
+  # Hold stays at the launching edge for the ten-cycle enable paths
+  set_multicycle_path -hold 9 -from [get_ports {scan_en scan_mode}]
+}
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -92,7 +92,8 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Test interface
 # Chains 0 to 7 shift on clk and chain 8 on pclk. The enable and the test
-# mode reach both domains.
+# mode are timed from clk, so their paths into the pclk registers carry the
+# crossing bound.
 set scan_budget [expr {$shift ? 4000 : 500}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
@@ -107,5 +108,10 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
 set test_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -max $scan_budget $test_controls
 set_input_delay {*}$core -min 0 $test_controls
-set_input_delay {*}$apb -max $scan_budget -add_delay $test_controls
-set_input_delay {*}$apb -min 0 -add_delay $test_controls
+if {$mode eq "flow"} {
+  # The flow leaves the enable free, but it only switches between shift
+  # cycles, which run at a tenth of the core clock
+  set_multicycle_path -setup 10 -from $test_controls
+  # Hold stays at the launching edge for the ten-cycle enable paths
+  set_multicycle_path -hold 9 -from $test_controls
+}

@@ -465,7 +465,8 @@ if {$level eq "lane"} {
       lassign [box_um [$inst getBBox]] cx0 cy0 cx1 cy1
       foreach role [dict keys $place] {
         lassign [dict get $place $role] mx0 my0 mx1 my1
-        if {$cx0 < $mx1 + $halo_x && $cx1 > $mx0 - $halo_x && $cy0 < $my1 + $halo_y && $cy1 > $my0 - $halo_y} {
+        if {$cx0 < $mx1 + $halo_x - 0.001 && $cx1 > $mx0 - $halo_x + 0.001
+            && $cy0 < $my1 + $halo_y - 0.001 && $cy1 > $my0 - $halo_y + 0.001} {
           lappend intruders "[$inst getName] near $role"
         }
       }

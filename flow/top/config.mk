@@ -32,6 +32,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
+# The 107 west pins share the band's 10 um of edge on M4 and M6
+export IO_PLACER_H = M4 M6
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KPD_BLOCK)/scan.tcl
 export PLACE_DENSITY = 0.60
 

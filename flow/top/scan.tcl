@@ -11,7 +11,7 @@ foreach inst [kpd_scan_registers clk] {
   set best Inf
   for {set lane 0} {$lane < 8} {incr lane} {
     set box [[lindex $lanes $lane] getBBox]
-    set distance [expr {hypot(($x - [$box xCenter]), ($y - [$box yCenter]))}]
+    set distance [expr {hypot($x - ([$box xMin] + [$box xMax]) / 2.0, $y - ([$box yMin] + [$box yMax]) / 2.0)}]
     if {$distance < $best} {
       set best $distance
       set nearest $lane
