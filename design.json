@@ -11,6 +11,10 @@
     "rtl/kpd_config_port.sv",
     "rtl/kpd_fast.sv",
     "rtl/kpd_gather.sv",
+    "rtl/kpd_harris_add.sv",
+    "rtl/kpd_harris_hold.sv",
+    "rtl/kpd_harris_tree.sv",
+    "rtl/kpd_harris_multiply.sv",
     "rtl/kpd_harris_column.sv",
     "rtl/kpd_harris_response.sv",
     "rtl/kpd_harris_tensor.sv",
