@@ -1353,7 +1353,7 @@ module kpd_top_tb;
     // presetn. The clear is made an odd access after the toggles were
     // cleared, so both toggles are high at the reset, and a core that
     // missed the APB reset would repeat the clear.
-    if (apb_accesses % 2 == 0)
+    if (apb_accesses % 2 == 1)
       apb_expect(TOP_ID_ADDRESS, TOP_ID_VALUE, "order_error: TOP_ID");
     apb_write(TOP_STATUS_ADDRESS, 32'h0000_0004);
     status_expected[2] = 1'b0;
