@@ -119,7 +119,9 @@ Top ports
 Both streams follow AXI4-Stream. A beat moves in a cycle in which ``tvalid``
 and ``tready`` are both high. ``s_axis_tready`` does not depend on the beat
 offered in the same cycle. ``m_axis_tvalid``, once high, stays high with its
-data unchanged until the beat moves.
+data unchanged until the beat moves. ``m_axis_tdata`` and ``m_axis_tlast``
+also hold their last values while ``m_axis_tvalid`` is low, and
+``apb_prdata`` and ``apb_pslverr`` change only when ``apb_pready`` rises.
 
 Pixel stream
 ------------

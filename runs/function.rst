@@ -98,3 +98,35 @@ leave them seven columns later, before the first centre of row 8. The others
 (a prefetch register loaded two cycles early from the wrong pair, a refetch
 request that starts one cycle late, a look-ahead word loaded early and
 overwritten, and bit 3 of a stored row count on odd rows) change no output.
+
+Top mutants
+-----------
+
+``signoff run signoff/top.toml --only bench,mutants`` on clean checkouts.
+The draw covers every module of the top's RTL, the lanes included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Seed 1 (all, control)
+     - Seed 2 (all, control)
+   * - 555f1e3
+     - 26 of 30, 19 of 20
+     - 27 of 30, 17 of 20
+   * - 07f8962
+     - 26 of 30, 20 of 20
+     - 27 of 30, 19 of 20
+
+The bench now checks ``apb_prdata``, ``apb_pslverr`` and ``apb_pready`` at
+every ``pclk`` edge and the record port while ``m_axis_tvalid`` is low,
+drives random write data on reads, and pulses ``presetn`` after a
+``TOP_STATUS`` clear, which caught an APB reset synchronizer stuck at 0. The
+last commit (c6a284b) was not run through the whole mutant check again.
+
+Survivors left at the top are lane datapath bits reached only by the lane
+bench (a Harris response bit, a mirror tap for an offset code no top case
+uses, a score-path flag seen only when a start of image meets scores in
+flight), the region index row term and small grid shifts, which no top case
+uses because every top image is shorter than one grid band, and one
+``timed_out`` assignment that the slave's state machine makes unreachable.
