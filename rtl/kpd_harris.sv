@@ -1,8 +1,11 @@
 // Harris response unit
 
-module kpd_harris (
+module kpd_harris #(
+  parameter int SAMPLES_PER_CYCLE = 4
+) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               test_enable = 1'b0,
   input  logic               step_valid,
   input  logic               step_centre,
   input  logic [647:0]       window,
@@ -12,9 +15,18 @@ module kpd_harris (
   output logic signed [33:0] response
 );
 
-  // Cycles from a centre step to its response_valid
-  localparam int LATENCY = 16;
-  localparam int SUM_STAGES = 5;
+  // Centre steps come at least STEP_CYCLES apart, as the lane's step engine
+  // spends that long on each; the response stage shares its multipliers
+  // over those cycles. Other steps may come every cycle.
+  // The held registers sit behind clock gates. Tie test_enable to scan_en,
+  // or their scan chains stall in shift; the default keeps older lane tops
+  // building.
+  localparam int STEP_CYCLES = 16 / SAMPLES_PER_CYCLE;
+
+  // Cycles from a step to its window sums, and from a centre step to its
+  // response_valid
+  localparam int SUM_DELAY = 6;
+  localparam int LATENCY = SUM_DELAY + ((STEP_CYCLES >= 4) ? 17 : 15);
 
   // Column sums of every step
   logic        column_valid;
@@ -34,7 +46,6 @@ module kpd_harris (
   );
 
   // Window sums
-  logic        window_valid;
   logic [21:0] window_xx;
   logic [21:0] window_yy;
   logic [23:0] window_sum;
@@ -42,47 +53,31 @@ module kpd_harris (
   kpd_harris_tensor u_tensor (
     .clk          (clk),
     .rst          (rst),
+    .test_enable  (test_enable),
     .column_valid (column_valid),
     .column_xx    (column_xx),
     .column_yy    (column_yy),
     .column_sum   (column_sum),
-    .window_valid (window_valid),
     .window_xx    (window_xx),
     .window_yy    (window_yy),
     .window_sum   (window_sum)
   );
 
-  // Delay centre flag, Jacobian and k to the window sums
-  logic [SUM_STAGES:1] centre;
-  logic [31:0]         jacobian_delay [1:SUM_STAGES];
-  logic [7:0]          k_delay [1:SUM_STAGES];
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      centre <= '0;
-    else
-      centre <= {centre[SUM_STAGES-1:1], step_valid & step_centre};
-  end
-
-  always_ff @(posedge clk) begin
-    jacobian_delay[1] <= jacobian;
-    k_delay[1] <= harris_k;
-    for (int i = 2; i <= SUM_STAGES; i++) begin
-      jacobian_delay[i] <= jacobian_delay[i - 1];
-      k_delay[i] <= k_delay[i - 1];
-    end
-  end
-
   // Response of each centre
-  kpd_harris_response u_response (
+  kpd_harris_response #(
+    .STEP_CYCLES (STEP_CYCLES),
+    .SUM_DELAY   (SUM_DELAY),
+    .LATENCY     (LATENCY)
+  ) u_response (
     .clk            (clk),
     .rst            (rst),
-    .window_valid   (window_valid & centre[SUM_STAGES]),
+    .test_enable    (test_enable),
+    .centre         (step_valid & step_centre),
+    .jacobian       (jacobian),
+    .harris_k       (harris_k),
     .window_xx      (window_xx),
     .window_yy      (window_yy),
     .window_sum     (window_sum),
-    .jacobian       (jacobian_delay[SUM_STAGES]),
-    .harris_k       (k_delay[SUM_STAGES]),
     .response_valid (response_valid),
     .response       (response)
   );

@@ -1,8 +1,10 @@
 // Harris unit testbench
 
-module kpd_harris_tb;
+module kpd_harris_tb #(
+  parameter int SAMPLES_PER_CYCLE = 4
+);
 
-  localparam int LATENCY = 16;
+  localparam int STEP_CYCLES = 16 / SAMPLES_PER_CYCLE;
 
   logic               clk = 1'b0;
   logic               rst = 1'b1;
@@ -14,7 +16,9 @@ module kpd_harris_tb;
   logic               response_valid;
   logic signed [33:0] response;
 
-  kpd_harris dut (
+  kpd_harris #(
+    .SAMPLES_PER_CYCLE (SAMPLES_PER_CYCLE)
+  ) dut (
     .clk            (clk),
     .rst            (rst),
     .step_valid     (step_valid),
@@ -150,6 +154,9 @@ module kpd_harris_tb;
   endfunction
 
   // Scoreboard
+  // Every response must leave exactly the unit's stated latency after its
+  // centre step.
+  int     latency;
   longint expected_value [$];
   longint expected_cycle [$];
   longint cycle;
@@ -163,7 +170,7 @@ module kpd_harris_tb;
     cycle <= cycle + 1;
     rst_seen <= rst;
     if (!rst && step_valid && step_centre)
-      expected_cycle.push_back(cycle + LATENCY);
+      expected_cycle.push_back(cycle + latency);
     if (rst) begin
       if (response_valid && rst_seen) begin
         $display("ERROR cycle %0d: response_valid during reset", cycle);
@@ -194,19 +201,29 @@ module kpd_harris_tb;
     end
   end
 
-  // Drive steps, a centre only after eight steps
+  // Drive steps, a centre only after eight steps and at least STEP_CYCLES
+  // cycles after the previous centre. With between clear, no other step
+  // comes in those cycles either, as in the lane.
+  // Inputs change on the falling edge. Verilator lets a flop behind a clock
+  // gate see a value that the testbench assigns at the same rising edge.
   logic [647:0] contents;
   int           steps_since_reset;
+  longint       last_centre;
 
-  task automatic run_steps (input int count, input int density, input int centre_rate);
+  task automatic run_steps (input int count, input int density, input int centre_rate, input bit between);
     for (int n = 0; n < count; n++) begin
-      if ($urandom_range(99) < density) begin
+      bit spaced;
+      @(negedge clk);
+      spaced = cycle - last_centre >= STEP_CYCLES;
+      if ((between || spaced) && $urandom_range(99) < density) begin
         logic centre;
         if ($urandom_range(299) == 0)
           style = extreme != 0 ? $urandom_range(1, 8) : $urandom_range(9);
         contents = shift(contents, new_column());
         steps_since_reset++;
-        centre = steps_since_reset >= 8 && $urandom_range(99) < centre_rate;
+        centre = steps_since_reset >= 8 && spaced && $urandom_range(99) < centre_rate;
+        if (centre)
+          last_centre = cycle;
         step_valid <= 1'b1;
         step_centre <= centre;
         window <= contents;
@@ -229,34 +246,38 @@ module kpd_harris_tb;
         jacobian <= 32'($urandom);
         harris_k <= 8'($urandom);
       end
-      @(posedge clk);
     end
+    @(negedge clk);
     step_valid <= 1'b0;
     step_centre <= 1'b0;
   endtask
 
   // Reset in mid-traffic and drop the responses in flight
   task automatic apply_reset ();
+    @(negedge clk);
     rst <= 1'b1;
     step_valid <= 1'b0;
     @(posedge clk);
     expected_value.delete();
     expected_cycle.delete();
     repeat (3) @(posedge clk);
+    @(negedge clk);
     rst <= 1'b0;
     steps_since_reset = 0;
+    last_centre = cycle - STEP_CYCLES;
   endtask
 
   initial begin
     int steps;
     int generator;
+    latency = dut.LATENCY;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("steps=%d", steps))
       steps = 200000;
     generator = seed;
     void'($urandom(generator));
-    $display("kpd_harris_tb: seed %0d, %0d steps per phase, latency %0d", seed, steps, LATENCY);
+    $display("kpd_harris_tb: seed %0d, %0d steps per phase, %0d samples per cycle, latency %0d", seed, steps, SAMPLES_PER_CYCLE, latency);
     cycle = 0;
     checked = 0;
     errors = 0;
@@ -269,30 +290,34 @@ module kpd_harris_tb;
     for (int i = 0; i < 81; i++)
       contents[8 * i +: 8] = 8'($urandom);
     repeat (4) @(posedge clk);
+    @(negedge clk);
     rst <= 1'b0;
     steps_since_reset = 0;
+    last_centre = cycle - STEP_CYCLES;
 
-    $display("phase: a step every cycle, every step a centre");
-    run_steps(steps / 4, 100, 100);
+    $display("phase: a step every cycle, a centre every %0d cycles", STEP_CYCLES);
+    run_steps(steps / 4, 100, 100, 1'b1);
+    $display("phase: centres every %0d cycles and nothing between, as in the lane", STEP_CYCLES);
+    run_steps(steps / 4, 100, 100, 1'b0);
     $display("phase: random gaps and centres");
-    run_steps(steps / 4, 60, 40);
+    run_steps(steps / 4, 60, 40, 1'b1);
     $display("phase: reset in mid-traffic");
-    run_steps(50, 100, 50);
+    run_steps(50, 100, 50, 1'b1);
     apply_reset();
-    run_steps(steps / 4, 90, 70);
+    run_steps(steps / 4, 90, 70, 1'b1);
     $display("phase: sparse steps");
-    run_steps(steps / 4, 20, 50);
+    run_steps(steps / 4, 20, 50, 1'b1);
     $display("phase: flat and full-swing windows, j of -128 and 127, k of 255");
     extreme = 1;
-    run_steps(steps / 4, 100, 60);
-    repeat (LATENCY + 4) @(posedge clk);
+    run_steps(steps / 4, 100, 60, 1'b1);
+    repeat (latency + 4) @(posedge clk);
 
     $display("responses checked %0d, range %0d to %0d", checked, low_response, high_response);
     if (expected_value.size() != 0) begin
       $display("ERROR: %0d responses missing", expected_value.size());
       errors++;
     end
-    if (checked < steps / 4) begin
+    if (checked < steps / STEP_CYCLES) begin
       $display("ERROR: only %0d responses checked", checked);
       errors++;
     end
