@@ -4,6 +4,10 @@
     "rtl/kpd_clock_gate.sv",
     "rtl/kpd_fast.sv",
     "rtl/kpd_gather.sv",
+    "rtl/kpd_harris_add.sv",
+    "rtl/kpd_harris_tree.sv",
+    "rtl/kpd_harris_multiply.sv",
+    "rtl/kpd_harris_hold.sv",
     "rtl/kpd_harris.sv",
     "rtl/kpd_harris_column.sv",
     "rtl/kpd_harris_response.sv",

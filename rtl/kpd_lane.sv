@@ -33,7 +33,7 @@ module kpd_lane #(
   // Scan chains are stitched by the flow
   assign scan_out = '0;
 
-  // Score events wait about 17 cycles for the Harris response, so 2-cycle
+  // Score events wait about 24 cycles for the Harris response, so 2-cycle
   // centre steps need more than eight places to run without a stall.
   localparam int EVENT_DEPTH = (SAMPLES_PER_CYCLE > 4) ? 16 : 8;
 
@@ -315,9 +315,12 @@ module kpd_lane #(
     if (centre_go)
       jacobian <= entry[95:64];
 
-  kpd_harris u_harris (
+  kpd_harris #(
+    .SAMPLES_PER_CYCLE (SAMPLES_PER_CYCLE)
+  ) u_harris (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (scan_en),
     .step_valid     (harris_valid),
     .step_centre    (harris_centre),
     .window         (window),
