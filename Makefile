@@ -18,6 +18,9 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 KPD_ROOT := $(CURDIR)
 include flow/rtl.mk
 
+# Stages run through the flow's do- targets, so that this file alone decides
+# what is out of date: the flow's own rules would synthesize again after any
+# change to the constraints.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) FLOW_VARIANT=base
 
 .PHONY: all
@@ -47,15 +50,15 @@ $(LANE_WORK)/outline.mk: $(LANE_RESULTS)/1_synth.odb flow/lane/outline.tcl
 
 $(LANE_RESULTS)/2_floorplan.odb: $(LANE_WORK)/outline.mk $(LANE_FLOW_FILES)
 	$(ORFS_LANE) clean_floorplan clean_place clean_cts
-	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" floorplan
+	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-floorplan
 
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb
 	$(ORFS_LANE) clean_place clean_cts
-	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" place
+	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-place
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb
 	$(ORFS_LANE) clean_cts
-	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" cts
+	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-cts
 
 # Abstract views of the lane, one session a corner
 LANE_VIEW_STAGE ?= 3_place
@@ -107,19 +110,19 @@ $(TOP_WORK)/outline.mk: $(LANE_VIEWS)/kpd_lane.lef flow/top/outline.tcl
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/outline.mk $(TOP_FLOW_FILES) $(LANE_VIEWS)/kpd_lane_slow.lib $(LANE_VIEWS)/kpd_lane_fast.lib
 	$(ORFS_TOP) clean_floorplan clean_place clean_cts clean_route
-	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" floorplan
+	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-floorplan
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
 	$(ORFS_TOP) clean_place clean_cts clean_route
-	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" place
+	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-place
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
 	$(ORFS_TOP) clean_cts clean_route
-	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" cts
+	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(ORFS_TOP) clean_route
-	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" grt
+	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-grt
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -161,3 +164,36 @@ top-early: $(TOP_RESULTS)/1_2_yosys.v
 # the early sign-off of both levels
 .PHONY: ci-flow
 ci-flow: lane-place lane-check lane-slvt lane-early top-early
+
+# ---------------------------------------------------------------------------
+# Function checks
+
+.PHONY: model-test unit-test xreset function-lane function-top ci-function
+model-test:
+	python3 tests/model/test_model.py
+
+# Unit benches, shortened for CI by their own knobs
+unit-test:
+	STEPS=20000 SEEDS="1 2" tests/unit/run_harris.sh
+	IMAGES=6 tests/unit/run_nms.sh
+	tests/unit/run_lane_front.sh
+
+xreset:
+	scripts/xreset.sh lane
+	scripts/xreset.sh top
+
+function-lane:
+	signoff run signoff/lane.toml --only lock,design,bench,mutants --out build/signoff/lane-function
+
+function-top:
+	signoff run signoff/top.toml --only lock,design,bench,mutants --out build/signoff/top-function
+
+ci-function: model-test unit-test xreset function-lane function-top
+
+# ---------------------------------------------------------------------------
+# Continuous integration: the function checks beside the lane flow through
+# placement, with four jobs so the two halves run side by side
+
+.PHONY: ci
+ci:
+	$(MAKE) -j4 ci-function ci-flow
