@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty, with ideal clocks
+before the tree. Hold is judged only once the tree is built. Areas are the
+detailed placer's design area, macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``lane-1``
+     - f73297c
+     - lane
+     - placed
+     - -394.8
+     - -32,250.6
+     - not judged
+     - not run
+     - not run
+     - 11,354
+   * - ``top-1``
+     - f73297c
+     - top, lanes from ``lane-1``
+     - placed
+     - +5.6
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 164,890
+   * - ``lane-2``
+     - 43aaf3c
+     - lane
+     - placed
+     - +3.3
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 10,112
+
+Records: `lane-2 <lane-2.rst>`_, `function runs <function.rst>`_, `cell
+count <cells.rst>`_.
