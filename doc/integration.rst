@@ -9,8 +9,10 @@ must provide around it.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of both levels from a clean checkout
-into ``build/views/``.
+The hand-off views below are the set that the block delivers. At the trial
+netlist stage only the lane's LEF and Liberty views exist, written from the
+placed lane by ``make lane-views`` into ``build/lane/views/``. The GDS,
+netlist, SPEF and the top's views come with routing.
 
 .. list-table::
    :header-rows: 1
