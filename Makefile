@@ -20,8 +20,9 @@ include flow/rtl.mk
 
 # Stages run through the flow's do- targets, so that this file alone decides
 # what is out of date: the flow's own rules would synthesize again after any
-# change to the constraints.
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) FLOW_VARIANT=base
+# change to the constraints. The flow's make runs one job, since its do-
+# targets list the steps of a stage in order.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) FLOW_VARIANT=base
 
 .PHONY: all
 all: lane-place lane-views top-grt
@@ -34,7 +35,12 @@ LANE_RESULTS = $(LANE_WORK)/results/asap7/kpd_lane/base
 LANE_CONFIG = $(CURDIR)/flow/lane/config.mk
 LANE_RTL = $(or $(KPD_LANE_RTL),$(call KPD_RTL,designs/lane.json))
 LANE_FLOW_FILES = $(LANE_CONFIG) flow/common.mk $(wildcard flow/lib/*.tcl) $(wildcard flow/lane/*.tcl) constraints/kpd_lane.sdc
-ORFS_LANE = $(ORFS) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK)
+ORFS_LANE = $(ORFS) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) $(if $(LANE_QUICK),$(QUICK_SETTINGS))
+
+# A quick lane run, for CI, places without timing optimization: no repair at
+# the floorplan or after placement and no timing-driven placement. Every check
+# of the flow still runs.
+QUICK_SETTINGS = GPL_TIMING_DRIVEN=0 REMOVE_ABC_BUFFERS=1 POST_RESIZE_TCL=
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-views
 lane-synth: $(LANE_RESULTS)/1_synth.odb
@@ -160,10 +166,14 @@ lane-early: $(LANE_RESULTS)/3_place.odb
 top-early: $(TOP_RESULTS)/1_2_yosys.v
 	signoff run signoff/top.toml --early $<
 
-# Continuous integration: the lane through placement with its checks, and
-# the early sign-off of both levels
+# Continuous integration: a quick lane through placement with its checks, and
+# the early sign-off of both levels, in a folder of their own
+CI_WORK = $(CURDIR)/build/ci
+
 .PHONY: ci-flow
-ci-flow: lane-place lane-check lane-slvt lane-early top-early
+ci-flow:
+	$(MAKE) lane-place lane-check lane-slvt lane-early LANE_WORK=$(CI_WORK)/lane LANE_QUICK=1
+	$(MAKE) top-early TOP_WORK=$(CI_WORK)/top
 
 # ---------------------------------------------------------------------------
 # Function checks

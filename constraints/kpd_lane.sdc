@@ -80,11 +80,19 @@ set test_inputs [get_ports {scan_mode scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $budget $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 if {$mode eq "flow"} {
-  # The flow leaves the enable free, but it only switches between shift
-  # cycles, which run at a tenth of the core clock
+  # The flow leaves the test controls free, but they switch only between
+  # shift cycles, and the chain ports shift, at a tenth of the core clock
   set_multicycle_path -setup 10 -from [get_ports {scan_en scan_mode}]
-  # Hold stays at the launching edge for the ten-cycle enable paths
+  # Hold stays at the launching edge for the ten-cycle control paths
   set_multicycle_path -hold 9 -from [get_ports {scan_en scan_mode}]
+  # Chain inputs shift at a tenth of the core clock
+  set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
+  # Hold stays at the launching edge for the ten-cycle chain inputs
+  set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
+  # Chain outputs shift at a tenth of the core clock
+  set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
+  # Hold stays at the launching edge for the ten-cycle chain outputs
+  set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
 }
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -109,9 +109,17 @@ set test_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -max $scan_budget $test_controls
 set_input_delay {*}$core -min 0 $test_controls
 if {$mode eq "flow"} {
-  # The flow leaves the enable free, but it only switches between shift
-  # cycles, which run at a tenth of the core clock
+  # The flow leaves the test controls free, but they switch only between
+  # shift cycles, and the chain ports shift, at a tenth of the core clock
   set_multicycle_path -setup 10 -from $test_controls
-  # Hold stays at the launching edge for the ten-cycle enable paths
+  # Hold stays at the launching edge for the ten-cycle control paths
   set_multicycle_path -hold 9 -from $test_controls
+  # Chain inputs shift at a tenth of the core clock
+  set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
+  # Hold stays at the launching edge for the ten-cycle chain inputs
+  set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
+  # Chain outputs shift at a tenth of the core clock
+  set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
+  # Hold stays at the launching edge for the ten-cycle chain outputs
+  set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
 }

@@ -29,6 +29,16 @@ detailed placer's design area, macros included.
      - not run
      - not run
      - 11,354
+   * - ``lane-adder``
+     - f73297c
+     - lane, adders left to ABC
+     - placed
+     - -47.2
+     - -667.1
+     - not judged
+     - not run
+     - not run
+     - 12,496
    * - ``top-1``
      - f73297c
      - top, lanes from ``lane-1``
@@ -50,5 +60,7 @@ detailed placer's design area, macros included.
      - not run
      - 10,112
 
-Records: `lane-2 <lane-2.rst>`_, `function runs <function.rst>`_, `cell
-count <cells.rst>`_.
+Records: `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
+and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `floorplan check
+on a faulty lane <check-floorplan-fault.rst>`_, `function runs
+<function.rst>`_, `cell count <cells.rst>`_.

@@ -65,9 +65,12 @@ for name in order:
         properties.frame_color = 0xe00000
         properties.dither_pattern = 0
         properties.width = 3
+    elif name == "cell other":
+        color = 0xc8c8c8
     else:
         color = int(colors[cell_groups % len(colors)][1:], 16)
         cell_groups += 1
+    if name.startswith("cell"):
         properties.fill_color = color
         properties.frame_color = color
         properties.dither_pattern = 0
