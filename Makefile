@@ -25,7 +25,7 @@ include flow/rtl.mk
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) FLOW_VARIANT=base
 
 .PHONY: all
-all: lane-place lane-views top-grt
+all: lane-views top-grt
 
 # ---------------------------------------------------------------------------
 # Lane flow
@@ -67,7 +67,9 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb
 	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-cts
 
 # Abstract views of the lane, one session a corner
-LANE_VIEW_STAGE ?= 3_place
+# They come from the lane after its clock tree: the top's tree builder
+# balances against the clock latency that the views give.
+LANE_VIEW_STAGE ?= 4_cts
 LANE_VIEWS = $(LANE_WORK)/views
 LANE_VIEW_TREE = $(if $(filter 3_place,$(LANE_VIEW_STAGE)),0,1)
 

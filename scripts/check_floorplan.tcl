@@ -278,7 +278,7 @@ proc clock_port {inst} {
 }
 
 # Chains: each port pair joined, every scan flip-flop on one chain of its clock
-proc check_chains {count domains} {
+proc check_chains {count domains {balanced 1}} {
   global block
   set on_chain {}
   set lengths {}
@@ -311,8 +311,12 @@ proc check_chains {count domains} {
   check "scan flip-flops on chains" [expr {[dict size $on_chain] == $scan && !$twice}] \
     "$scan scan flip-flops, [dict size $on_chain] on chains"
   puts "check_floorplan: note: [llength $plain] registers stay off the chains (reset synchronizers, synchronizer first stages)[expr {[llength $plain] ? ": [lrange $plain 0 7]" : ""}]"
-  check "chain balance" [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 0.02 * [tcl::mathfunc::max {*}$lengths] + 4}] \
-    "lengths [join $lengths {, }]"
+  if {$balanced} {
+    check "chain balance" [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 0.02 * [tcl::mathfunc::max {*}$lengths] + 4}] \
+      "lengths [join $lengths {, }]"
+  } else {
+    puts "check_floorplan: note: chain elements [join $lengths {, }], a block's chain counting as one"
+  }
 }
 
 # Test controls: every scan enable and clock gate test pin is a buffered scan_en
@@ -491,6 +495,78 @@ if {$level eq "lane"} {
 
   # Layers
   check_layers M6 M6
+}
+
+# ---------------------------------------------------------------------------
+if {$level eq "top"} {
+
+  # Lanes: two rows of four, the upper row mirrored, 10 um apart at most
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "kpd_lane" && [regexp {u_lane([0-9]+)$} [$inst getName] -> number]} {
+      dict set lanes $number $inst
+    }
+  }
+  check "lane count" [expr {[dict size $lanes] == 8}] "[dict size $lanes] lanes"
+  if {[dict size $lanes] == 8} {
+    set faults {}
+    for {set lane 0} {$lane < 8} {incr lane} {
+      set inst [dict get $lanes $lane]
+      set expected [expr {$lane < 4 ? "R0" : "MX"}]
+      if {[$inst getOrient] ne $expected} {
+        lappend faults "u_lane$lane [$inst getOrient]"
+      }
+    }
+    check "lane orientation" [expr {![llength $faults]}] "lanes 0 to 3 R0, 4 to 7 MX[expr {[llength $faults] ? ", off: $faults" : ""}]"
+    lassign [box_um [[dict get $lanes 0] getBBox]] ax0 ay0 ax1 ay1
+    lassign [box_um [[dict get $lanes 1] getBBox]] bx0 by0 bx1 by1
+    lassign [box_um [[dict get $lanes 4] getBBox]] cx0 cy0 cx1 cy1
+    lassign [box_um $die] dx0 dy0 dx1 dy1
+    set channel [expr {$bx0 - $ax1}]
+    set band [expr {$cy0 - $ay1}]
+    set south [expr {$ay0 - $dy0}]
+    set north [expr {$dy1 - $cy1}]
+    check "channels and band" [expr {$channel <= 10.0 && $band <= 10.0 && $channel > 9.0 && $band > 9.0}] \
+      [format "channel %.3f um, band %.3f um" $channel $band]
+    check "margins" [expr {abs($south - 4.0) < 0.5 && abs($north - 4.0) < 0.5}] [format "south %.3f um, north %.3f um" $south $north]
+    set rows_ok 1
+    for {set lane 0} {$lane < 8} {incr lane} {
+      lassign [box_um [[dict get $lanes $lane] getBBox]] lx0 ly0 lx1 ly1
+      set column [expr {$lane % 4}]
+      set x_expected [expr {$column * ($ax1 - $ax0 + $channel)}]
+      set y_expected [expr {$lane < 4 ? $ay0 : $cy0}]
+      if {abs($lx0 - $x_expected) > 0.001 || abs($ly0 - $y_expected) > 0.001} {
+        set rows_ok 0
+      }
+    }
+    check "lane rows" $rows_ok "lanes 0 to 3 west to east in the lower row, 4 to 7 above them"
+
+    # Pins: pixels and clock south and records north at the centre channel, APB and test west at the band
+    set centre_low [expr {2 * ($ax1 - $ax0) + $channel}]
+    set centre_high [expr {$centre_low + $channel}]
+    check_ports pixels s_axis_* south [setting IO_PLACER_V] $centre_low $centre_high
+    check_ports clock clk south [setting IO_PLACER_V] $centre_low $centre_high
+    check_ports records m_axis_* north [setting IO_PLACER_V] $centre_low $centre_high
+    foreach {name pattern} {APB apb_* "APB clock" pclk "APB reset" presetn test scan_*} {
+      set faults {}
+      set ports [ports_matching $pattern]
+      foreach bterm $ports {
+        lassign [port_place $bterm] side layer x y
+        if {$side ne "west" || $layer ni [setting IO_PLACER_H] || $y < $ay1 || $y > $cy0} {
+          lappend faults "[$bterm getName] $side $layer"
+        }
+      }
+      check "pins $name" [expr {[llength $ports] && ![llength $faults]}] \
+        "[llength $ports] ports on the west edge within the band[expr {[llength $faults] ? ", off: [lrange $faults 0 4]" : ""}]"
+    }
+  }
+
+  # Scan: chains 0 to 7 on clk through their lanes, chain 8 on pclk
+  check_chains 9 {clk clk clk clk clk clk clk clk pclk} 0
+  check_scan_enable
+
+  # Layers
+  check_layers M7 M9
 }
 
 if {$failures} {

@@ -42,28 +42,45 @@ proc kpd_clock_root {iterm} {
   return ""
 }
 
-# Register that drives an input pin through buffers and inverters only
-proc kpd_source_register {iterm} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [kpd_driver $iterm]
-    if {$driver eq "" || [string match "*dbBTerm*" $driver]} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[$inst findITerm CLK] ne "NULL" && ![string match "ICG*" [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      return ""
-    }
-    set iterm [$inst findITerm A]
+# Registers in the fan-in of an input pin, through at most a few gates
+proc kpd_source_registers {iterm depth} {
+  set driver [kpd_driver $iterm]
+  if {$driver eq "" || [string match "*dbBTerm*" $driver]} {
+    return {}
   }
-  return ""
+  set inst [$driver getInst]
+  if {[$inst findITerm CLK] ne "NULL" && ![string match "ICG*" [[$inst getMaster] getName]]} {
+    return [list $inst]
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  set found {}
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal]} {
+      lappend found {*}[kpd_source_registers $input [expr {$depth - 1}]]
+    }
+  }
+  return $found
+}
+
+# First stage of a kpd_sync: its register stage1, fed within a few gates by a
+# register of another clock
+proc kpd_synchronizer_first_stage {inst root} {
+  if {![regexp {/stage1(\\?\[[0-9]+\\?\])?\$} [$inst getName]]} {
+    return 0
+  }
+  foreach source [kpd_source_registers [$inst findITerm D] 3] {
+    if {[kpd_clock_root [$source findITerm CLK]] ne $root} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Replace plain flip-flops by scan flip-flops of the same drive and threshold
-# The first stage of a synchronizer (a register fed by a register of another
-# clock) keeps its plain flip-flop, so that no chain passes through it.
+# The first stage of a synchronizer keeps its plain flip-flop, so that no
+# chain passes through it.
 proc kpd_scan_replace {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -76,8 +93,7 @@ proc kpd_scan_replace {} {
       continue
     }
     set root [kpd_clock_root [$inst findITerm CLK]]
-    set source [kpd_source_register [$inst findITerm D]]
-    if {$source ne "" && [kpd_clock_root [$source findITerm CLK]] ne $root} {
+    if {[kpd_synchronizer_first_stage $inst $root]} {
       lappend kept [$inst getName]
       continue
     }
