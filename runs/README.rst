@@ -59,8 +59,18 @@ detailed placer's design area, macros included.
      - not run
      - not run
      - 10,112
+   * - ``top-2``
+     - 43aaf3c
+     - top, lanes from ``lane-2``
+     - global route, stopped
+     - +13.4 (placed)
+     - 0 (placed)
+     - not judged
+     - 13,302 at iteration 15, not converging
+     - not run
+     - 150,473
 
-Records: `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
+Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
 and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `floorplan check
 on a faulty lane <check-floorplan-fault.rst>`_, `function runs
 <function.rst>`_, `cell count <cells.rst>`_.
