@@ -16,19 +16,22 @@ partitions (`kpd_lane`, six SRAM macros each) and the top logic (`kpd_top`).
 The design is at its trial netlist: the specification, the reference model,
 the full RTL at full size and both testbenches are complete, and both levels
 are placed on their designed floorplans. No level has been routed yet, so
-**the design is not signed off**. The figures below come from commit 136bbea
-or the commit that the run names. Runs are listed in `runs/README.rst`.
+**the design is not signed off**. The figures below come from the commit that
+each run names. Runs are listed in `runs/README.rst`.
 
 Closed so far: the function group of sign-off at both levels (bench,
 coverage, mutants), timing at placement at the slow corner, the floorplan,
 scan and SLVT checks of the placed lane, and the four-state reset check.
-Open: clock trees, routing, GDS, the whole sign-off run at both levels, flat
+Open: the top's global route, which overflows in the band because the
+configuration read data and ports sit there (`runs/top-2.rst` gives the fix),
+clock trees, routing, GDS, the whole sign-off run at both levels, flat
 timing, the scan shift simulation, static IR drop, and the arc-length ECO.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, lane placed (SS, 5% OCV, 30 ps, scan and clock gates) | 1.0 GHz, within 50 ps at placement | worst slack +3.3 ps | `lane-2` |
-| Core clock, top placed | 1.0 GHz, within 50 ps at placement | worst slack +5.6 ps (lanes of `lane-1`) | `top-1` |
+| Core clock, top placed | 1.0 GHz, within 50 ps at placement | worst slack +13.4 ps (lanes of `lane-2`) | `top-2` |
+| Top global route, band | no overflow | 13,302 overflow at iteration 15, stopped | `top-2` |
 | Throughput | at least 2.0 Gpix/s | 2.0021 Gpix/s | top bench, run `workload` |
 | Lane row time, level 0 | 2W - 4 = 3,836 cycles | 3,836 cycles | lane bench, run `throughput` |
 | Ingress and egress latency | at most 4 cycles | 3 and 4 cycles, asserted in every top run | `kpd_top` assertions |
