@@ -61,3 +61,10 @@ plan's 2:1 because its cells take 4,696 um2 against the 3,000 um2 planned.
 
 Not yet run on ``lane-2``: the clock tree, routing and every check after
 placement.
+
+The worst setup path after detailed placement (``paths/lane-2_setup.txt``,
++3.3 ps) is now control, not arithmetic: the table-entry handshake from
+``u_region/entry_ready`` through the step decision (``step_go``,
+``centre_go``) and the table read and write arbitration to
+``u_region/refetch``, 24 cells across four modules. It is the first
+candidate for a register when the lane is timed after its tree.

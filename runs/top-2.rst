@@ -40,3 +40,8 @@ Fix for the next run, as the plan's budget for the band requires:
   margins by region, with the margins sized from their cell area.
 
 Not run: detailed routing and every later step of the top.
+
+The worst path printed after placement (``paths/top-2_setup.txt``) is the
+bounded crossing from the APB slave's held address to the configuration
+engine, with 571 ps of slack against its one-period bound. The core clock's
+own worst slack was +13.4 ps.
