@@ -99,7 +99,9 @@ First review
      - One pixel bus and one merged record stream per band half, about 160
        wires at the centre. Configuration, scan and reset run in the north
        and south margins and reach the lane pins on M7.
-     - top global route, overflow and congestion at the band centre
+     - top global route, overflow and congestion at the band centre (run
+       ``top-2``: the band still overflows, because the configuration read
+       data and ports were placed in it; the fix is recorded with the run)
    * - 11
      - The eight one-cycle steps at a row start need six column sums in six
        cycles, so rows take 3,856 cycles and the block falls to
@@ -172,4 +174,6 @@ Second review
      - ``scan_en`` and ``scan_mode`` are buffered nets without registers at
        both levels. Boundary registers stand only on ``scan_in`` and
        ``scan_out``, as chain members.
-     - scan shift simulation and the RTL's port structure
+     - the floorplan check of the placed lane (every scan enable pin driven
+       from ``scan_en`` through buffers only); the scan shift simulation
+       across both levels is still to be written
