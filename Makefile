@@ -144,9 +144,26 @@ lane-check: $(LANE_RESULTS)/3_place.odb
 	  KPD_SETTINGS="$$($(ORFS_LANE) $(addprefix print-,$(LANE_SETTINGS)))" \
 	  openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
 
+# Floorplan and scan targets of the placed top
+TOP_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_V IO_PLACER_H
+
+.PHONY: top-check
+top-check: $(TOP_RESULTS)/3_place.odb
+	KPD_LEVEL=top KPD_PLACED=$< \
+	  KPD_SETTINGS="$$($(ORFS_TOP) $(addprefix print-,$(TOP_SETTINGS)))" \
+	  openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
+
+# Wires across the band centre after the top's global route
+.PHONY: top-band
+top-band: $(TOP_RESULTS)/5_1_grt.odb
+	KPD_GRT_ODB=$< openroad -no_init -exit -threads 1 flow/top/band_report.tcl | tee $(TOP_WORK)/band_report.txt
+
 # SLVT share of the placed lane
-.PHONY: lane-slvt
+.PHONY: lane-slvt top-slvt
 lane-slvt: $(LANE_RESULTS)/3_place.odb
+	KPD_ODB=$< openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
+
+top-slvt: $(TOP_RESULTS)/3_place.odb
 	KPD_ODB=$< openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
 
 # Layout pictures of the placed levels, cells coloured by top-level instance

@@ -1,6 +1,6 @@
 # Floorplan and scan check
 
-# Usage: KPD_LEVEL=lane|top KPD_PLACED=placed.odb KPD_SYNTH=synth.odb
+# Usage: KPD_LEVEL=lane|top KPD_PLACED=placed.odb [KPD_SYNTH=synth.odb, for the lane]
 #        KPD_SETTINGS="NAME: value lines from the flow" openroad -exit check_floorplan.tcl
 
 set level $::env(KPD_LEVEL)

@@ -28,9 +28,9 @@ kpd_place_macro $score_buffer $score_x $y0 R0
 
 # Pin regions on the north edge, over the logic columns
 set inset 1.0
-set west_region "top:[expr {$table_x + $macro_width + $inset}]-[expr {$line01_x - $inset}]"
-set middle_region "top:[expr {$line01_x + $macro_width + $inset}]-[expr {$line23_x - $inset}]"
-set east_region "top:[expr {$line23_x + $macro_width + $inset}]-[expr {$x1 - $inset}]"
+set west_region [format "top:%.3f-%.3f" [expr {$table_x + $macro_width + $inset}] [expr {$line01_x - $inset}]]
+set middle_region [format "top:%.3f-%.3f" [expr {$line01_x + $macro_width + $inset}] [expr {$line23_x - $inset}]]
+set east_region [format "top:%.3f-%.3f" [expr {$line23_x + $macro_width + $inset}] [expr {$x1 - $inset}]]
 set_io_pin_constraint -region $west_region -pin_names [kpd_port_names {cfg_* scan_* lane_id*}]
 set_io_pin_constraint -region $middle_region -pin_names [kpd_port_names {pix_* clk rst_n}]
 set_io_pin_constraint -region $east_region -pin_names [kpd_port_names {kp_*}]

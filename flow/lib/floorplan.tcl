@@ -69,7 +69,7 @@ proc kpd_snap {value grid} {
 proc kpd_place_macro {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
-  utl::info FLW 905 "placed [$inst getName] at $x $y $orientation"
+  utl::info FLW 905 [format "placed %s at %.3f %.3f %s" [$inst getName] $x $y $orientation]
 }
 
 # Port names that match any of the patterns

@@ -2,16 +2,29 @@
 
 # Counts the global-route guides that cross the vertical line through the
 # die centre inside the band, by layer, against the tracks the band holds.
-source $::env(KPD_SETUP)
-
 read_db $::env(KPD_GRT_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-lassign [kpd_band_span] low high
-set band_low [expr {round($low * $dbu)}]
-set band_high [expr {round($high * $dbu)}]
+
+# Band between the lane rows
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set band_low [$die yMin]
+set band_high [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "kpd_lane"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] < $middle} {
+    set band_low [expr {max($band_low, [$box yMax])}]
+  } else {
+    set band_high [expr {min($band_high, [$box yMin])}]
+  }
+}
+puts [format "band_report: band from %.3f to %.3f um, centre line at x = %.3f um" \
+  [expr {double($band_low) / $dbu}] [expr {double($band_high) / $dbu}] [expr {double($centre) / $dbu}]]
 
 # Guides that cross the centre line within the band
 set crossing {}

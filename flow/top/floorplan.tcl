@@ -19,9 +19,9 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # Pins: pixels and clock south and records north at the centre channel, APB and test west at the band
 set inset 1.0
 lassign [kpd_centre_channel] low high
-set centre "[expr {$low + $inset}]-[expr {$high - $inset}]"
+set centre [format "%.3f-%.3f" [expr {$low + $inset}] [expr {$high - $inset}]]
 lassign [kpd_band_span] low high
-set band "[expr {$low + $inset}]-[expr {$high - $inset}]"
+set band [format "%.3f-%.3f" [expr {$low + $inset}] [expr {$high - $inset}]]
 set_io_pin_constraint -region bottom:$centre -pin_names [kpd_port_names {s_axis_* clk rst_n}]
 set_io_pin_constraint -region top:$centre -pin_names [kpd_port_names {m_axis_*}]
 set_io_pin_constraint -region left:$band -pin_names [kpd_port_names {apb_* pclk presetn scan_*}]
