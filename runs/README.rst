@@ -69,8 +69,18 @@ detailed placer's design area, macros included.
      - 13,302 at iteration 15, not converging
      - not run
      - 150,473
+   * - ``lane-3``
+     - 029c964
+     - lane
+     - clock tree
+     - +2.2
+     - 0
+     - +5.6
+     - not run
+     - not run
+     - 10,436
 
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
-and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `floorplan check
+and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `floorplan check
 on a faulty lane <check-floorplan-fault.rst>`_, `function runs
 <function.rst>`_, `cell count <cells.rst>`_.
