@@ -20,16 +20,18 @@ are placed on their designed floorplans. No level has been routed yet, so
 each run names. Runs are listed in `runs/README.rst`.
 
 Closed so far: the function group of sign-off at both levels (bench,
-coverage, mutants), timing at placement at the slow corner, the floorplan,
+coverage, mutants), timing at placement at the slow corner, the lane's clock
+tree with setup and hold met at both corners, the floorplan,
 scan and SLVT checks of the placed lane, and the four-state reset check.
 Open: the top's global route, which overflows in the band because the
 configuration read data and ports sit there (`runs/top-2.rst` gives the fix),
-clock trees, routing, GDS, the whole sign-off run at both levels, flat
+the top's clock tree, routing, GDS, the whole sign-off run at both levels, flat
 timing, the scan shift simulation, static IR drop, and the arc-length ECO.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, lane placed (SS, 5% OCV, 30 ps, scan and clock gates) | 1.0 GHz, within 50 ps at placement | worst slack +3.3 ps | `lane-2` |
+| Core clock, lane after its clock tree | setup and hold met at SS and FF | setup +2.2 ps, hold +5.6 ps, 4,140 hold buffers | `lane-3` |
 | Core clock, top placed | 1.0 GHz, within 50 ps at placement | worst slack +13.4 ps (lanes of `lane-2`) | `top-2` |
 | Top global route, band | no overflow | 13,302 overflow at iteration 15, stopped | `top-2` |
 | Throughput | at least 2.0 Gpix/s | 2.0021 Gpix/s | top bench, run `workload` |
