@@ -77,7 +77,7 @@ It runs the model self-test, the unit benches, the four-state reset check,
 `signoff run --only lock,design,bench,mutants` at both levels, the lane flow
 through global placement with its floorplan, scan and SLVT checks, and
 `signoff run --early` on both levels, with the two halves side by side. It
-takes about 40 minutes on 15 cores. `make all` places the lane, writes its
+takes 20 to 30 minutes on 15 cores. `make all` places the lane, writes its
 abstract views and takes the top through global routing. A `make signoff`
 target, which will rebuild every level to GDS and run the whole sign-off,
 comes with the first full pass and is not in the repository yet.
