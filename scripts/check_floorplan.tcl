@@ -343,11 +343,15 @@ proc check_scan_enable {} {
 }
 
 # Layers: flow settings and the grid
-proc check_layers {signal_top supply_top} {
+# Supply pins must lie on the top supply layer; at the top, rails and straps
+# that end on the die edge also carry pins there, which are only noted.
+proc check_layers {signal_top supply_top {edge_supply_pins 0}} {
   global block
   check "routing layers" [expr {[setting MIN_ROUTING_LAYER] eq "M2" && [setting MAX_ROUTING_LAYER] eq $signal_top}] \
     "flow routes signals on [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
   set tech [ord::get_db_tech]
+  set supply_pins {}
+  set edge_pins {}
   set top_number [[$tech findLayer $signal_top] getRoutingLevel]
   set high {}
   foreach net [$block getNets] {
@@ -367,7 +371,11 @@ proc check_layers {signal_top supply_top} {
         foreach shape [$bpin getBoxes] {
           set layer [$shape getTechLayer]
           if {[$net getSigType] in {POWER GROUND}} {
-            if {[$layer getName] ne $supply_top} {
+            if {[$layer getName] eq $supply_top} {
+              dict set supply_pins [$bterm getName] 1
+            } elseif {$edge_supply_pins} {
+              dict set edge_pins "[$bterm getName]:[$layer getName]" 1
+            } else {
               lappend high "[$bterm getName]:[$layer getName]"
             }
           } elseif {[$layer getRoutingLevel] > $top_number} {
@@ -378,6 +386,12 @@ proc check_layers {signal_top supply_top} {
     }
   }
   set high [lsort -unique $high]
+  if {[dict size $supply_pins] != 2} {
+    lappend high "supply pins on $supply_top for [dict size $supply_pins] of 2 nets"
+  }
+  if {[dict size $edge_pins]} {
+    puts "check_floorplan: note: supply pins on the die edge: [lsort [dict keys $edge_pins]]"
+  }
   check "grid and pin layers" [expr {![llength $high]}] \
     "supply grid and pins up to $supply_top, signal pins up to $signal_top[expr {[llength $high] ? ", off: [lrange $high 0 5]" : ""}]"
 }
@@ -566,7 +580,7 @@ if {$level eq "top"} {
   check_scan_enable
 
   # Layers
-  check_layers M7 M9
+  check_layers M7 M9 1
 }
 
 if {$failures} {

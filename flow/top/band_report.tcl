@@ -63,3 +63,48 @@ foreach layer {M2 M4 M6} {
   }
 }
 puts [format "band_report: %d nets cross the band centre against %d tracks on M4 and M6" $total $tracks_total]
+
+# Overflow of a congestion report by area: band, margins, channels, over lanes
+if {[info exists ::env(KPD_CONGESTION)] && [file exists $::env(KPD_CONGESTION)]} {
+  set lane_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "kpd_lane"} {
+      set box [$inst getBBox]
+      lappend lane_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set totals [dict create band {0 0} margins {0 0} channels {0 0} lanes {0 0}]
+  set file [open $::env(KPD_CONGESTION)]
+  set overflow 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {overflow:([0-9]+)} $line -> overflow]} {
+      continue
+    }
+    if {![regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      continue
+    }
+    set x [expr {round(($x0 + $x1) / 2 * $dbu)}]
+    set y [expr {round(($y0 + $y1) / 2 * $dbu)}]
+    set area channels
+    if {$y > $band_low && $y < $band_high} {
+      set area band
+    } else {
+      foreach lane $lane_boxes {
+        lassign $lane lx0 ly0 lx1 ly1
+        if {$x >= $lx0 && $x <= $lx1} {
+          if {$y >= $ly0 && $y <= $ly1} {
+            set area lanes
+            break
+          }
+          set area margins
+        }
+      }
+    }
+    lassign [dict get $totals $area] cells sum
+    dict set totals $area [list [incr cells] [expr {$sum + $overflow}]]
+  }
+  close $file
+  dict for {area figures} $totals {
+    puts [format "band_report: %-8s %6d congested gcells, overflow %7d" $area {*}$figures]
+  }
+}
