@@ -153,10 +153,19 @@ top-check: $(TOP_RESULTS)/3_place.odb
 	  KPD_SETTINGS="$$($(ORFS_TOP) $(addprefix print-,$(TOP_SETTINGS)))" \
 	  openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
 
-# Wires across the band centre after the top's global route
+# Wires across the band centre and overflow by area, from a global route
+# with congestion allowed
+TOP_BAND = $(TOP_WORK)/band
+
 .PHONY: top-band
-top-band: $(TOP_RESULTS)/5_1_grt.odb
-	KPD_GRT_ODB=$< openroad -no_init -exit -threads 1 flow/top/band_report.tcl | tee $(TOP_WORK)/band_report.txt
+top-band: $(TOP_BAND)/band_route.odb flow/top/band_report.tcl
+	KPD_GRT_ODB=$< KPD_CONGESTION=$(TOP_BAND)/congestion.rpt \
+	  openroad -no_init -exit -threads 1 flow/top/band_report.tcl | tee $(TOP_BAND)/band_report.txt
+
+$(TOP_BAND)/band_route.odb: $(TOP_RESULTS)/4_cts.odb flow/top/band_route.tcl
+	mkdir -p $(TOP_BAND)
+	KPD_CTS_ODB=$< KPD_BAND_DIR=$(TOP_BAND) openroad -no_init -exit -threads $(NUM_CORES) flow/top/band_route.tcl \
+	  | tee $(TOP_BAND)/band_route.log
 
 # SLVT share of the placed lane
 .PHONY: lane-slvt top-slvt
