@@ -89,8 +89,18 @@ detailed placer's design area, macros included.
      - 10,430 (band 4,894)
      - not run
      - 150,601
+   * - ``top-4``
+     - 029c964
+     - top, ports fenced in the margins
+     - placement failed (DPL-0036)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not reached
 
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
-and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `floorplan check
+and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `floorplan check
 on a faulty lane <check-floorplan-fault.rst>`_, `function runs
 <function.rst>`_, `cell count <cells.rst>`_.

@@ -42,7 +42,7 @@ been done.
 The configuration ports were meant to sit in the north and south margins. The
 run created a placement region for each lane's port but added the cells to the
 region only, which the global placer ignores, and every port cell ended in the
-band. The regions now hold groups, which the placer keeps inside (``top-4``).
+band. Fencing them with groups failed in placement (``top-4``).
 
 Global route. The flow's global route did not converge: after 30 extra
 iterations it dropped the wide rule of one clock net and began another 30,

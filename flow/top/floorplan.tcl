@@ -16,37 +16,6 @@ for {set lane 0} {$lane < 8} {incr lane} {
   kpd_place_macro [lindex $lanes $lane] $x $y [expr {$lane < 4 ? "R0" : "MX"}]
 }
 
-# Hold each lane's configuration port in the margin beyond the lane
-# The port registers reach the lane's cfg_ pins over the lane on M7, so that
-# the band keeps its tracks for the pixel and record buses.
-set core [[ord::get_db_block] getCoreArea]
-set ports {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {\\?\[([0-9]+)\\?\][^/]*u_config_port/} [$inst getName] -> lane]} {
-    dict lappend ports $lane $inst
-  }
-}
-if {[dict size $ports] != 8} {
-  utl::error FLW 954 "found configuration ports for [dict size $ports] lanes, not 8"
-}
-for {set lane 0} {$lane < 8} {incr lane} {
-  set box [[lindex $lanes $lane] getBBox]
-  if {$lane < 4} {
-    set low [$core yMin]
-    set high [$box yMin]
-  } else {
-    set low [$box yMax]
-    set high [$core yMax]
-  }
-  set region [odb::dbRegion_create [ord::get_db_block] "config_margin_$lane"]
-  odb::dbBox_create $region [$box xMin] $low [$box xMax] $high
-  foreach inst [dict get $ports $lane] {
-    $region addInst $inst
-  }
-  utl::info FLW 953 [format "configuration port of lane %d: %d cells held in the margin from %.3f to %.3f um" \
-    $lane [llength [dict get $ports $lane]] [kpd_um $low] [kpd_um $high]]
-}
-
 # Pins: pixels and clock south and records north at the centre channel, APB and test west at the band
 set inset 1.0
 lassign [kpd_centre_channel] low high
