@@ -71,6 +71,10 @@ layer is free. The congested gcells name the configuration ports, the
 engine's read data (``lane_rdata``), the pixel bus (``bus_data``) and the
 egress merges, as in ``top-2``.
 
+After ``top-4`` the top was built again with ``make top-cts top-band`` from
+the same netlist and views. Placement, tree and band figures came out
+identical, and build/top holds that database.
+
 Not run: detailed routing and everything after it.
 
 .. image:: top-3.png
