@@ -83,7 +83,7 @@ detailed placer's design area, macros included.
      - 029c964
      - top, lanes from ``lane-3``
      - global route, stopped; measured with congestion allowed
-     - +2.2
+     - +1.6
      - 0
      - -47.5
      - 10,430 (band 4,894)

@@ -17,7 +17,7 @@ off the chains.
      - after the tree
    * - worst setup slack, slow corner
      - +29.9 ps
-     - +2.2 ps
+     - +1.6 ps
    * - worst hold slack
      - ideal clock
      - -47.5 ps
