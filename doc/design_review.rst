@@ -97,11 +97,13 @@ First review
        are usable.
      - serious
      - One pixel bus and one merged record stream per band half, about 160
-       wires at the centre. Configuration, scan and reset run in the north
-       and south margins and reach the lane pins on M7.
-     - top global route, overflow and congestion at the band centre (run
-       ``top-2``: the band still overflows, because the configuration read
-       data and ports were placed in it; the fix is recorded with the run)
+       wires at the centre. The plan ran configuration, scan and reset in
+       the north and south margins. The margins hold too few rows for the
+       ports (run ``top-4``), so the configuration bus became a registered
+       chain through the ports along the band: 79 wires at the centre
+       instead of 256 read-data wires and a 46-wire broadcast.
+     - top global route, overflow and congestion at the band centre (runs
+       ``top-2`` and ``top-3`` with the star; ``top-5`` with the chain)
    * - 11
      - The eight one-cycle steps at a row start need six column sums in six
        cycles, so rows take 3,856 cycles and the block falls to

@@ -177,8 +177,9 @@ Top logic
    * - register block
      - APB slave in ``pclk`` at the west end of the band, request and
        acknowledge toggles through two-flop synchronizers, held address and
-       data, core-side engine that drives one lane's configuration port at a
-       time
+       data, core-side engine, and one configuration port at each lane edge;
+       an access passes from port to port along the band, and the answer
+       returns along the same chain
    * - reset
      - a reset synchronizer per domain, the core reset stretched by 16
        cycles and piped to each lane through the band
@@ -260,9 +261,10 @@ wire in the band uses M2, M4 or M6. Ten micrometres hold 208 M4 and 156 M6
 tracks, about 270 after the router's derating, and M2 is left to the band's
 own cells. The wires that cross the band centre are one pixel bus and one
 merged record stream for each half, about 160 wires or 60% of the usable
-tracks. Configuration, scan and reset buses run east-west in the north and
-south margins and reach the ``cfg_`` and ``scan_`` pins over the lanes on
-M7.
+tracks. The configuration bus is a registered chain through the eight
+configuration ports, in the order of lanes 0, 4, 1, 5, 2, 6, 3 and 7 from the
+west end, so 79 wires (46 out and 33 back) cross the band centre instead of
+the 256 read-data wires of a star. Scan and reset follow the same order.
 
 Power
 -----
@@ -292,8 +294,8 @@ Budgets
        clock arrival, the same in all eight positions
    * - top to lane
      - every ``pix_`` and ``kp_`` pin is driven or received by a top
-       register within about 20 um of the lane edge, every ``cfg_`` and
-       ``scan_`` pin by a margin register about 90 um away over M7
+       register within about 20 um of the lane edge, and every ``cfg_`` pin
+       by its configuration port in the band beside the lane
    * - timing at placement
      - slow corner with scan flops, clock gates, 5% OCV and 30 ps
        uncertainty within 50 ps of 1.0 ns

@@ -16,12 +16,13 @@ module kpd_config_engine (
 
   input  logic [3:0]       order_error,
 
-  output logic [7:0]       lane_select,
-  output logic             lane_write,
-  output logic [11:0]      lane_address,
-  output logic [31:0]      lane_wdata,
-  input  logic [7:0]       lane_rvalid,
-  input  logic [7:0][31:0] lane_rdata
+  output logic             bus_valid,
+  output logic [2:0]       bus_lane,
+  output logic             bus_write,
+  output logic [11:0]      bus_address,
+  output logic [31:0]      bus_wdata,
+  input  logic             answer_valid,
+  input  logic [31:0]      answer_data
 );
 
   localparam logic [31:0] TOP_ID = 32'h4B50_4431;
@@ -102,38 +103,31 @@ module kpd_config_engine (
     end
   end
 
-  // Send lane accesses to the margin registers
+  // Send lane accesses down the port chain
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      lane_select <= 8'd0;
+      bus_valid <= 1'b0;
     end else begin
-      lane_select <= (issue && !top_access) ? (8'd1 << lane) : 8'd0;
+      bus_valid <= issue && !top_access;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      lane_write   <= command_write;
-      lane_address <= lane_word;
-      lane_wdata   <= command_wdata;
+      bus_lane    <= lane;
+      bus_write   <= command_write;
+      bus_address <= lane_word;
+      bus_wdata   <= command_wdata;
     end
   end
 
   // Collect the answer
   logic [31:0] answer;
 
-  assign lane_done = |lane_rvalid;
+  assign lane_done = answer_valid;
   assign done      = (issue & top_access) | lane_done;
 
-  always_comb begin
-    answer = top_rdata;
-    if (!issue) begin
-      answer = 32'd0;
-      for (int index = 0; index < 8; index++) begin
-        answer = answer | (lane_rdata[index] & {32{lane_rvalid[index]}});
-      end
-    end
-  end
+  assign answer = issue ? top_rdata : answer_data;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin

@@ -198,12 +198,16 @@ module kpd_top (
     .core_rdata    (core_rdata)
   );
 
-  logic [7:0]       lane_select;
-  logic             lane_write;
-  logic [11:0]      lane_address;
-  logic [31:0]      lane_wdata;
-  logic [7:0]       lane_rvalid;
-  logic [7:0][31:0] lane_rdata;
+  // Port chain, by position along the band from the west end
+  // Positions 0 to 7 serve lanes 0, 4, 1, 5, 2, 6, 3 and 7, so the chain
+  // passes each pair of facing lanes in turn and crosses the band once.
+  logic [8:0]       chain_valid;
+  logic [8:0][2:0]  chain_lane;
+  logic [8:0]       chain_write;
+  logic [8:0][11:0] chain_address;
+  logic [8:0][31:0] chain_wdata;
+  logic [8:0]       chain_answer_valid;
+  logic [8:0][31:0] chain_answer_data;
 
   kpd_config_engine u_config_engine (
     .clk            (clk),
@@ -218,30 +222,45 @@ module kpd_top (
     .acknowledge    (acknowledge),
     .core_rdata     (core_rdata),
     .order_error    (order_error),
-    .lane_select    (lane_select),
-    .lane_write     (lane_write),
-    .lane_address   (lane_address),
-    .lane_wdata     (lane_wdata),
-    .lane_rvalid    (lane_rvalid),
-    .lane_rdata     (lane_rdata)
+    .bus_valid      (chain_valid[0]),
+    .bus_lane       (chain_lane[0]),
+    .bus_write      (chain_write[0]),
+    .bus_address    (chain_address[0]),
+    .bus_wdata      (chain_wdata[0]),
+    .answer_valid   (chain_answer_valid[0]),
+    .answer_data    (chain_answer_data[0])
   );
 
-  for (genvar lane = 0; lane < 8; lane++) begin : g_config_port
-    kpd_config_port u_config_port (
-      .clk        (clk),
-      .rst        (lane_rst[lane]),
-      .select     (lane_select[lane]),
-      .write      (lane_write),
-      .address    (lane_address),
-      .wdata      (lane_wdata),
-      .rvalid     (lane_rvalid[lane]),
-      .rdata      (lane_rdata[lane]),
-      .cfg_valid  (cfg_valid[lane]),
-      .cfg_write  (cfg_write[lane]),
-      .cfg_addr   (cfg_addr[lane]),
-      .cfg_wdata  (cfg_wdata[lane]),
-      .cfg_rvalid (cfg_rvalid[lane]),
-      .cfg_rdata  (cfg_rdata[lane])
+  // End of the answer chain
+  assign chain_answer_valid[8] = 1'b0;
+  assign chain_answer_data[8]  = 32'd0;
+
+  for (genvar position = 0; position < 8; position++) begin : g_config_port
+    localparam int LANE = (position % 2) * 4 + position / 2;
+
+    kpd_config_port #(.LANE(LANE)) u_config_port (
+      .clk              (clk),
+      .rst              (lane_rst[LANE]),
+      .bus_valid_in     (chain_valid[position]),
+      .bus_lane_in      (chain_lane[position]),
+      .bus_write_in     (chain_write[position]),
+      .bus_address_in   (chain_address[position]),
+      .bus_wdata_in     (chain_wdata[position]),
+      .bus_valid_out    (chain_valid[position + 1]),
+      .bus_lane_out     (chain_lane[position + 1]),
+      .bus_write_out    (chain_write[position + 1]),
+      .bus_address_out  (chain_address[position + 1]),
+      .bus_wdata_out    (chain_wdata[position + 1]),
+      .answer_valid_in  (chain_answer_valid[position + 1]),
+      .answer_data_in   (chain_answer_data[position + 1]),
+      .answer_valid_out (chain_answer_valid[position]),
+      .answer_data_out  (chain_answer_data[position]),
+      .cfg_valid        (cfg_valid[LANE]),
+      .cfg_write        (cfg_write[LANE]),
+      .cfg_addr         (cfg_addr[LANE]),
+      .cfg_wdata        (cfg_wdata[LANE]),
+      .cfg_rvalid       (cfg_rvalid[LANE]),
+      .cfg_rdata        (cfg_rdata[LANE])
     );
   end
 
