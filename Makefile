@@ -66,12 +66,30 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb
 	$(ORFS_LANE) clean_cts
 	$(ORFS_LANE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-cts
 
+LANE_ROUTE_FLAGS = DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SKIP_REPORT_METRICS=1
+
+.PHONY: lane-route lane-final lane-gds
+lane-route: $(LANE_RESULTS)/5_route.odb
+lane-final: $(LANE_RESULTS)/6_final.odb
+lane-gds: $(LANE_RESULTS)/6_final.gds
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb
+	$(ORFS_LANE) clean_route clean_finish
+	$(ORFS_LANE) $(LANE_ROUTE_FLAGS) do-route
+
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
+	$(ORFS_LANE) $(LANE_ROUTE_FLAGS) do-finish
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
+	$(ORFS_LANE) $(LANE_ROUTE_FLAGS) do-gds
+
 # Abstract views of the lane, one session a corner
-# They come from the lane after its clock tree: the top's tree builder
-# balances against the clock latency that the views give.
-LANE_VIEW_STAGE ?= 4_cts
+# They come from the routed lane with its extracted parasitics, so the top's
+# tree balances against the clock latency of the final layout.
+LANE_VIEW_STAGE ?= 6_final
 LANE_VIEWS = $(LANE_WORK)/views
 LANE_VIEW_TREE = $(if $(filter 3_place,$(LANE_VIEW_STAGE)),0,1)
+LANE_VIEW_SPEF = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_RESULTS)/6_final.spef)
 
 VIEW_LIBS_slow = SLOW_LIB_FILES
 VIEW_LIBS_fast = FAST_LIB_FILES
@@ -81,7 +99,7 @@ lane-views: $(LANE_VIEWS)/kpd_lane_slow.lib $(LANE_VIEWS)/kpd_lane_fast.lib $(LA
 
 $(LANE_VIEWS)/kpd_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/lib/views.tcl
 	mkdir -p $(LANE_VIEWS)
-	KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(LANE_VIEWS) KPD_VIEW_TREE=$(LANE_VIEW_TREE) \
+	KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(LANE_VIEWS) KPD_VIEW_TREE=$(LANE_VIEW_TREE) KPD_VIEW_SPEF=$(LANE_VIEW_SPEF) \
 	  KPD_SDC=$(CURDIR)/constraints/kpd_lane.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  KPD_VIEW_LIBS="$$($(ORFS_LANE) $(addprefix print-,$(VIEW_LIBS_$*)) | sed 's/^[A-Z_]*: //')" \
 	  openroad -no_init -exit -threads $(NUM_CORES) flow/lib/views.tcl

@@ -73,8 +73,6 @@ sources.VDD = [
   ["M9", 725.0, 25.0], ["M9", 725.0, 75.0], ["M9", 725.0, 125.0], ["M9", 725.0, 175.0],
   ["M9", 775.0, 25.0], ["M9", 775.0, 75.0], ["M9", 775.0, 125.0], ["M9", 775.0, 175.0],
   ["M9", 825.0, 25.0], ["M9", 825.0, 75.0], ["M9", 825.0, 125.0], ["M9", 825.0, 175.0],
-  ["M9", 875.0, 25.0], ["M9", 875.0, 75.0], ["M9", 875.0, 125.0], ["M9", 875.0, 175.0],
-  ["M9", 925.0, 25.0], ["M9", 925.0, 75.0], ["M9", 925.0, 125.0], ["M9", 925.0, 175.0],
 ]
 sources.VSS = [
   ["M9", 50.0, 50.0], ["M9", 50.0, 100.0], ["M9", 50.0, 150.0], ["M9", 100.0, 50.0],
@@ -89,6 +87,5 @@ sources.VSS = [
   ["M9", 650.0, 50.0], ["M9", 650.0, 100.0], ["M9", 650.0, 150.0], ["M9", 700.0, 50.0],
   ["M9", 700.0, 100.0], ["M9", 700.0, 150.0], ["M9", 750.0, 50.0], ["M9", 750.0, 100.0],
   ["M9", 750.0, 150.0], ["M9", 800.0, 50.0], ["M9", 800.0, 100.0], ["M9", 800.0, 150.0],
-  ["M9", 850.0, 50.0], ["M9", 850.0, 100.0], ["M9", 850.0, 150.0], ["M9", 900.0, 50.0],
-  ["M9", 900.0, 100.0], ["M9", 900.0, 150.0],
+  ["M9", 850.0, 50.0], ["M9", 850.0, 100.0], ["M9", 850.0, 150.0],
 ]

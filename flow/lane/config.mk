@@ -28,6 +28,7 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KPD_BLOCK)/scan.tcl
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(KPD_ROOT)/flow/lib/spares.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(KPD_BLOCK)/clock.tcl

@@ -13,7 +13,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::env(KPD_VIEWS) 1
 set ::clock_tree_built $::env(KPD_VIEW_TREE)
 read_sdc $::env(KPD_SDC)
-estimate_parasitics -placement
+if {[info exists ::env(KPD_VIEW_SPEF)] && $::env(KPD_VIEW_SPEF) ne ""} {
+  read_spef $::env(KPD_VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set name [[ord::get_db_block] getName]
