@@ -127,7 +127,7 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) $(TOP_CONFIG) flow/common.mk flow/top/synth.tcl constraints/kpd_top.sdc
 	$(ORFS_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(LANE_VIEWS)/kpd_lane.lef
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(LANE_VIEWS)/kpd_lane.lef $(LANE_VIEWS)/kpd_lane_slow.lib $(LANE_VIEWS)/kpd_lane_fast.lib
 	$(ORFS_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-1_synth
 
 $(TOP_WORK)/outline.mk: $(LANE_VIEWS)/kpd_lane.lef flow/top/outline.tcl
@@ -149,6 +149,23 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(ORFS_TOP) clean_route
 	$(ORFS_TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-grt
+
+TOP_ROUTE_FLAGS = DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SKIP_REPORT_METRICS=1
+
+.PHONY: top-route top-final top-gds
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+top-gds: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(ORFS_TOP) clean_finish
+	$(ORFS_TOP) $(TOP_ROUTE_FLAGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(ORFS_TOP) $(TOP_ROUTE_FLAGS) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds
+	$(ORFS_TOP) $(TOP_ROUTE_FLAGS) KPD_LANE_GDS=$(LANE_RESULTS)/6_final.gds do-gds
 
 # ---------------------------------------------------------------------------
 # Checks

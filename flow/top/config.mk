@@ -8,7 +8,9 @@ KPD_BLOCK = $(KPD_ROOT)/flow/top
 
 # Lane views, written from the lane's own database
 KPD_LANE_VIEWS ?= $(KPD_ROOT)/build/lane/views
+KPD_LANE_GDS ?= $(KPD_ROOT)/build/lane/results/asap7/kpd_lane/base/6_final.gds
 export ADDITIONAL_LEFS += $(KPD_LANE_VIEWS)/kpd_lane.lef
+export ADDITIONAL_GDS += $(KPD_LANE_GDS)
 export SLOW_LIB_FILES += $(KPD_LANE_VIEWS)/kpd_lane_slow.lib
 export FAST_LIB_FILES += $(KPD_LANE_VIEWS)/kpd_lane_fast.lib
 
@@ -38,4 +40,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KPD_BLOCK)/scan.tcl
 export PLACE_DENSITY = 0.60
 
 # Clock tree
+# Leaves in the band stay short: a cluster of 23 sinks spread along it had
+# 235 ps of wire delay and left hold misses that repair could not mend.
 export PRE_CTS_TCL = $(KPD_BLOCK)/clock.tcl
+export CTS_CLUSTER_SIZE = 10
+export CTS_CLUSTER_DIAMETER = 20
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(KPD_BLOCK)/final.tcl
