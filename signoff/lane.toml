@@ -1,10 +1,13 @@
 include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 
+[vars]
+work = "build/lane"
+
 [files]
-synth = "build/lane/results/asap7/kpd_lane/base/1_2_yosys.v"
-odb = "build/lane/results/asap7/kpd_lane/base/6_final.odb"
-gds = "build/lane/results/asap7/kpd_lane/base/6_final.gds"
+synth = "$work/results/asap7/kpd_lane/base/1_2_yosys.v"
+odb = "$work/results/asap7/kpd_lane/base/6_final.odb"
+gds = "$work/results/asap7/kpd_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,14 @@
 include = "signoff/top.limits.toml"
 design = "design.json"
 
+[vars]
+work = "build/top"
+lane = "build/lane"
+
 [files]
-synth = "build/top/results/asap7/kpd_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/kpd_top/base/6_final.odb"
-gds = "build/top/results/asap7/kpd_top/base/6_final.gds"
+synth = "$work/results/asap7/kpd_top/base/1_2_yosys.v"
+odb = "$work/results/asap7/kpd_top/base/6_final.odb"
+gds = "$work/results/asap7/kpd_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -16,9 +20,9 @@ sdc = ["constraints/kpd_top.sdc"]
 
 [[macro]]
 name = "kpd_lane"
-lef = "build/lane/views/kpd_lane.lef"
-gds = "build/lane/results/asap7/kpd_lane/base/6_final.gds"
-lib = { slow = "build/lane/views/kpd_lane_slow.lib", typical = "build/lane/views/kpd_lane_typical.lib", fast = "build/lane/views/kpd_lane_fast.lib" }
+lef = "$lane/views/kpd_lane.lef"
+gds = "$lane/results/asap7/kpd_lane/base/6_final.gds"
+lib = { slow = "$lane/views/kpd_lane_slow.lib", typical = "$lane/views/kpd_lane_typical.lib", fast = "$lane/views/kpd_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
