@@ -84,7 +84,8 @@
       "+test=order_error +seed=4",
       "+test=timeout +seed=6",
       "+test=resets +group=core +seed=11",
-      "+test=resets +group=apb +seed=13"
+      "+test=resets +group=apb +seed=13",
+      "+test=resets +group=stopped +seed=17"
     ]
   },
   "spec": "doc/interface.rst",

@@ -104,6 +104,7 @@ module kpd_top_tb;
   bit clocks_ready = 1'b0;
   bit reset_applied = 1'b0;
   bit clk_run = 1'b1;
+  bit pclk_run = 1'b1;
   int error_count = 0;
 
   // Progress counters
@@ -189,7 +190,8 @@ module kpd_top_tb;
     #0.237;
     forever begin
       #(pclk_period_ns / 2.0);
-      pclk = ~pclk;
+      if (pclk_run || pclk)
+        pclk = ~pclk;
     end
   end
 
@@ -1778,6 +1780,177 @@ module kpd_top_tb;
     recover_core("rst_n before an edge");
   endtask
 
+  // presetn with clk stopped
+  // clk stops before a word-3 write starts and runs again only after
+  // presetn has pulsed in its access phase, so the core cannot have
+  // performed the write and never may. A first presetn with clk running
+  // clears both toggles and three staged words leave them both high, so a
+  // core that missed the reset would see the abandoned request as new. With
+  // access_first, a read starts in the first pclk cycle after the release
+  // and must be served normally once clk runs.
+  task automatic presetn_clock_stopped(bit access_first, string what);
+    int lane;
+    int status_lane;
+    logic [127:0] old_value;
+    logic [127:0] new_value;
+    logic [127:0] value;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    lane = random_range(0, 7);
+    status_lane = random_range(0, 7);
+    old_value = table_shadow[lane][scratch_entry[lane]];
+    new_value = random_entry();
+
+    // Leave both toggles high
+    apb_reset(APB_RESET_MIN_NS);
+    repeat (8)
+      @(posedge pclk);
+    for (int word = 0; word < 3; word++)
+      apb_write(table_address(lane, scratch_entry[lane], word), new_value[32 * word +: 32]);
+
+    // Stop clk and reset the slave under the write
+    @(negedge clk);
+    clk_run = 1'b0;
+    note($sformatf("%s: clk stopped", what));
+    fork
+      apb_access(1'b1, table_address(lane, scratch_entry[lane], 3), new_value[127:96], 1'b0, data, error,
+                 aborted, waits);
+      begin
+        wait (apb_phase == PHASE_ACCESS);
+        #(pclk_period_ns / 2.0 + random_real(0.1, 2.2));
+        note($sformatf("%s: presetn in the access phase of a word-3 write", what));
+        apb_reset(APB_RESET_MIN_NS);
+      end
+    join
+    if (!aborted)
+      fail($sformatf("%s: the write completed with clk stopped (pslverr %b)", what, error));
+
+    // Restart clk, with or without an access waiting
+    if (access_first) begin
+      fork
+        apb_access(1'b0, lane_register_address(status_lane, LANE_STATUS_WORD), random_word(), 1'b1, data,
+                   error, aborted, waits);
+        begin
+          wait (apb_phase == PHASE_ACCESS);
+          repeat (20)
+            @(posedge pclk);
+          clk_run = 1'b1;
+          note($sformatf("%s: clk restarted with the read waiting", what));
+        end
+      join
+      if (aborted || error)
+        fail($sformatf("%s: read started at the release ended with pslverr %b aborted %b", what, error,
+                       aborted));
+      else if (data[2:0] !== 3'(status_lane) || data[7:3] !== '0 || data[31:9] !== '0)
+        fail($sformatf("%s: read started at the release gave LANE_STATUS %h for lane %0d", what, data,
+                       status_lane));
+      else
+        note($sformatf("%s: read started at the release served after %0d wait states", what, waits));
+    end else begin
+      #(random_real(20.0, 200.0));
+      clk_run = 1'b1;
+      note($sformatf("%s: clk restarted", what));
+    end
+    clock_cycles(100);
+
+    // The abandoned write must not reach the table
+    staging_shadow[lane] = new_value[95:0];
+    read_entry(lane, scratch_entry[lane], value);
+    if (value === new_value)
+      fail($sformatf("%s: abandoned write performed once clk ran, lane %0d entry %0d reads %h, expected %h",
+                     what, lane, scratch_entry[lane], value, old_value));
+    else if (value !== old_value)
+      fail($sformatf("%s: lane %0d entry %0d reads %h, neither old %h nor new %h", what, lane,
+                     scratch_entry[lane], value, old_value, new_value));
+    table_shadow[lane][scratch_entry[lane]] = value;
+    check_no_phantom(what);
+  endtask
+
+  // Stop pclk in the access phase of a word-3 write
+  // pclk is held low from the edge that starts the access phase, after the
+  // request has left for the core. The write may or may not be performed.
+  task automatic word3_with_pclk_stopped(int lane, bit core, string what, output logic [127:0] new_value,
+                                         output bit error, output bit aborted);
+    logic [31:0] data;
+    int waits;
+    new_value = random_entry();
+    for (int word = 0; word < 3; word++)
+      apb_write(table_address(lane, scratch_entry[lane], word), new_value[32 * word +: 32]);
+    fork
+      apb_access(1'b1, table_address(lane, scratch_entry[lane], 3), new_value[127:96], 1'b0, data, error,
+                 aborted, waits);
+      begin
+        wait (apb_phase == PHASE_ACCESS);
+        pclk_run = 1'b0;
+        note($sformatf("%s: pclk stopped in the access phase of a word-3 write", what));
+        #(random_real(1.0, 20.0));
+        if (core) begin
+          core_reset(CORE_RESET_MIN_NS);
+          #(random_real(40.0, 100.0));
+        end else begin
+          apb_reset(APB_RESET_MIN_NS);
+          #(random_real(5.0, 50.0));
+        end
+        pclk_run = 1'b1;
+        note($sformatf("%s: pclk restarted", what));
+      end
+    join
+  endtask
+
+  // Outcome of a write cut by a reset
+  task automatic expect_old_or_new(int lane, logic [127:0] old_value, logic [127:0] new_value, string what);
+    logic [127:0] value;
+    read_entry(lane, scratch_entry[lane], value);
+    if (value !== old_value && value !== new_value)
+      fail($sformatf("%s: interrupted write left lane %0d entry %0d at %h, neither old %h nor new %h", what,
+                     lane, scratch_entry[lane], value, old_value, new_value));
+    table_shadow[lane][scratch_entry[lane]] = value;
+    note($sformatf("%s: interrupted write %s", what, pick(value === new_value, "performed", "not performed")));
+  endtask
+
+  // presetn with pclk stopped
+  // The reset is taken when pclk runs again. The write is abandoned, and
+  // the first access after the restart is served normally.
+  task automatic presetn_pclk_stopped(string what);
+    int lane;
+    logic [127:0] old_value;
+    logic [127:0] new_value;
+    bit error;
+    bit aborted;
+    lane = random_range(0, 7);
+    old_value = table_shadow[lane][scratch_entry[lane]];
+    word3_with_pclk_stopped(lane, 1'b0, what, new_value, error, aborted);
+    if (!aborted)
+      fail($sformatf("%s: the write completed through presetn (pslverr %b)", what, error));
+    access_at_release(1'b0, 1'b0, what);
+    staging_shadow[lane] = new_value[95:0];
+    expect_old_or_new(lane, old_value, new_value, what);
+    check_no_phantom(what);
+  endtask
+
+  // rst_n with pclk stopped
+  // The write was under way when the core entered reset, so it ends with
+  // apb_pslverr once pclk runs. The slave learns that the core has left
+  // reset only through pclk, so the checks that follow wait ten cycles.
+  task automatic rst_n_pclk_stopped(string what);
+    int lane;
+    logic [127:0] old_value;
+    logic [127:0] new_value;
+    bit error;
+    bit aborted;
+    lane = random_range(0, 7);
+    old_value = table_shadow[lane][scratch_entry[lane]];
+    word3_with_pclk_stopped(lane, 1'b1, what, new_value, error, aborted);
+    if (aborted || !error)
+      fail($sformatf("%s: write under way at a core reset ended with pslverr %b aborted %b", what, error,
+                     aborted));
+    repeat (10)
+      @(posedge pclk);
+    expect_old_or_new(lane, old_value, new_value, what);
+  endtask
+
   // presetn alone, in mid-traffic and in each APB phase
   task automatic resets_apb();
     logic [31:0] data;
@@ -1825,6 +1998,17 @@ module kpd_top_tb;
     end
   endtask
 
+  // Resets with a clock stopped
+  task automatic resets_stopped();
+    start_pass(10);
+    wait_beat(source_next + beat_count / 10, 4.0e6, "presetn with pclk stopped");
+    presetn_pclk_stopped("presetn with pclk stopped");
+    presetn_clock_stopped(1'b1, "presetn with clk stopped, read at release");
+    presetn_clock_stopped(1'b0, "presetn with clk stopped");
+    rst_n_pclk_stopped("rst_n with pclk stopped");
+    recover_core("rst_n with pclk stopped");
+  endtask
+
   task automatic run_resets();
     apply_config(1'b0);
     prepare_scratch();
@@ -1838,6 +2022,7 @@ module kpd_top_tb;
         resets_apb();
         resets_both();
       end
+      "stopped": resets_stopped();
       default: fail({"unknown reset group ", group_name});
     endcase
     run_pass(random_range(0, 20), 4.0e6, "fresh frame");
