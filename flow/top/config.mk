@@ -46,5 +46,11 @@ export PRE_CTS_TCL = $(KPD_BLOCK)/clock.tcl
 export CTS_CLUSTER_SIZE = 10
 export CTS_CLUSTER_DIAMETER = 20
 
+# Global route
+# Gcells at the lane pins along the band stay one or two tracks over after the
+# extra iterations (top-5). Global route keeps them, and detailed routing
+# must clear them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(KPD_BLOCK)/final.tcl
