@@ -25,7 +25,7 @@ include flow/rtl.mk
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) FLOW_VARIANT=base
 
 .PHONY: all
-all: lane-views top-grt
+all: handoff
 
 # ---------------------------------------------------------------------------
 # Lane flow
@@ -270,3 +270,51 @@ ci-function: model-test unit-test xreset function-lane function-top
 .PHONY: ci
 ci:
 	$(MAKE) -j4 ci-function ci-flow
+
+# ---------------------------------------------------------------------------
+# Sign-off of both levels and the project's own checks beside it
+
+SIGNOFF_LANE = build/signoff/lane
+SIGNOFF_TOP = build/signoff/top
+
+.PHONY: signoff signoff-lane signoff-top scan-shift flat-timing targets slvt-final
+signoff-lane: lane-gds lane-views
+	signoff run signoff/lane.toml
+
+signoff-top: top-gds lane-views
+	signoff run signoff/top.toml
+
+scan-shift: lane-final top-final
+	scripts/scan_shift.sh lane $(LANE_RESULTS)/6_final.v
+	scripts/scan_shift.sh top $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v
+
+flat-timing:
+	scripts/flat_timing.sh $(SIGNOFF_LANE) $(SIGNOFF_TOP)
+
+targets:
+	python3 scripts/targets.py $(SIGNOFF_LANE)/report.json $(SIGNOFF_TOP)/report.json
+
+slvt-final: lane-final top-final
+	KPD_ODB=$(LANE_RESULTS)/6_final.odb openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
+	KPD_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
+
+# Every check runs, and the target fails if any of them failed
+signoff:
+	status=0; \
+	for target in signoff-lane signoff-top scan-shift flat-timing targets slvt-final xreset; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Hand-off views of both levels
+
+HANDOFF = build/handoff
+
+.PHONY: handoff
+handoff: lane-gds lane-views top-gds
+	mkdir -p $(HANDOFF)/lane $(HANDOFF)/top
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef $(HANDOFF)/lane/
+	cp $(LANE_VIEWS)/kpd_lane.lef $(LANE_VIEWS)/kpd_lane_*.lib constraints/kpd_lane.sdc $(HANDOFF)/lane/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef constraints/kpd_top.sdc $(HANDOFF)/top/
+	ls -l $(HANDOFF)/lane $(HANDOFF)/top
