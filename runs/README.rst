@@ -99,8 +99,18 @@ detailed placer's design area, macros included.
      - not run
      - not run
      - not reached
+   * - ``top-5``
+     - c71ece6
+     - top, configuration chain, lanes from the ``lane-3`` tree
+     - global route, 30 extra iterations
+     - +0.4
+     - 0
+     - -35.9
+     - 60 (band measurement 65)
+     - not run
+     - 150,473
 
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
-and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `floorplan check
+and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `floorplan check
 on a faulty lane <check-floorplan-fault.rst>`_, `function runs
 <function.rst>`_, `cell count <cells.rst>`_.
