@@ -130,3 +130,119 @@ uses, a score-path flag seen only when a start of image meets scores in
 flight), the region index row term and small grid shifts, which no top case
 uses because every top image is shorter than one grid band, and one
 ``timed_out`` assignment that the slave's state machine makes unreachable.
+
+Top coverage
+------------
+
+The top's coverage check already passed on commit c71ece6, the first with
+the configuration port chain, before any change to the bench. The lane
+figures are from ``signoff run signoff/lane.toml --only coverage`` on the
+same RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and bench
+     - Lines
+     - Branches
+   * - lane, lane bench
+     - 956 of 957 (99.9%)
+     - 337 of 344 (98.0%)
+   * - top, eight runs, commit c71ece6
+     - 1353 of 1358 (99.6%)
+     - 512 of 522 (98.1%)
+   * - top, nine runs, commit c619fd7
+     - not measured, a run fails
+     - not measured, a run fails
+   * - top, nine runs without the failing case
+     - 1356 of 1358 (99.9%)
+     - 514 of 522 (98.5%)
+
+The only top logic left unreached was the late-issue path of
+``kpd_apb_slave`` (lines 80 and 104 to 106), where the slave starts an
+access while its toggles differ and issues the request once they agree.
+With both clocks running no access gets there. After a time-out the slave
+answers with ``apb_pslverr`` until the toggles agree, and after ``presetn``
+the core clears its acknowledge toggle a few ``pclk`` cycles before the
+slave leaves reset. The bench gained the run ``resets`` with group
+``stopped`` (seed 17, 27 us simulated), which pulses each reset while a
+clock is stopped in the access phase of a word-3 table write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Checked
+     - Result
+   * - ``presetn`` with ``pclk`` stopped
+     - the write is abandoned, a read started as ``pclk`` runs again is
+       served, the entry holds its old or its new value, no access is
+       repeated
+     - pass
+   * - ``presetn`` with ``clk`` stopped, and a ``LANE_STATUS`` read started
+       in the first ``pclk`` cycle after the release
+     - the read is served once ``clk`` runs, the write never reaches the
+       table, no access is repeated
+     - pass, and reaches the late-issue path
+   * - ``presetn`` with ``clk`` stopped, no access until ``clk`` runs
+     - the write never reaches the table
+     - fails
+   * - ``rst_n`` with ``pclk`` stopped
+     - the write ends with ``apb_pslverr`` once ``pclk`` runs, the entry
+       holds its old or its new value, the core recovers as after any
+       ``rst_n``
+     - pass
+
+The third case fails with every seed tried (17 to 21). With seed 17 the run
+prints::
+
+    [  20629.227 ns] ERROR presetn with clk stopped: abandoned write performed once clk ran, lane 1 entry 255 reads a36c71f9873bad5035b6fffda0ab5718, expected 18513ad5de7b2f50eae33226c9bf2198
+
+``clk`` stops before the write starts, so the core cannot have performed
+it. ``presetn`` clears the request toggle, but the core clears its
+acknowledge toggle only when it sees the APB reset through its synchronizer
+on ``clk``, and that reset has ended before ``clk`` runs again. Both toggles
+were high before the write, so the core then finds them unequal and
+performs the held access, which is the abandoned write. The interface
+specification (Resets) says that an access the core has not performed when
+``presetn`` falls never will be, and it sets no condition on ``clk``. The
+fix in the design review (Second review, case 3) relies on each reset being
+passed to the other domain. For the core reset, ``kpd_top_reset`` holds a
+flag until the APB side has echoed it, even with ``pclk`` stopped, but the
+APB reset has no such hold. The case stays in the bench and fails until the
+RTL is changed.
+
+While that run fails, the coverage and mutant checks stop before they
+measure. ``signoff run signoff/top.toml --only
+lock,design,bench,coverage,mutants`` on commit c619fd7 printed:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 13 s
+    FAIL  bench        12 of 13 items passed, 376 s
+            note: the runs took 309 s in all; over 40 s makes gatesim and mutants slow
+    ERROR coverage     1 of 2 items passed, 459 s
+    ERROR mutants      0 of 1 items passed, 705 s
+
+The figures without the failing case come from a clean copy of commit
+c619fd7 with only that one call removed from the bench. They show what the
+bench reaches once the RTL is fixed, if the fix changes nothing else.
+``signoff run signoff/top.toml --only
+coverage,mutants`` on that copy passed both checks. The mutant draw with
+seed 1 caught 27 of 30 over all modules and 20 of 20 in control logic. The
+three survivors are lane datapath bits that no top case exposes: a mirror
+tap in ``kpd_gather``, bit 0 of the grid shift in ``kpd_region_index`` and
+one window bit feeding the Harris column sums.
+
+Two items stay unreached. No top case configures grid shift 1 or 2, so
+lines 58 and 59 of ``kpd_region_index`` are not reached, and the lane bench
+reaches shift 1 only. The top bench cannot set them itself, because the
+records expected from the reference model depend on the table entries that
+the grid selects. Six branch arms of ``square_rows`` in
+``kpd_harris_column`` (lines 45 to 61) cannot be reached by any input. The
+function runs with ``shape`` set only at elaboration, to plan the adder
+tree, and at run time only with ``shape`` clear. Its three width tests hold
+for both sizes that it is given (9 bits into 19 and 10 bits into 21). No
+exclusion was added, because the check passes without one and an exclusion
+that stops matching after an edit fails the check.
