@@ -57,6 +57,47 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement, through the lanes' own chains"
 
+# Clock-domain crossings between clk and pclk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_config_engine.acknowledge", "u_reset.core_reset_flag", "u_reset.u_core_reset_to_pclk.sync_out"]
+reason = "request and acknowledge toggles of the APB handshake, and each domain's reset state passed to the other domain, each through a two-flop kpd_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_reset_sync.stage1_n", "u_reset.u_core_reset_sync.stage2_n"]
+reason = "core reset pin, asserted asynchronously and released through kpd_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_apb_reset_sync.stage1_n", "u_reset.u_apb_reset_sync.stage2_n"]
+reason = "APB reset pin, asserted asynchronously and released through kpd_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.apb_rst"]
+reason = "the APB domain's reset reaches the core domain only through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.held_write", "u_apb_slave.held_wdata", "u_apb_slave.held_address"]
+to = ["u_config_engine.command_write", "u_config_engine.command_wdata", "u_config_engine.command_address"]
+reason = "held by the APB slave from the request toggle until the acknowledge returns; the engine loads them when the synchronized request toggle differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_engine.core_rdata"]
+to = ["u_apb_slave.apb_prdata"]
+reason = "held by the engine from the acknowledge toggle until the next request; the APB slave loads it when the synchronized acknowledge toggle matches its request"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.kp_data"]
+to = ["u_egress.g_edge[*].u_edge_buffer.data", "u_egress.g_edge[*].u_edge_buffer.tail"]
+reason = "reserved record bits 28 to 13, 4 and 2 to 0, which the lane ties low, so no lane register drives them"
+
 # Bumps on the M9 straps: VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um
 [power]
 sources.VDD = [
