@@ -660,8 +660,11 @@ Resets
    * - ``presetn`` alone
      - Clears the APB slave. ``apb_pready`` falls as soon as ``presetn``
        falls. An access under way is abandoned: if the core has not yet
-       performed it, it never will; if it has, its answer is discarded. The
-       stream and the registers are not affected.
+       performed it, it never will; if it has, its answer is discarded. This
+       holds when ``clk`` is stopped during the reset. The slave issues no
+       new access until the core has seen the reset, so the first access
+       after the release waits for ``clk``, or times out if it stays stopped.
+       The stream and the registers are not affected.
    * - both
      - Both of the above. Both toggles are cleared, and no access is
        created or repeated, whatever the order of release.

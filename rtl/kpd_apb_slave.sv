@@ -5,6 +5,7 @@ module kpd_apb_slave (
   input  logic        apb_rst_async,
   input  logic        apb_rst,
   input  logic        core_in_reset,
+  input  logic        reset_handshake,
 
   input  logic [15:0] apb_paddr,
   input  logic        apb_psel,
@@ -47,6 +48,11 @@ module kpd_apb_slave (
 
   assign pair_idle = acknowledge_sync == request;
 
+  // Issue only once the core has seen the last APB reset
+  logic        ready_to_issue;
+
+  assign ready_to_issue = pair_idle & ~reset_handshake;
+
   // Run the access
   // After a time-out the request, address and data stay as they are until
   // the late acknowledge arrives, so that the core can still finish the
@@ -76,8 +82,8 @@ module kpd_apb_slave (
               pslverr_q <= 1'b1;
             end else begin
               state  <= WAIT;
-              issued <= pair_idle;
-              if (pair_idle) begin
+              issued <= ready_to_issue;
+              if (ready_to_issue) begin
                 request <= ~request;
               end
             end
@@ -101,7 +107,7 @@ module kpd_apb_slave (
             timed_out <= issued;
             pready_q  <= 1'b1;
             pslverr_q <= 1'b1;
-          end else if (!issued && pair_idle) begin
+          end else if (!issued && ready_to_issue) begin
             issued  <= 1'b1;
             request <= ~request;
           end

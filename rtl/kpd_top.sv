@@ -48,6 +48,7 @@ module kpd_top (
   logic       core_rst_in_pclk;
   logic       apb_rst_in_clk;
   logic       reset_handshake;
+  logic       apb_reset_handshake;
 
   kpd_top_reset u_reset (
     .clk              (clk),
@@ -64,7 +65,8 @@ module kpd_top (
     .apb_rst          (apb_rst),
     .core_rst_in_pclk (core_rst_in_pclk),
     .apb_rst_in_clk   (apb_rst_in_clk),
-    .reset_handshake  (reset_handshake)
+    .reset_handshake  (reset_handshake),
+    .apb_reset_handshake (apb_reset_handshake)
   );
 
   // Lane port nets
@@ -182,6 +184,7 @@ module kpd_top (
     .apb_rst_async (apb_rst_async),
     .apb_rst       (apb_rst),
     .core_in_reset (core_rst_in_pclk),
+    .reset_handshake (apb_reset_handshake),
     .apb_paddr     (apb_paddr),
     .apb_psel      (apb_psel),
     .apb_penable   (apb_penable),

@@ -15,7 +15,8 @@ module kpd_top_reset (
   output logic       apb_rst,
   output logic       core_rst_in_pclk,
   output logic       apb_rst_in_clk,
-  output logic       reset_handshake
+  output logic       reset_handshake,
+  output logic       apb_reset_handshake
 );
 
   // Synchronize both resets
@@ -104,12 +105,36 @@ module kpd_top_reset (
 
   assign reset_handshake = core_reset_flag | core_reset_echo;
 
-  // Carry the APB reset level into the core domain
+  // Tell the core side of an APB reset and wait for its echo
+  // The flag stays up until the core side has seen it, even with clk
+  // stopped, so that the core clears its acknowledge toggle before the APB
+  // side issues a new request. A bare level could end before clk runs
+  // again, and the core would then perform the abandoned access.
+  logic apb_reset_flag;
+  logic apb_reset_echo;
+
+  always_ff @(posedge pclk) begin
+    if (apb_rst_async || apb_rst) begin
+      apb_reset_flag <= 1'b1;
+    end else if (apb_reset_echo) begin
+      apb_reset_flag <= 1'b0;
+    end
+  end
+
   kpd_sync #(.WIDTH(1)) u_apb_reset_to_clk (
     .clk      (clk),
     .rst      (1'b0),
-    .async_in (apb_rst),
+    .async_in (apb_reset_flag),
     .sync_out (apb_rst_in_clk)
   );
+
+  kpd_sync #(.WIDTH(1)) u_apb_reset_echo (
+    .clk      (pclk),
+    .rst      (1'b0),
+    .async_in (apb_rst_in_clk),
+    .sync_out (apb_reset_echo)
+  );
+
+  assign apb_reset_handshake = apb_reset_flag | apb_reset_echo;
 
 endmodule

@@ -52,16 +52,22 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "kpd_lane/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement, through the lanes' own chains"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement, through the lanes' own chains, whose scan inputs the RTL ties low"
+
+# APB inputs that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word-addressed, so the byte offset is unused, and the slave starts each access on apb_psel and answers with apb_pready without looking at apb_penable"
 
 # Clock-domain crossings between clk and pclk, and the asynchronous resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_slave.request", "u_config_engine.acknowledge", "u_reset.core_reset_flag", "u_reset.u_core_reset_to_pclk.sync_out"]
-reason = "request and acknowledge toggles of the APB handshake, and each domain's reset state passed to the other domain, each through a two-flop kpd_sync"
+from = ["u_apb_slave.request", "u_config_engine.acknowledge", "u_reset.core_reset_flag", "u_reset.u_core_reset_to_pclk.sync_out", "u_reset.apb_reset_flag", "u_reset.u_apb_reset_to_clk.sync_out"]
+reason = "request and acknowledge toggles of the APB handshake, and each domain's reset flag passed to the other domain and echoed back, each through a two-flop kpd_sync"
 
 [[crossing]]
 scheme = "reset"
@@ -74,11 +80,6 @@ scheme = "reset"
 from = ["presetn"]
 to = ["u_reset.u_apb_reset_sync.stage1_n", "u_reset.u_apb_reset_sync.stage2_n"]
 reason = "APB reset pin, asserted asynchronously and released through kpd_reset_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset.apb_rst"]
-reason = "the APB domain's reset reaches the core domain only through a synchronizer"
 
 [[crossing]]
 scheme = "qualified"
