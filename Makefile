@@ -256,10 +256,10 @@ xreset:
 	scripts/xreset.sh top
 
 function-lane:
-	signoff run signoff/lane.toml --only lock,design,bench,mutants --out build/signoff/lane-function
+	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/lane-function
 
 function-top:
-	signoff run signoff/top.toml --only lock,design,bench,mutants --out build/signoff/top-function
+	signoff run signoff/top.toml --only lock,design,bench,coverage,mutants --out build/signoff/top-function
 
 ci-function: model-test unit-test xreset function-lane function-top
 
