@@ -289,7 +289,7 @@ scan-shift: lane-final top-final
 	scripts/scan_shift.sh top $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v
 
 flat-timing:
-	scripts/flat_timing.sh $(SIGNOFF_LANE) $(SIGNOFF_TOP)
+	scripts/flat_timing.sh --out build/flat
 
 targets:
 	python3 scripts/targets.py $(SIGNOFF_LANE)/report.json $(SIGNOFF_TOP)/report.json
