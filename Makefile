@@ -241,7 +241,7 @@ ci-flow:
 # ---------------------------------------------------------------------------
 # Function checks
 
-.PHONY: model-test unit-test xreset function-lane function-top ci-function
+.PHONY: model-test unit-test xreset function-lane function-top mutants-lane mutants-top ci-function
 model-test:
 	python3 tests/model/test_model.py
 
@@ -255,13 +255,20 @@ xreset:
 	scripts/xreset.sh lane
 	scripts/xreset.sh top
 
+# Mutants run beside the other function checks, in a folder of their own
 function-lane:
-	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/lane-function
+	signoff run signoff/lane.toml --only lock,design,bench,coverage --out build/signoff/lane-function
+
+mutants-lane:
+	signoff run signoff/lane.toml --only mutants --out build/signoff/lane-mutants
 
 function-top:
-	signoff run signoff/top.toml --only lock,design,bench,coverage,mutants --out build/signoff/top-function
+	signoff run signoff/top.toml --only lock,design,bench,coverage --out build/signoff/top-function
 
-ci-function: model-test unit-test xreset function-lane function-top
+mutants-top:
+	signoff run signoff/top.toml --only mutants --out build/signoff/top-mutants
+
+ci-function: mutants-top function-top mutants-lane function-lane model-test unit-test xreset
 
 # ---------------------------------------------------------------------------
 # Continuous integration: the function checks beside the lane flow through
@@ -269,7 +276,7 @@ ci-function: model-test unit-test xreset function-lane function-top
 
 .PHONY: ci
 ci:
-	$(MAKE) -j4 ci-function ci-flow
+	$(MAKE) -j6 ci-flow ci-function
 
 # ---------------------------------------------------------------------------
 # Sign-off of both levels and the project's own checks beside it
