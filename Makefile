@@ -272,7 +272,7 @@ ci-function: mutants-top function-top mutants-lane function-lane model-test unit
 
 # ---------------------------------------------------------------------------
 # Continuous integration: the function checks beside the lane flow through
-# placement, with four jobs so the two halves run side by side
+# placement, with six jobs so the halves run side by side
 
 .PHONY: ci
 ci:
