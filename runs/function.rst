@@ -246,3 +246,20 @@ tree, and at run time only with ``shape`` clear. Its three width tests hold
 for both sizes that it is given (9 bits into 19 and 10 bits into 21). No
 exclusion was added, because the check passes without one and an exclusion
 that stops matching after an edit fails the check.
+
+The fault was mended in commit bb236c3: ``kpd_top_reset`` now holds the APB
+reset for the core as a flag until the core echoes it, and the APB slave
+issues no request until the echo has dropped. On that commit
+``signoff run signoff/top.toml --only lock,design,bench,coverage,mutants``
+passed every check:
+
+.. code-block:: text
+
+    PASS  bench        13 of 13 items passed, 257 s
+    PASS  coverage     3 of 3 items passed, 430 s
+    PASS  mutants      2 of 2 items passed, 1103 s
+
+Lines 1,361 of 1,363 (99.9%) and branches 516 of 525 (98.3%) are covered.
+The mutant draw with seed 1 caught 27 of 30 over all modules and 20 of 20 in
+control logic, with the same three lane datapath survivors as above. The
+four-state reset check (``scripts/xreset.sh top``) passed on the same commit.
