@@ -179,3 +179,105 @@ Second review
      - the floorplan check of the placed lane (every scan enable pin driven
        from ``scan_en`` through buffers only); the scan shift simulation
        across both levels is still to be written
+
+Review of the configuration chain and the APB reset hold
+--------------------------------------------------------
+
+Two later changes were reviewed in the same way: the configuration chain,
+in which accesses and answers pass through the eight configuration ports in
+the order of lanes 0, 4, 1, 5, 2, 6, 3 and 7, and the APB reset hold, in
+which the slave issues nothing until the core has echoed an APB reset. The
+cases were worked on the RTL and run on the review bench in ``tests/review``
+(``run_review.sh``, one run per case group). Its monitors check on every
+port that each lane access gets exactly one answer before the next is
+issued, that two answers never meet in a port and that no access reaches a
+port whose lane is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A write to ``GRID_L1`` of lane 7 starts, and ``clk`` stops on the
+       edge at which the request toggle has reached the first or the second
+       flop of the core's request synchronizer. ``presetn`` pulses for
+       10 ns in the access phase and ``clk`` runs again 200 ns later. On the
+       first or second ``clk`` edge the stale toggle starts the engine
+       before the APB reset flag has passed its own two flops, and the
+       abandoned write is performed (``GRID_L1`` reads the new value). The
+       interface promises that it never will be. A time-out followed by
+       ``presetn`` has the same window when the request crossed before
+       ``clk`` stopped.
+     - moderate
+     - Open. Hold every started access in the engine for three ``clk``
+       cycles before it is performed or enters the chain, and drop it if
+       ``apb_rst_in_clk`` rises meanwhile, so that the reset flag overtakes
+       any request that crossed before ``clk`` stopped. Without an RTL
+       change, the interface must say that such an access may still be
+       performed.
+     - review bench case ``presetn_stopped`` (fails with the request in
+       either flop, passes with ``clk`` stopped before it)
+   * - 2
+     - A read of ``LANE_STATUS`` of lane 5 is under way at the APB, and
+       ``rst_n`` falls 0.2 ns after the engine toggles ``acknowledge``. When
+       a ``pclk`` edge falls within the next ``clk`` period, the acknowledge
+       reaches the slave one edge ahead of the core reset flag, and the
+       access ends without ``apb_pslverr`` and with the right data (9 of 16
+       tries over the clock phases). The interface requires
+       ``apb_pslverr`` for an access during which the core enters reset. The
+       top bench run ``resets`` checks this only for resets within 2.2 ns of
+       the access phase, long before the answer.
+     - minor
+     - Open, in the interface (APB accesses and the core): an access whose
+       answer had left the core before the reset may end normally, and it
+       was then performed with valid read data. No RTL change is needed.
+     - review bench case ``answer_reset``
+   * - 3
+     - The specification (Top floorplan) and first review case 10 give 79
+       wires at the band centre, 46 out and 33 back. The outgoing chain
+       carries valid, lane (3), write, address (12) and write data (32),
+       49 wires, so 82 cross.
+     - minor
+     - Open: correct the figure to 82 (49 out and 33 back) in both places.
+     - port widths of ``kpd_config_port``
+
+The following areas were worked without finding a fault:
+
+- Chain latency. Register accesses to every lane, back to back, are
+  answered 4 + 2p ``clk`` cycles after the engine's bus register, with p the
+  lane's chain position (18 for lane 7, 20 for a lane 7 table word), and end
+  after 4 to 7 ``pclk`` wait states. With the lane's own limit of 16 cycles a
+  lane 7 access takes at most about 38 ``clk`` cycles from the request
+  toggle to the acknowledge. At the 1.0 GHz at which ``clk`` must run this
+  is far inside the time-out of 256 ``pclk`` cycles (1,280 ns at 200 MHz),
+  which a running core could reach only below about 30 MHz (review bench
+  case ``chain``).
+- Reset release. A lane 7 read started in the first ``pclk`` cycle after a
+  4 ns ``rst_n`` pulse ended with ``apb_pslverr`` while the core was in
+  reset and was then served with the right data, and no access reached a
+  port while its lane's reset copy was asserted. All eight copies are taken
+  from the band register at equal depth, and the engine starts only after
+  ``credit_rst``, so one lane's copy is never asserted while another's is
+  released (case ``core_reset``).
+- Answer chain. In every case each lane access got exactly one answer
+  before the next was issued, and a lane's answer never met another answer
+  in a port, because the engine issues one access at a time and stays busy
+  through an abandoned one.
+- APB reset hold. ``presetn`` with ``clk`` running in the setup phase, in the
+  access phase and while the engine was busy, each followed by an access at
+  the release; ``presetn`` with ``clk`` stopped before the request left the
+  slave; a time-out followed by ``presetn``; and ``rst_n`` and ``presetn`` in
+  both orders with ``clk`` stopped all passed. No abandoned write was
+  performed, the first access after the release was served, and the core
+  reset cleared the registers (cases ``presetn_running``, ``timeout``,
+  ``both_stopped`` and ``presetn_stopped`` with the request not yet
+  crossed).
+
+Reads of a lane with pixel traffic running and resets with ``pclk`` stopped
+were not run on the review bench. For the first, the region reads of a lane
+leave every other cycle free, so a table access waits at most one cycle.
