@@ -100,7 +100,7 @@ First review
        wires at the centre. The plan ran configuration, scan and reset in
        the north and south margins. The margins hold too few rows for the
        ports (run ``top-4``), so the configuration bus became a registered
-       chain through the ports along the band: 79 wires at the centre
+       chain through the ports along the band: 82 wires at the centre
        instead of 256 read-data wires and a 46-wire broadcast.
      - top global route, overflow and congestion at the band centre (runs
        ``top-2`` and ``top-3`` with the star; ``top-5`` with the chain)
@@ -214,12 +214,10 @@ port whose lane is in reset.
        ``presetn`` has the same window when the request crossed before
        ``clk`` stopped.
      - moderate
-     - Open. Hold every started access in the engine for three ``clk``
-       cycles before it is performed or enters the chain, and drop it if
-       ``apb_rst_in_clk`` rises meanwhile, so that the reset flag overtakes
-       any request that crossed before ``clk`` stopped. Without an RTL
-       change, the interface must say that such an access may still be
-       performed.
+     - Fixed. The engine holds every started access for two ``clk``
+       cycles before it is performed or enters the chain, and drops it if
+       ``apb_rst_in_clk`` rises meanwhile, so the reset flag overtakes any
+       request that crossed before ``clk`` stopped.
      - review bench case ``presetn_stopped`` (fails with the request in
        either flop, passes with ``clk`` stopped before it)
    * - 2
@@ -243,7 +241,7 @@ port whose lane is in reset.
        carries valid, lane (3), write, address (12) and write data (32),
        49 wires, so 82 cross.
      - minor
-     - Open: correct the figure to 82 (49 out and 33 back) in both places.
+     - Fixed: the figure is 82 (49 out and 33 back) in both places.
      - port widths of ``kpd_config_port``
 
 The following areas were worked without finding a fault:

@@ -263,7 +263,7 @@ own cells. The wires that cross the band centre are one pixel bus and one
 merged record stream for each half, about 160 wires or 60% of the usable
 tracks. The configuration bus is a registered chain through the eight
 configuration ports, in the order of lanes 0, 4, 1, 5, 2, 6, 3 and 7 from the
-west end, so 79 wires (46 out and 33 back) cross the band centre instead of
+west end, so 82 wires (49 out and 33 back) cross the band centre instead of
 the 256 read-data wires of a star. Scan and reset follow the same order.
 
 Power

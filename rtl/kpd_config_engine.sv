@@ -129,22 +129,37 @@ module kpd_config_engine (
 
   assign answer = issue ? top_rdata : answer_data;
 
+  // Hold each access for two cycles before it is performed
+  // A request toggle caught in its synchronizer while clk is stopped can
+  // start an access up to two edges before an APB reset from the same stop
+  // arrives, so an access still waiting when that reset arrives is dropped.
+  logic [1:0] waiting;
+  logic       drop;
+
+  assign drop = apb_in_reset & (|waiting);
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
+      waiting     <= 2'b00;
       busy        <= 1'b0;
       issue       <= 1'b0;
       abandon     <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      issue <= start;
+      waiting <= apb_in_reset ? 2'b00 : {waiting[0], start};
+      issue   <= waiting[1] & ~apb_in_reset;
 
       if (start) begin
         busy <= 1'b1;
       end
 
+      if (drop) begin
+        busy <= 1'b0;
+      end
+
       if (apb_in_reset) begin
         acknowledge <= 1'b0;
-        abandon     <= busy;
+        abandon     <= busy & ~drop;
       end
 
       if (busy && done) begin
