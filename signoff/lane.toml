@@ -38,3 +38,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Outputs and inputs that the function leaves unused
+[[allow]]
+what = "constant_output"
+names = ["kp_data[28]", "kp_data[27]", "kp_data[26]", "kp_data[25]", "kp_data[24]", "kp_data[23]", "kp_data[22]", "kp_data[21]", "kp_data[20]", "kp_data[19]", "kp_data[18]", "kp_data[17]", "kp_data[16]", "kp_data[15]", "kp_data[14]", "kp_data[13]", "kp_data[4]", "kp_data[2]", "kp_data[1]", "kp_data[0]"]
+reason = "reserved record bits 28 to 13, 4 and 2 to 0, which the interface defines as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the lane has no test-mode logic of its own; its clock gates take scan_en as test enable, and the pin keeps the lane's scan ports the same as the top's"
