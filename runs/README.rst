@@ -109,8 +109,28 @@ detailed placer's design area, macros included.
      - 60 (band measurement 65)
      - not run
      - 150,473
+   * - ``top-6``
+     - 579ab19
+     - top, lanes from the ``lane-3`` tree
+     - global placement, stopped (RTL fault found)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not reached
+   * - ``top-7``
+     - bb236c3
+     - top, lanes from the ``lane-3`` tree
+     - global route, stopped (lane abstract changed, RTL changed)
+     - +3.2
+     - 0
+     - -38.2
+     - not recorded
+     - not run
+     - 150,479
 
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
-and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `floorplan check
+and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `floorplan check
 on a faulty lane <check-floorplan-fault.rst>`_, `function runs
 <function.rst>`_, `cell count <cells.rst>`_.
