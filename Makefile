@@ -316,12 +316,30 @@ signoff:
 # ---------------------------------------------------------------------------
 # Hand-off views of both levels
 
+# Views of the routed top, one session a corner, as for the lane
+TOP_VIEWS = $(TOP_WORK)/views
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/kpd_top_slow.lib $(TOP_VIEWS)/kpd_top_fast.lib $(TOP_VIEWS)/kpd_top_typical.lib
+
+$(TOP_VIEWS)/kpd_top_%.lib: $(TOP_RESULTS)/6_final.odb flow/lib/views.tcl
+	mkdir -p $(TOP_VIEWS)
+	KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(TOP_VIEWS) KPD_VIEW_TREE=1 KPD_VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  KPD_SDC=$(CURDIR)/constraints/kpd_top.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  KPD_VIEW_LIBS="$$($(ORFS_TOP) $(addprefix print-,$(VIEW_LIBS_$*)) | sed 's/^[A-Z_]*: //') $(LANE_VIEWS)/kpd_lane_$*.lib" \
+	  openroad -no_init -exit -threads $(NUM_CORES) flow/lib/views.tcl
+
 HANDOFF = build/handoff
 
 .PHONY: handoff
-handoff: lane-gds lane-views top-gds
+handoff: lane-gds lane-views top-gds top-views
 	mkdir -p $(HANDOFF)/lane $(HANDOFF)/top
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef $(HANDOFF)/lane/
+	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/lane/kpd_lane.gds
+	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/lane/kpd_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/lane/kpd_lane.spef
 	cp $(LANE_VIEWS)/kpd_lane.lef $(LANE_VIEWS)/kpd_lane_*.lib constraints/kpd_lane.sdc $(HANDOFF)/lane/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef constraints/kpd_top.sdc $(HANDOFF)/top/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/top/kpd_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/top/kpd_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/top/kpd_top.spef
+	cp $(TOP_VIEWS)/kpd_top.lef $(TOP_VIEWS)/kpd_top_*.lib constraints/kpd_top.sdc $(HANDOFF)/top/
 	ls -l $(HANDOFF)/lane $(HANDOFF)/top

@@ -9,10 +9,9 @@ must provide around it.
 Hand-off views
 --------------
 
-The hand-off views below are the set that the block delivers. At the trial
-netlist stage only the lane's LEF and Liberty views exist, written from the
-placed lane by ``make lane-views`` into ``build/lane/views/``. The GDS,
-netlist, SPEF and the top's views come with routing.
+``make handoff`` writes the views of both levels into ``build/handoff/lane``
+and ``build/handoff/top``. The SPEF is the one that the flow extracts from
+the final layout with the kit's single set of RC rules.
 
 .. list-table::
    :header-rows: 1
@@ -27,14 +26,14 @@ netlist, SPEF and the top's views come with routing.
      - ``kpd_lane.lef``
      - ``kpd_top.lef``
    * - Liberty
-     - ``kpd_lane_{ss,tt,ff}.lib``
-     - ``kpd_top_{ss,tt,ff}.lib``
+     - ``kpd_lane_{slow,typical,fast}.lib``
+     - ``kpd_top_{slow,typical,fast}.lib``
    * - netlist
      - ``kpd_lane.v``
      - ``kpd_top.v``
    * - SPEF
-     - ``kpd_lane_{max,min}.spef``
-     - ``kpd_top_{max,min}.spef``
+     - ``kpd_lane.spef``
+     - ``kpd_top.spef``
    * - SDC
      - ``kpd_lane.sdc``
      - ``kpd_top.sdc``
