@@ -171,6 +171,16 @@ foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROL
   set ::env($name) $value
 }
 set ::clock_tree_built 1
+
+# Keep the SRAMs out of the mean clock arrival
+# Sign-off's SDC library takes the macros from the OpenROAD database, which
+# sta lacks, and would then count the SRAM clock pins as registers and pick
+# another reference register than sign-off does.
+trace add execution source leave {apply {{command args} {
+  if {[info commands ::clock_arrival::macros] ne ""} {
+    proc ::clock_arrival::macros {} { return {fakeram_256x64 fakeram_256x128} }
+  }
+}}}
 set sdc [expr {$level eq "top" ? "constraints/kpd_top.sdc" : "constraints/kpd_lane.sdc"}]
 set here [pwd]
 cd $root
@@ -232,6 +242,18 @@ proc spread {pins} {
   list [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# Find the register farthest from a reference arrival
+proc farthest {pins reference} {
+  set found {0.0 -}
+  foreach pin $pins {
+    set distance [expr {abs([dict get $::arrivals $pin] - $reference)}]
+    if {$distance > [lindex $found 0]} {
+      set found [list $distance $pin]
+    }
+  }
+  return $found
+}
+
 # Find the clock pins of the registers that own the pins
 proc clock_pins {pins} {
   set found {}
@@ -284,16 +306,15 @@ if {$level eq "lane"} {
   set launched [get_fanin -to [get_ports -filter "direction == output" *] -flat -startpoints_only]
   set ports [clock_pins [concat $captured $launched]]
   lassign [spread $ports] count low high average
+  lassign [farthest $ports $mean] worst_skew worst_where
+  if {!$count} { error "no port register found" }
   puts $clock_report "\nPort registers against the mean of all registers ([format %.1f $mean] ps)"
-  puts $clock_report [format "%7s %8s %8s %8s %8s" registers min max mean farthest]
-  set worst_skew [expr {$count ? max(abs($low - $mean), abs($high - $mean)) : 0.0}]
-  puts $clock_report [format "%7d %8.1f %8.1f %8.1f %8.1f" $count $low $high $average $worst_skew]
-  set worst_where "lane port registers"
-  if {!$count} { fail "no port register found" }
+  puts $clock_report [format "%7s %8s %8s %8s %8s  %s" registers min max mean farthest register]
+  puts $clock_report [format "%7d %8.1f %8.1f %8.1f %8.1f  %s" $count $low $high $average $worst_skew $worst_where]
 } else {
   # Registers on both sides of each lane's pix_, kp_ and cfg_ pins
   puts $clock_report "\nRegisters at the lane boundaries; farthest is from the mean of all registers ([format %.1f $mean] ps)"
-  puts $clock_report [format "%-8s %5s %8s %8s %8s %5s %8s %8s %8s %10s %8s" lane top min max mean lane min max mean difference farthest]
+  puts $clock_report [format "%-8s %5s %8s %8s %8s %5s %8s %8s %8s %10s %8s  %s" lane top min max mean lane min max mean difference farthest register]
   set boundary [dict create]
   foreach instance $lanes {
     set name [get_full_name $instance]
@@ -326,10 +347,10 @@ if {$level eq "lane"} {
       continue
     }
     set difference [expr {$lane_mean - $top_mean}]
-    set farthest [tcl::mathfunc::max {*}[lmap value [list $top_low $top_high $lane_low $lane_high] { expr {abs($value - $mean)} }]]
-    puts $clock_report [format "%-8s %5d %8.1f %8.1f %8.1f %5d %8.1f %8.1f %8.1f %10.1f %8.1f" \
-      $name $top_count $top_low $top_high $top_mean $lane_count $lane_low $lane_high $lane_mean $difference $farthest]
-    foreach {figure where} [list [expr {abs($difference)}] "$name mean difference" $farthest "$name farthest register"] {
+    lassign [farthest [concat $top_side $lane_side] $mean] distance register
+    puts $clock_report [format "%-8s %5d %8.1f %8.1f %8.1f %5d %8.1f %8.1f %8.1f %10.1f %8.1f  %s" \
+      $name $top_count $top_low $top_high $top_mean $lane_count $lane_low $lane_high $lane_mean $difference $distance $register]
+    foreach figure [list [expr {abs($difference)}] $distance] where [list "$name mean difference" $register] {
       if {$figure > $worst_skew} {
         set worst_skew $figure
         set worst_where $where
