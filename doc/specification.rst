@@ -308,3 +308,13 @@ Budgets
 Every lane input goes to a register near its pin and every output comes from
 one, so one set of lane budgets holds in every position. The far lanes pay
 their distance in top pipeline stages, not in budget.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 47791f9, the last change that the first full
+pass called for (the configuration engine holds each access for two cycles
+so that an APB reset can overtake it). Every later change to ``rtl/`` needs a
+reason from a report, a review or a failing test. The arc-length change is
+made as an ECO on the signed-off lane, with its RTL change as a patch in
+``eco/`` that the build applies to a copy.
