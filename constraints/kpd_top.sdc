@@ -105,6 +105,11 @@ set_input_delay {*}$apb -max $scan_budget [get_ports {scan_in[8]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb -max $scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
+if {$mode eq "func"} {
+  # Chain outputs are sampled only in shift mode. In func mode they carry
+  # the last chain register of a lane or of the band, which nothing reads.
+  set_false_path -to [get_ports {scan_out[*]}]
+}
 set test_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -max $scan_budget $test_controls
 set_input_delay {*}$core -min 0 $test_controls
