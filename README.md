@@ -9,46 +9,38 @@ lens calibration bends the sampling ring and the structure tensor to the
 lens. The design is built in ASAP7 at 1.0 GHz: eight identical lane
 partitions (`kpd_lane`, six SRAM macros each) and the top logic (`kpd_top`).
 
-![Placed lane](runs/lane_placed.png)
+![Routed lane](runs/lane_routed.png)
 
 ## Status
 
-The design is at its trial netlist: the specification, the reference model,
-the full RTL at full size and both testbenches are complete, and both levels
-are placed on their designed floorplans. No level has been routed yet, so
-**the design is not signed off**. The figures below come from the commit that
-each run names. Runs are listed in `runs/README.rst`.
-
-Closed so far: the function group of sign-off at both levels (bench,
-coverage, mutants), timing at placement at the slow corner, the lane's clock
-tree with setup and hold met at both corners, the floorplan,
-scan and SLVT checks of the placed lane, and the four-state reset check.
-Open: the top's global route, which overflows in the band because the
-configuration read data and ports sit there (`runs/top-2.rst` gives the fix),
-the top's clock tree, routing, GDS, the whole sign-off run at both levels, flat
-timing, the scan shift simulation, static IR drop, and the arc-length ECO.
+The first full pass is under way. The lane is routed to GDS and has had a
+whole sign-off run (`lane-4`), which ends with `SIGNOFF OPEN`: 23 checks
+pass and four are open in `signoff/pending`. The top is being routed on the
+routed lane's views. **The design is not signed off.** The RTL is frozen at
+commit 47791f9. Each figure below names the run that gave it; runs are
+listed in `runs/README.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, lane placed (SS, 5% OCV, 30 ps, scan and clock gates) | 1.0 GHz, within 50 ps at placement | worst slack +3.3 ps | `lane-2` |
-| Core clock, lane after its clock tree | setup and hold met at SS and FF | setup +2.2 ps, hold +5.6 ps, 4,140 hold buffers | `lane-3` |
-| Core clock, top placed | 1.0 GHz, within 50 ps at placement | worst slack +13.4 ps (lanes of `lane-2`) | `top-2` |
-| Top global route, band | no overflow | 13,302 overflow at iteration 15, stopped | `top-2` |
+| Core clock, lane, routed (SS and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +12.7 ps, hold +3.8 ps, every mode and corner | `lane-4`, sign-off |
+| Core clock, top | 1.0 GHz, no negative slack | not routed yet; +0.4 ps setup and -35.9 ps hold after the tree | `top-5` |
+| Top global route, band | no overflow | 60 after 30 extra iterations (10,430 with the star of read data) | `top-5` |
+| Port registers, lane | within 50 ps of the mean arrival | 54.3 ps, 4 of 210 over (pending) | `lane-4`, sign-off |
+| Slew, lane | Liberty and SDC limits | one pin at 0.337 ns against 0.32 ns (pending) | `lane-4`, sign-off |
 | Throughput | at least 2.0 Gpix/s | 2.0021 Gpix/s | top bench, run `workload` |
-| Lane row time, level 0 | 2W - 4 = 3,836 cycles | 3,836 cycles | lane bench, run `throughput` |
+| Lane row time, level 0 | 2W - 4 = 3,836 cycles | 3,836 cycles | lane bench |
 | Ingress and egress latency | at most 4 cycles | 3 and 4 cycles, asserted in every top run | `kpd_top` assertions |
-| Lane starting utilization | 56% | 55.96% | `lane-2` |
-| Lane outline | near 2:1, ports on the long edge | 208.2 x 88.6 um (2.35:1), ports north | `lane-2` |
-| Lane layers | M1 to M6 | M2 to M6 signals, grid to M6 | `lane-2` floorplan check |
-| SLVT share | at most 25% | 0.26% of lane cells | `lane-2` |
-| Lane cells | 24,000 planned, 48,000 ceiling | 33,627 logic cells | `runs/cells.rst` |
-| Top cells | 11,000 planned, 22,000 ceiling | 17,996 logic cells | top synthesis on 43aaf3c |
-| Mutants, lane | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `runs/function.rst` |
-| Mutants, top | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `runs/function.rst` |
-| Coverage, lane | 90% lines and branches | 99.9% lines, 99.7% branches | `runs/function.rst` |
-| Setup and hold at SS and FF, routed | no negative slack | not run | |
-| Static IR drop | 1.0% lane, 2.0% top, 3% in all | not run | |
-| DRC and LVS | clean | not run | |
+| Lane starting utilization | 56% | 55.96% (63.0% after routing) | `lane-4` |
+| Lane outline | near 2:1, ports on the long edge | 208.2 x 88.6 um (2.35:1), ports north | `lane-4` |
+| Lane layers | M1 to M6 | signals M2 to M6, grid to M6 | `lane-4`, sign-off routing |
+| SLVT share | at most 25% | 0.26% of lane cells at placement | `lane-2` |
+| Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 1.30% (pending), top not run | `lane-4`, sign-off |
+| DRC and LVS, lane | clean | clean; LVS traces metal to pins (no ASAP7 LVS deck) | `lane-4`, sign-off |
+| Lane cells | 24,000 planned, 48,000 ceiling | 33,627 logic cells, 41,625 placed | `lane-4` |
+| Top cells | 11,000 planned, 22,000 ceiling | 20,271 cells after synthesis | top synthesis on 47791f9 |
+| Coverage | 90% lines and branches | lane 99.9% and 98.0%, top 99.9% and 98.3% | `lane-4`; `runs/function.rst` |
+| Mutants | 26 of 30, 14 of 20 | lane 27 of 30, 19 of 20; top 27 of 30, 20 of 20 | `lane-4`; `runs/function.rst` |
+| Scan shift | every chain shifts | lane 4 chains pass on the routed netlist; top 9 chains pass on a pre-route netlist | `runs/scan-shift.rst` |
 | ECO | at most 3% of lane instances | not started | |
 
 ## Using the repository
@@ -74,13 +66,19 @@ The test command is:
     make ci
 
 It runs the model self-test, the unit benches, the four-state reset check,
-`signoff run --only lock,design,bench,mutants` at both levels, the lane flow
-through global placement with its floorplan, scan and SLVT checks, and
-`signoff run --early` on both levels, with the two halves side by side. It
-takes 20 to 30 minutes on 15 cores. `make all` places the lane, writes its
-abstract views and takes the top through global routing. A `make signoff`
-target, which will rebuild every level to GDS and run the whole sign-off,
-comes with the first full pass and is not in the repository yet.
+`signoff run --only lock,design,bench,coverage` and `--only mutants` at both
+levels, the lane flow through global placement with its floorplan, scan and
+SLVT checks, and `signoff run --early` on both levels, six jobs side by side.
+
+`make` (the target `all`) builds both levels to GDS and writes the hand-off
+views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/handoff/`.
+`make signoff` rebuilds every level to GDS, runs `signoff run` whole on the
+lane and then the top, and the project's own checks beside it: the scan
+shift simulation through every chain (`scripts/scan_shift.sh`), flat timing
+of both levels (`scripts/flat_timing.sh`), the drop of both levels against
+3% and the clock figures (`scripts/targets.py`), the SLVT share
+(`scripts/slvt_share.tcl`) and the four-state reset simulation
+(`scripts/xreset.sh`). It takes several hours.
 
 ### Required tools
 
