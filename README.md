@@ -37,7 +37,7 @@ listed in `runs/README.rst`.
 | Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 1.30% (pending), top not run | `lane-4`, sign-off |
 | DRC and LVS, lane | clean | clean; LVS traces metal to pins (no ASAP7 LVS deck) | `lane-4`, sign-off |
 | Lane cells | 24,000 planned, 48,000 ceiling | 33,627 logic cells, 41,625 placed | `lane-4` |
-| Top cells | 11,000 planned, 22,000 ceiling | 20,271 cells after synthesis | top synthesis on 47791f9 |
+| Top cells | 11,000 planned, 22,000 ceiling | 20,271 synthesized cells, buffers and ties included | top-5 netlist, sign-off size check |
 | Coverage | 90% lines and branches | lane 99.9% and 98.0%, top 99.9% and 98.3% | `lane-4`; `runs/function.rst` |
 | Mutants | 26 of 30, 14 of 20 | lane 27 of 30, 19 of 20; top 27 of 30, 20 of 20 | `lane-4`; `runs/function.rst` |
 | Scan shift | every chain shifts | lane 4 chains pass on the routed netlist; top 9 chains pass on a pre-route netlist | `runs/scan-shift.rst` |
