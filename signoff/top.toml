@@ -1,5 +1,7 @@
 include = "signoff/top.limits.toml"
 design = "design.json"
+# The flat top holds eight lanes, about 360,000 cells
+patience = 2
 
 [vars]
 work = "build/top"
