@@ -1,0 +1,48 @@
+top-8: the top on the routed lane
+=================================
+
+``top-8`` synthesized the top of commit 47791f9 (RTL freeze) and took it
+through placement, the clock tree and global route with eight instances of
+the routed lane's abstract and views (``lane-4``). Floorplan, pins, grid and
+the configuration chain are those of ``top-5``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Notes
+   * - placed
+     - +25.3
+     - ideal clock
+     - 
+   * - clock tree
+     - +0.2
+     - -41.9
+     - 199 hold buffers, ``RSZ-0064``
+   * - global route
+     - 
+     - 
+     - overflow 101 after 30 extra iterations (M4 57, M2 30, M6 9)
+
+Global route ended with 101 gcells over capacity, as ``top-5`` did, and the
+flow keeps them for detailed routing (``-allow_congestion``). M7 carries
+almost nothing (213 of 384,330 units), so the top's east-west wiring stays
+in the band and the margins.
+
+Clock tree. The tree builder puts the eight lane clock pins on a tree of
+their own and balances it against the register tree by the lanes' insertion
+delay. At the slow corner with placement parasitics, the lane pins arrive
+at::
+
+    lane        0      1      2      3      4      5      6      7
+    clk (ps)  493.7  379.3  375.2  484.9  496.4  382.0  378.0  487.6
+
+so the far lanes (0, 3, 4, 7) are clocked about 110 ps after the near ones,
+and the registers beside the lanes between 720 and 815 ps. Hold repair
+stops at -41.9 ps on the output register ``m_axis_tdata``, whose paths from
+``m_axis_tready`` also carry the 500 ps input budget, so no buffer fits.
+A tree of the flow's own for the lane pins (taps chosen by arrival, as the
+closing notes of the flow describe for SRAMs) is the fix that the next run
+needs; it has not been written.

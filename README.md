@@ -33,7 +33,7 @@ listed in `runs/README.rst`.
 | Lane starting utilization | 56% | 55.96% (63.0% after routing) | `lane-4` |
 | Lane outline | near 2:1, ports on the long edge | 208.2 x 88.6 um (2.35:1), ports north | `lane-4` |
 | Lane layers | M1 to M6 | signals M2 to M6, grid to M6 | `lane-4`, sign-off routing |
-| SLVT share | at most 25% | 0.26% of lane cells at placement | `lane-2` |
+| SLVT share | at most 25% | 0.80% of the routed lane's cells (334 of 41,625) | `lane-4`, `scripts/slvt_share.tcl` |
 | Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 1.30% (pending), top not run | `lane-4`, sign-off |
 | DRC and LVS, lane | clean | clean; LVS traces metal to pins (no ASAP7 LVS deck) | `lane-4`, sign-off |
 | Lane cells | 24,000 planned, 48,000 ceiling | 33,627 logic cells, 41,625 placed | `lane-4` |
