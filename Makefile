@@ -241,7 +241,7 @@ ci-flow:
 # ---------------------------------------------------------------------------
 # Function checks
 
-.PHONY: model-test unit-test xreset function-lane function-top mutants-lane mutants-top ci-function
+.PHONY: review-test model-test unit-test xreset function-lane function-top mutants-lane mutants-top ci-function
 model-test:
 	python3 tests/model/test_model.py
 
@@ -254,6 +254,10 @@ unit-test:
 xreset:
 	scripts/xreset.sh lane
 	scripts/xreset.sh top
+
+# Directed cases of the configuration chain and the APB reset hold
+review-test:
+	tests/review/run_review.sh
 
 # Mutants run beside the other function checks, in a folder of their own
 function-lane:
@@ -268,7 +272,7 @@ function-top:
 mutants-top:
 	signoff run signoff/top.toml --only mutants --out build/signoff/top-mutants
 
-ci-function: mutants-top function-top mutants-lane function-lane model-test unit-test xreset
+ci-function: mutants-top function-top mutants-lane function-lane review-test model-test unit-test xreset
 
 # ---------------------------------------------------------------------------
 # Continuous integration: the function checks beside the lane flow through

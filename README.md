@@ -65,7 +65,8 @@ The test command is:
 
     make ci
 
-It runs the model self-test, the unit benches, the four-state reset check,
+It runs the model self-test, the unit benches, the directed review cases of
+the configuration chain, the four-state reset check,
 `signoff run --only lock,design,bench,coverage` and `--only mutants` at both
 levels, the lane flow through global placement with its floorplan, scan and
 SLVT checks, and `signoff run --early` on both levels, six jobs side by side.
