@@ -51,6 +51,7 @@ export CTS_CLUSTER_DIAMETER = 20
 # extra iterations (top-5). Global route keeps them, and detailed routing
 # must clear them.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(KPD_BLOCK)/route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(KPD_BLOCK)/final.tcl
