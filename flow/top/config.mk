@@ -52,6 +52,10 @@ export CTS_CLUSTER_DIAMETER = 20
 # must clear them.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(KPD_BLOCK)/route.tcl
+# The kit has no antenna rules. Antenna repair after a congested global
+# route also drops the routes that parasitics are estimated from (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(KPD_BLOCK)/final.tcl
