@@ -46,3 +46,9 @@ stops at -41.9 ps on the output register ``m_axis_tdata``, whose paths from
 A tree of the flow's own for the lane pins (taps chosen by arrival, as the
 closing notes of the flow describe for SRAMs) is the fix that the next run
 needs; it has not been written.
+
+.. image:: top-8.png
+
+The picture shows the placed top after global route: the lanes in grey,
+the band, the centre channel with the ingress (south) and egress (north)
+logic, and the configuration and APB logic at the west end.
