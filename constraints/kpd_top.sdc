@@ -109,6 +109,14 @@ if {$mode eq "func"} {
   # Chain outputs are sampled only in shift mode. In func mode they carry
   # the last chain register of a lane or of the band, which nothing reads.
   set_false_path -to [get_ports {scan_out[*]}]
+  # The lanes' chain pins are read only while scan_en is high, which the
+  # lanes' timing views cannot see, so func mode does not time the hops
+  # between band registers and lane chains. The lane's sign-off equivalence,
+  # run with scan_en low against an RTL whose scan_in drives nothing, shows
+  # that these pins change nothing in func mode.
+  set_false_path -to [get_pins {u_lane*/scan_in[*]}]
+  # Chain outputs of the lanes feed only the next scan input in func mode
+  set_false_path -from [get_pins {u_lane*/scan_out[*]}]
 }
 set test_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -max $scan_budget $test_controls
@@ -127,4 +135,12 @@ if {$mode eq "flow"} {
   set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
   # Hold stays at the launching edge for the ten-cycle chain outputs
   set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
+  # Hops into the lanes' chains shift at a tenth of the core clock
+  set_multicycle_path -setup 10 -to [get_pins {u_lane*/scan_in[*]}]
+  # Hold stays at the launching edge for the ten-cycle hops into the lanes
+  set_multicycle_path -hold 9 -to [get_pins {u_lane*/scan_in[*]}]
+  # Hops out of the lanes' chains shift at a tenth of the core clock
+  set_multicycle_path -setup 10 -from [get_pins {u_lane*/scan_out[*]}]
+  # Hold stays at the launching edge for the ten-cycle hops out of the lanes
+  set_multicycle_path -hold 9 -from [get_pins {u_lane*/scan_out[*]}]
 }
