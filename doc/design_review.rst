@@ -231,9 +231,11 @@ port whose lane is in reset.
        top bench run ``resets`` checks this only for resets within 2.2 ns of
        the access phase, long before the answer.
      - minor
-     - Open, in the interface (APB accesses and the core): an access whose
-       answer had left the core before the reset may end normally, and it
-       was then performed with valid read data. No RTL change is needed.
+     - Open. After the engine change of case 1 the review bench finds no
+       such access in its 16 tries, but the window has not been shown to be
+       closed. The interface (APB accesses and the core) should say that an
+       access whose answer had left the core before the reset may end
+       normally, with valid read data; this text has not been changed.
      - review bench case ``answer_reset``
    * - 3
      - The specification (Top floorplan) and first review case 10 give 79
