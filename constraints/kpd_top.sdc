@@ -105,7 +105,12 @@ set_input_delay {*}$apb -max $scan_budget [get_ports {scan_in[8]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb -max $scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
-if {$mode eq "func"} {
+# Find whether the flow has put in the chains yet
+# The synthesized netlist has no scan flip-flops, and its chain ports and the
+# lanes' chain pins are tied, so the exceptions below would match no path.
+set stitched [expr {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]] > 0}]
+
+if {$mode eq "func" && $stitched} {
   # Chain outputs are sampled only in shift mode. In func mode they carry
   # the last chain register of a lane or of the band, which nothing reads.
   set_false_path -to [get_ports {scan_out[*]}]

@@ -34,6 +34,13 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# Func mode gives the chain ports the core budget, though only shift reads them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # Shift mode keeps the functional budgets on the functional ports
 [[timing.port]]
 name = "s_axis_*"
