@@ -52,3 +52,13 @@ needs; it has not been written.
 The picture shows the placed top after global route: the lanes in grey,
 the band, the centre channel with the ingress (south) and egress (north)
 logic, and the configuration and APB logic at the west end.
+
+Global route, second and third attempts. The flow's incremental global
+routes after repair do not take the stage's arguments, so they stopped on
+the remaining overflow (``GRT-0116``), and antenna repair then dropped the
+congested routes (``EST-0005``). Every global route call now keeps its
+overflow (``flow/top/route.tcl``) and the top skips antenna repair, which
+the kit's rules do not need. With repair at global route the setup repair
+started from -314 ps at ``u_lane1/scan_in[0]``, a hop into a lane's chain
+that the flow timed at the core clock; the flow mode now gives those hops
+the ten-cycle shift budget of the other chain ports.
