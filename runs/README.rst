@@ -149,6 +149,16 @@ detailed placer's design area, macros included.
      - 101
      - not run
      - 150,479
+   * - ``top-8c``
+     - 47791f9
+     - top-8 without global-route repair, detailed route cut at three passes
+     - GDS, 1,077 router markers left
+     - not run
+     - not run
+     - not run
+     - 101
+     - 1,077 (router)
+     - 150,479
 
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
 and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `floorplan check

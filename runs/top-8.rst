@@ -62,3 +62,15 @@ the kit's rules do not need. With repair at global route the setup repair
 started from -314 ps at ``u_lane1/scan_in[0]``, a hop into a lane's chain
 that the flow timed at the core clock; the flow mode now gives those hops
 the ten-cycle shift budget of the other chain ports.
+
+Detailed route (``top-8c``). To reach a GDS within the session, the top was
+routed from the global route without repair (``SKIP_INCREMENTAL_REPAIR``)
+and with detailed routing cut at its third pass
+(``DETAILED_ROUTE_END_ITERATION=2``, set on the command line only). The
+router left 13,706 markers after its first pass, 1,662 after the second and
+1,077 after the third, which stand in the GDS. Fill, the final report and
+the GDS with the lane GDS merged followed (``6_final.gds``, 104.5 MB). This
+database is a first pass with known DRC markers, not a routed result: the
+routing, DRC and LVS checks will fail on it. A full detailed route of the
+same database was started and stopped after its second pass to free the
+machine. No whole sign-off run of the top has been made.
