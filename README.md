@@ -15,16 +15,18 @@ partitions (`kpd_lane`, six SRAM macros each) and the top logic (`kpd_top`).
 
 The first full pass is under way. The lane is routed to GDS and has had a
 whole sign-off run (`lane-4`), which ends with `SIGNOFF OPEN`: 23 checks
-pass and four are open in `signoff/pending`. The top is being routed on the
-routed lane's views. **The design is not signed off.** The RTL is frozen at
+pass and four are open in `signoff/pending`. The top (`top-8c`) reached a
+GDS with the lane GDS merged, but its detailed route was cut at three passes
+and leaves 1,077 router markers, and it has had no whole sign-off run. **The design is not signed off.** The RTL is frozen at
 commit 47791f9. Each figure below names the run that gave it; runs are
 listed in `runs/README.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, lane, routed (SS and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +12.7 ps, hold +3.8 ps, every mode and corner | `lane-4`, sign-off |
-| Core clock, top | 1.0 GHz, no negative slack | not routed yet; +0.4 ps setup and -35.9 ps hold after the tree | `top-5` |
-| Top global route, band | no overflow | 60 after 30 extra iterations (10,430 with the star of read data) | `top-5` |
+| Core clock, top | 1.0 GHz, no negative slack | +0.2 ps setup and -41.9 ps hold after the tree; routed timing not judged | `top-8` |
+| Top global route, band | no overflow | 101 after 30 extra iterations (10,430 with the star of read data) | `top-8`, `top-3` |
+| DRC, top | clean | 1,077 router markers after three detailed-route passes | `top-8c` |
 | Port registers, lane | within 50 ps of the mean arrival | 54.3 ps, 4 of 210 over (pending) | `lane-4`, sign-off |
 | Slew, lane | Liberty and SDC limits | one pin at 0.337 ns against 0.32 ns (pending) | `lane-4`, sign-off |
 | Throughput | at least 2.0 Gpix/s | 2.0021 Gpix/s | top bench, run `workload` |
