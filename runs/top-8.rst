@@ -74,3 +74,13 @@ database is a first pass with known DRC markers, not a routed result: the
 routing, DRC and LVS checks will fail on it. A full detailed route of the
 same database was started and stopped after its second pass to free the
 machine. No whole sign-off run of the top has been made.
+
+A partial sign-off run on ``top-8c`` (``--only slack,clocks,placement,macros``)
+passed placement, macros and clocks and failed slack::
+
+    setup/func/SS: -0.784 ns, u_ingress/bus_valid[0] to g_pixel_edge[0].u_pixel_edge/pix_data[57]; 183 of 8640 endpoints miss
+    hold/func/SS:  -0.049 ns, u_lane5/kp_data[41] to u_egress/g_edge[5].u_edge_buffer/tail[41]; 203 endpoints miss
+    hold/func/FF:  -0.060 ns, m_axis_tready to u_egress/m_axis_tdata[27]; 637 endpoints miss
+
+The setup misses come from skipping repair after global route; the hold
+misses are those of the tree described above.
