@@ -1,0 +1,131 @@
+# Lane closure ECO
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(KPD_ROOT)/flow/lib/checks.tcl
+
+# Load the routed lane with its parasitics
+# The SPEF comes before the constraints, because the port budgets count from
+# the mean clock arrival of the extracted tree.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(KPD_CLOSURE_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(KPD_CLOSURE_SPEF)
+}
+set ::clock_tree_built 1
+kpd_read_sdc_strict $::env(KPD_SDC)
+
+set block [ord::get_db_block]
+set changed {}
+
+proc report_closure {stage} {
+  puts "closure: $stage"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+}
+
+# Report the starting point
+report_closure "routed lane"
+
+# Take out the fill and start the incremental route
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Move the slew buffer beside its driver
+# The full adder output (FAx1, no larger size) drove 26 um of wire to this
+# buffer and reached 0.337 ns at the slow corner. Beside the adder, the buffer
+# drives the long wire instead.
+set slew_buffer [$block findInst u_harris/u_column/u_tree_yy/place3018]
+set slew_driver [$block findInst u_harris/u_column/u_tree_yy/_1764_]
+lassign [$slew_driver getLocation] x y
+$slew_buffer setLocation $x $y
+$slew_buffer setPlacementStatus PLACED
+lappend changed $slew_buffer
+set touched_nets {}
+foreach iterm [$slew_buffer getITerms] {
+  if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+    lappend touched_nets [$iterm getNet]
+  }
+}
+
+# Move late port registers to earlier leaves
+# The leaves under clkbuf_4_14__f_clk_regs east of x = 175 um arrive about
+# 50 ps after the mean, and the egress record registers on them set the port
+# skew. The leaves under clkbuf_4_15__f_clk_regs, 8 to 14 um away, arrive
+# about 22 ps after it.
+set clock_moves {
+  u_nms/u_egress/kp_data[32]$_DFFE_PP_ clkbuf_leaf_112_clk_regs
+  u_nms/u_egress/kp_data[33]$_DFFE_PP_ clkbuf_leaf_112_clk_regs
+  u_nms/u_egress/kp_data[34]$_DFFE_PP_ clkbuf_leaf_112_clk_regs
+  u_nms/u_egress/kp_data[35]$_DFFE_PP_ clkbuf_leaf_112_clk_regs
+  u_nms/u_egress/kp_data[36]$_DFFE_PP_ clkbuf_leaf_112_clk_regs
+  u_nms/u_egress/kp_data[8]$_DFFE_PP_ clkbuf_leaf_113_clk_regs
+  u_nms/u_egress/kp_data[10]$_DFFE_PP_ clkbuf_leaf_113_clk_regs
+  u_nms/u_egress/kp_data[9]$_DFFE_PP_ clkbuf_leaf_122_clk_regs
+  u_nms/u_egress/kp_data[11]$_DFFE_PP_ clkbuf_leaf_122_clk_regs
+  u_nms/u_egress/kp_data[12]$_DFFE_PP_ clkbuf_leaf_122_clk_regs
+  u_nms/u_egress/kp_data[29]$_DFFE_PP_ clkbuf_leaf_122_clk_regs
+}
+foreach {register leaf} $clock_moves {
+  set register_cell [get_cells -quiet $register]
+  set leaf_cell [get_cells -quiet $leaf]
+  if {[llength $register_cell] != 1 || [llength $leaf_cell] != 1} {
+    utl::error FLW 940 "closure edit names $register or $leaf, which the database lacks"
+  }
+  set register_inst [sta::sta_to_db_inst $register_cell]
+  set leaf_inst [sta::sta_to_db_inst $leaf_cell]
+  set clock_pin [$register_inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  set new_net [[$leaf_inst findITerm Y] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $new_net
+  lappend changed $register_inst
+  lappend touched_nets $old_net $new_net
+  puts "closure: $register from [$old_net getName] to [$new_net getName]"
+}
+set touched_nets [lsort -unique $touched_nets]
+
+# Legalize with every unchanged cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+lassign [$slew_buffer getLocation] x y
+puts "closure: [$slew_buffer getName] placed at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
+
+# Reroute the touched nets
+foreach net $touched_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "closure: [llength $changed] instances changed, [llength $touched_nets] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_closure_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 941 "the closure route left nets unrouted"
+}
+
+# Fill and connect supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Extract and report the result
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_closure "after the closure edits"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
