@@ -81,6 +81,13 @@ Not done
 
 The detailed route of the ECO treats the whole lane. It found 267 markers
 after its first pass and 182 after the second, at about 20 minutes a pass on
-4 threads and 14 GB. The run had not finished when this record was written,
-so the final report, the GDS and the sign-off runs (timing/slack, clocks,
-electrical, routing, drc, lvs) on ``build/lane-closure`` are still to come.
+4 threads and 14 GB, and then stopped in the third pass:
+
+.. code-block:: text
+
+    [ERROR DRT-1231] Pin u_harris/u_response/g_shared.u_multiply/value_q\[5\]$_DFF_P_/SE does not have access point
+
+That pin's net was not touched by the edits. The next step is to destroy the
+wires of the nets that stop the router as well (or every wire, keeping the
+guides) and to route again. No database, GDS or sign-off run after the ECO
+exists yet, so every figure after the ECO above is an expectation only.
