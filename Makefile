@@ -34,7 +34,7 @@ LANE_WORK ?= $(CURDIR)/build/lane
 LANE_RESULTS = $(LANE_WORK)/results/asap7/kpd_lane/base
 LANE_CONFIG = $(CURDIR)/flow/lane/config.mk
 LANE_RTL = $(or $(KPD_LANE_RTL),$(call KPD_RTL,designs/lane.json))
-LANE_FLOW_FILES = $(LANE_CONFIG) flow/common.mk $(wildcard flow/lib/*.tcl) $(wildcard flow/lane/*.tcl) constraints/kpd_lane.sdc
+LANE_FLOW_FILES = $(LANE_CONFIG) flow/common.mk $(wildcard flow/lib/*.tcl) $(filter-out flow/lane/closure.tcl,$(wildcard flow/lane/*.tcl)) constraints/kpd_lane.sdc
 ORFS_LANE = $(ORFS) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) $(if $(LANE_QUICK),$(QUICK_SETTINGS))
 
 # A quick lane run, for CI, places without timing optimization: no repair at

@@ -45,6 +45,11 @@ export PLACE_DENSITY = 0.60
 export PRE_CTS_TCL = $(KPD_BLOCK)/clock.tcl
 export CTS_CLUSTER_SIZE = 10
 export CTS_CLUSTER_DIAMETER = 20
+# Trunk buffers 100 um apart took 115 ps off the register tree's insertion
+# delay at the slow corner, against the builder's 46 um (top-9)
+export CTS_BUF_DISTANCE = 100
+# The lane clock pins get a tree of their own after the register tree
+export POST_CTS_TCL = $(KPD_BLOCK)/lane_clock.tcl
 
 # Global route
 # Gcells at the lane pins along the band stay one or two tracks over after the

@@ -13,3 +13,8 @@ proc global_route {args} {
   }
   kpd_global_route {*}$args
 }
+
+# Keep clock nets on M4 to M6
+# The tree was built for M5 wires, and the band's lower layers are the most
+# crowded, so clock wires there would come out slower than planned.
+set_routing_layers -clock M4-M6
