@@ -194,6 +194,34 @@ early by the lane's own insertion delay, taken from its timing view, so
 lane and band registers share one mean arrival. ``pclk`` enters on the west
 edge and clocks the APB slave only.
 
+The top's ``clk`` tree has three parts, all fed from one root buffer beside
+the clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Built by
+     - Structure
+   * - register tree
+     - the flow's tree builder
+     - trunk buffers 100 um apart, leaves of at most 10 flops within 20 um,
+       behind a chain of delay buffers at its root
+   * - lane tree
+     - ``flow/top/lane_clock.tcl``
+     - one branch point for each half of the band, midway between its two
+       lane columns, repeaters every 55 um and a leaf buffer at each lane
+       pin, so near and far lanes have the same depth
+   * - stream-port tree
+     - ``flow/top/lane_clock.tcl``
+     - leaf buffers for the ``s_axis`` and ``m_axis`` registers, ten to a
+       buffer, one buffer for each die edge, then delay buffers
+
+The register tree's root delay is raised until no lane wants an earlier
+clock, measured as the difference of the hold slacks at the lane's outputs
+and inputs. The stream-port tree gets delay until its registers reach the
+mean arrival of every register, which the port budgets count from.
+
 Clock gates are inferred through ``kpd_clock_gate`` for the window, the
 line store prefetch registers and other wide enabled registers. Their test
 enable is ``scan_en``. Flops use synchronous reset, because the kit's scan
