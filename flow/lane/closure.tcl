@@ -18,15 +18,10 @@ kpd_read_sdc_strict $::env(KPD_SDC)
 set block [ord::get_db_block]
 set changed {}
 
-proc report_closure {stage} {
-  puts "closure: $stage"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_check_types -max_slew -max_capacitance -violators -digits 1
-}
-
 # Report the starting point
-report_closure "routed lane"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
 
 # Take out the fill and start the incremental route
 remove_fillers
@@ -85,6 +80,23 @@ foreach {register leaf} $clock_moves {
   lappend touched_nets $old_net $new_net
   puts "closure: $register from [$old_net getName] to [$new_net getName]"
 }
+
+# Free the nets that stopped the router
+# The ECO route on the lane stopped in its third pass with DRT-1231 (no access
+# point) on this untouched scan enable pin. Its net is routed again from the
+# guides, like the edited nets.
+set router_stops {
+  u_harris/u_response/g_shared.u_multiply/value_q[5]$_DFF_P_ SE
+}
+foreach {name pin} $router_stops {
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1} {
+    utl::error FLW 942 "closure names $name, which the database lacks"
+  }
+  set net [[[sta::sta_to_db_inst $cell] findITerm $pin] getNet]
+  lappend touched_nets $net
+  puts "closure: [$net getName] on $name/$pin rerouted"
+}
 set touched_nets [lsort -unique $touched_nets]
 
 # Legalize with every unchanged cell locked
@@ -113,7 +125,7 @@ foreach net $touched_nets {
 puts "closure: [llength $changed] instances changed, [llength $touched_nets] nets rerouted"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_closure_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 941 "the closure route left nets unrouted"
 }
@@ -123,9 +135,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Extract and report the result
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_closure "after the closure edits"
-
+# Write the result
+# No extraction comes before this: extract_parasitics drops the router's
+# patches from the wires, which left 17,199 M2 min-area misses and 10 wires
+# missing from the GDS. The final report extracts the written database.
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
