@@ -7,7 +7,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lanes [kpd_find_numbered_macros kpd_lane u_lane 8]
 set trunk_cell BUFx24_ASAP7_75t_R
-set delay_cell BUFx4_ASAP7_75t_R
 
 # Hold slack of a lane's data pins, outputs and inputs apart
 # Outputs are launched by the lane and caught by band registers, and inputs
@@ -169,7 +168,7 @@ for {set step 0} {$step < 24} {incr step} {
   if {[tcl::mathfunc::min {*}$shifts] > -10} {
     break
   }
-  insert_buffer -buffer_cell $delay_cell -load_pins $register_root -location $root_location \
+  insert_buffer -buffer_cell $trunk_cell -load_pins $register_root -location $root_location \
     -buffer_name register_clock_delay_$step -net_name register_clock_delay_$step
   set register_root [kpd_driver_input [lindex $register_root 0]]
   detailed_placement
@@ -193,10 +192,10 @@ proc kpd_register_arrival {} {
   return [list [expr {$late / $count}] [expr {$early / $count}]]
 }
 
-# Give the port registers a tree of their own at the mean arrival
+# Give the port registers leaves of their own at the mean arrival
 # They are grouped by location, ten to a leaf buffer, and the leaf buffers
-# of each die edge share one buffer fed from the clock port. Each edge then
-# gets delay until its registers reach the mean arrival of every register,
+# of each die edge share one edge buffer, which is then hung on the built
+# tree where its registers come nearest the mean arrival of every register,
 # which the port budgets count from.
 set groups [dict create]
 foreach name $::kpd_port_registers {
@@ -248,32 +247,64 @@ dict for {edge leaves} $edges {
 detailed_placement
 estimate_parasitics -placement
 
-# Mean late arrival at the outputs of an edge's leaf buffers
+# Mean clock arrival at an edge's leaf buffer outputs, late and early
 proc kpd_edge_arrival {leaves} {
-  set total 0.0
+  set late 0.0
+  set early 0.0
   foreach leaf $leaves {
-    set total [expr {$total + [get_property [get_pins $leaf/Y] arrival_max_rise]}]
+    set late [expr {$late + [get_property [get_pins $leaf/Y] arrival_max_rise]}]
+    set early [expr {$early + [get_property [get_pins $leaf/Y] arrival_min_rise]}]
   }
-  return [expr {$total / [llength $leaves]}]
+  return [list [expr {$late / [llength $leaves]}] [expr {$early / [llength $leaves]}]]
 }
 
-dict for {edge leaves} $edges {
-  set load [dict get $edge_inputs $edge]
-  for {set step 0} {$step < 40} {incr step} {
-    lassign [kpd_register_arrival] target target_early
-    set arrival [kpd_edge_arrival $leaves]
-    if {$arrival > $target - 12} {
-      break
-    }
-    insert_buffer -buffer_cell $delay_cell -load_pins $load \
-      -buffer_name port_clock_${edge}_delay_$step -net_name port_clock_${edge}_delay_$step
-    set load [kpd_driver_input $load]
-    detailed_placement
-    estimate_parasitics -placement
+# Hang each edge buffer on the register tree buffer that fits both corners
+# Delay cells in front of the edge buffer matched the slow corner but left
+# the registers 130 ps early at the fast one (top-10), because a chain of
+# small buffers scales between the corners unlike the tree's long wires.
+# A tree buffer within 150 um, at the depth that fits, scales like the rest.
+set taps {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] || [string match *pclk* $name]} {
+    continue
   }
-  lassign [kpd_register_arrival] late early
-  utl::info FLW 934 [format "%s port registers on %d leaf buffers: mean clock arrival %.0f ps against %.0f ps for every register" \
-    $edge [llength $leaves] [kpd_edge_arrival $leaves] $late]
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  lassign [kpd_pin_location $name/Y] x y
+  lappend taps [list [$output getNet] $x $y]
+}
+dict for {edge leaves} $edges {
+  set input [dict get $edge_inputs $edge]
+  set pin [$block findITerm $input]
+  lassign [kpd_pin_location $input] edge_x edge_y
+  set best [$pin getNet]
+  set best_error 1e9
+  foreach tap $taps {
+    lassign $tap net x y
+    if {hypot($x - $edge_x, $y - $edge_y) > 150} {
+      continue
+    }
+    $pin disconnect
+    $pin connect $net
+    estimate_parasitics -placement
+    lassign [kpd_register_arrival] target target_early
+    lassign [kpd_edge_arrival $leaves] late early
+    set error [expr {max(abs($late - $target), abs($early - $target_early))}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $net
+    }
+  }
+  $pin disconnect
+  $pin connect $best
+  estimate_parasitics -placement
+  lassign [kpd_register_arrival] target target_early
+  lassign [kpd_edge_arrival $leaves] late early
+  utl::info FLW 934 [format "%s port registers on %d leaf buffers from %s: mean clock arrival %.0f ps late and %.0f ps early, against %.0f and %.0f ps for every register" \
+    $edge [llength $leaves] [$best getName] $late $early $target $target_early]
 }
 
 # Report the lane pins
