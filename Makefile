@@ -347,3 +347,9 @@ handoff: lane-gds lane-views top-gds top-views
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/top/kpd_top.spef
 	cp $(TOP_VIEWS)/kpd_top.lef $(TOP_VIEWS)/kpd_top_*.lib constraints/kpd_top.sdc $(HANDOFF)/top/
 	ls -l $(HANDOFF)/lane $(HANDOFF)/top
+
+# ---------------------------------------------------------------------------
+# Closure ECO stages on the routed databases
+
+include flow/lane/closure.mk
+include flow/top/closure.mk

@@ -159,8 +159,38 @@ detailed placer's design area, macros included.
      - 101
      - 1,077 (router)
      - 150,479
+   * - ``top-9f``
+     - 47791f9
+     - top, tree of ``top-8`` placement rebuilt
+     - clock tree
+     - -1.1
+     - -1.1
+     - -90.5
+     - not run
+     - not run
+     - not measured
+   * - ``top-9g``
+     - 47791f9
+     - top, tree of ``top-8`` placement rebuilt
+     - clock tree
+     - +5.6
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - not measured
+   * - ``top-10``
+     - 47791f9
+     - top on the ``top-9f`` tree
+     - detailed route, stopped
+     - -453.9 (global route)
+     - not measured
+     - -31.0 (global route)
+     - 93
+     - 15,587 (router, first pass)
+     - not measured
 
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
-and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `floorplan check
+and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 <top-10.rst>`_, `floorplan check
 on a faulty lane <check-floorplan-fault.rst>`_, `function runs
 <function.rst>`_, `cell count <cells.rst>`_.

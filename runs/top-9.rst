@@ -67,6 +67,12 @@ buffer beside the clock pin replaced the port's own drive, which had given
      - -12 to +29
      - mean 850 to 861; stream ports 867 (north) and 874 (south)
      - -90.5 at FF, scan hops
+   * - stream-port edge buffers hung on the register tree (``top-9g``)
+     - 472 to 483
+     - -12 to +31
+     - mean 813 to 823 (FF 437 to 441); stream ports 853 and 833 (FF 464
+       and 452)
+     - +10.0 (setup +5.6), 37 s of repair
 
 In ``top-9e`` the stream-port registers in the centre channel were clocked
 113 ps after the mean at the fast corner, so the input ``m_axis_tready``,
@@ -74,18 +80,25 @@ whose minimum delay counts from the mean, missed hold by 32 ps, and no hold
 buffer fitted beside its 500 ps setup budget. The stream-port tree of
 ``top-9f`` brought them within 17 ps of the mean at the slow corner.
 
-What is left
-------------
+Corner scaling
+--------------
 
-The stream-port tree matches the mean at the slow corner only. At the fast
-corner those registers are clocked about 130 ps before their scan
-neighbours on the register tree, so the scan hops between them
-(``u_ingress/bus_data[17]`` and 11 other ``SI`` pins) missed hold by up to
-90.5 ps after the tree step's repair, which reported ``RSZ-0064``. Setup
-ended at -1.1 ps. The stream-port tree is deeper in delay buffers than the
-register tree, and the two scale differently between the corners. The
-global route of ``top-10`` repairs from here.
+In ``top-9f`` each stream-port edge had a chain of up to 20 small delay
+buffers (``BUFx4``) in front of its edge buffer, which matched the mean at
+the slow corner only. Such a chain scales between the corners unlike the
+register tree's long trunk wires, so the stream-port registers were clocked
+about 106 ps after their neighbours at the slow corner and 130 ps before
+them at the fast one. Their scan hops missed hold by up to 90.5 ps, and the
+hold buffers then broke setup on the same paths after global route
+(``top-10``, stopped). In ``top-9g`` each edge buffer is hung on the
+register tree buffer within 150 um that comes nearest the mean at both
+corners (``clknet_3_5_0_clk`` for the north edge and ``clknet_3_4_0_clk``
+for the south), so the stream-port registers share the tree's scaling. The
+north edge stays 40 ps late at the slow corner, which leaves 10 ps of the
+50 ps allowed for port registers. The register tree's root delay uses trunk
+buffers instead of small ones.
 
-A first attempt to hang the stream-port registers on nearby buffers of the
-built tree failed: the registers sit 90 um from the band, where no early
-buffer is within reach, and they came out 105 to 150 ps late.
+A first attempt hung each stream-port leaf buffer, instead of each edge
+buffer, on a nearby tree buffer. It failed: the registers sit 90 um from
+the band, where no early buffer is within reach, and they came out 105 to
+150 ps late.
