@@ -56,8 +56,9 @@ Results
 The lane netlists came from the ``lane-3`` database after the clock tree
 (``4_cts.odb``) and from the routed ``lane-4`` database (``6_final.v``). The
 top netlists came from two top databases after the clock tree, an earlier
-build with 3,812 top scan flip-flops and a later one with 3,838. No routed top
-existed yet, so both top runs are on pre-route netlists.
+build with 3,812 top scan flip-flops and a later one with 3,838, and the
+last top netlist from the routed ``top-8c`` database, whose detailed route
+was cut at three passes (``top-8.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +105,13 @@ existed yet, so both top runs are on pre-route netlists.
      - 7,319 to 7,592, chain 8 14,474
      - 0
      - 4 min 20 s
+   * - top
+     - ``top-8c``, routed (``6_final.v``), and ``lane-4``, routed
+     - Verilator
+     - 6,981 to 7,257, chain 8 100
+     - 7,321 to 7,597, chain 8 14,478
+     - 0
+     - 6 min 25 s
 
 Every chain has exactly as many inversions as flip-flops, so no inverter
 lies between two chain elements.
