@@ -33,10 +33,51 @@ Edits
   to ``[36]`` to leaf 112, ``kp_data[8]`` and ``[10]`` to leaf 113,
   ``kp_data[9]``, ``[11]``, ``[12]`` and ``[29]`` to leaf 122.
 
-Twelve instances change (0.03% of the lane), with no cell added or removed.
-Every other cell is locked during legalization, which moved nothing else
-(total displacement 0.3 um). The wires of the 10 touched nets, and of one
-untouched net (see Route), are destroyed and routed again. Outline, pins and macros are unchanged.
+- Each endpoint of a moved register whose hold slack falls under 10 ps
+  gets ``BUFx2_ASAP7_75t_R`` buffers (``closure_hold_*``) placed beside it,
+  added one at a time until the slack reaches 10 ps (see Hold).
+
+Twelve instances change and 25 buffers are added (37 instances, 0.08% of the
+lane), with no cell removed. Every other cell is locked during legalization,
+which moved nothing else (total displacement 13.9 um, at most 0.8 um). The
+wires of the 43 touched nets, and of one untouched net (see Route), are
+destroyed and routed again. Outline, pins and macros are unchanged.
+
+Hold
+----
+
+With only the clock pins moved, sign-off found seven scan hops under hold
+(``build/signoff/lane-closure-2``). Each moved record register launches
+about 70 ps ahead of the FIFO register behind it in the chain, which
+stayed on the late leaf, and nothing lies between QN and SI:
+
+.. code-block:: text
+
+    u_nms/u_egress/kp_data[36]$_DFFE_PP_/QN to u_nms/u_egress/u_fifo/entry[12][17]$_DFFE_PP_/SI   -26.9 ps (FF)
+    kp_data[33] to entry[0][11] -22.5, kp_data[35] to entry[8][13] -21.5,
+    kp_data[10] to entry[12][3] -21.1, kp_data[9] to entry[12][7] -9.8, and 2 more
+
+The stage now reads the hold paths from each moved register after the clock
+moves and buffers every endpoint under 10 ps. The session times the lane-4
+parasitics, which lack the moved clock pins and the new nets, so it reads
+about 6 ps worse than sign-off at the fast corner (-32.8 against -26.9 ps
+on the worst hop). It found eight SI pins and none else:
+
+.. code-block:: text
+
+    entry[12][17]/SI  -32.8 ps  4 buffers  hold 11.8 ps  setup 747.0 ps
+    entry[0][11]/SI   -29.6 ps  4 buffers  hold 15.2 ps  setup 744.9 ps
+    entry[8][13]/SI   -28.2 ps  4 buffers  hold 17.1 ps  setup 742.8 ps
+    entry[12][3]/SI   -24.2 ps  4 buffers  hold 19.3 ps  setup 741.5 ps
+    entry[12][7]/SI   -16.4 ps  3 buffers  hold 16.3 ps  setup 766.1 ps
+    entry[12][14]/SI  -15.6 ps  3 buffers  hold 17.3 ps  setup 739.7 ps
+    entry[8][4]/SI     -6.9 ps  2 buffers  hold 15.3 ps  setup 744.1 ps
+    entry[8][8]/SI     +4.9 ps  1 buffer   hold 15.9 ps  setup 764.9 ps
+
+One ``BUFx2_ASAP7_75t_R`` adds about 11 ps at the fast corner. The HB delay
+cells would need fewer, but the layout's don't-use list bars every ``*xp*``
+cell, so the flow's own hold buffer is used. Setup on these hops is 740 ps
+or more in the session, which times them at the functional period.
 
 Route
 -----
@@ -59,7 +100,7 @@ count per layer changed by up to 50).
 
 The stage then ran ``extract_parasitics`` before ``write_db``, which drops
 the router's patches from the wires. Sign-off found the result in the
-database and in the GDS:
+database and in the GDS (``build/signoff/lane-closure-2``):
 
 .. code-block:: text
 
@@ -68,75 +109,96 @@ database and in the GDS:
     gds/wires: 10 wires, vias or pins of the database are missing from the GDS
     rule/V1.M2.EN.2: 10392 of 'enclosure of V1 by M2 on one side : 5nm'
 
-The script now writes ``6_1_fill.odb`` right after fill and leaves extraction
-to the final report. That change has not been run yet. The in-session report
-after the edits (hold -32.8 ps) also came from the lane-4 SPEF, which has no
-parasitics for the changed pins, and was misleading. It has been removed.
+The stage now writes ``6_1_fill.odb`` right after fill and leaves
+extraction to the final report. With that and the hold buffers, the stage
+(``make -f Makefile -f flow/lane/closure.mk lane-closure NUM_CORES=4``,
+the lane-4 database taken as is) rerouted 44 nets clean: 290 markers after
+the first pass, 186, 195 and none after the fourth, in about 65 minutes of
+pin access and routing on the shared machine. The final report and the GDS
+took another 5 minutes.
 
 Figures
 -------
 
-Sign-off runs ``build/signoff/lane`` (lane-4) and
-``build/signoff/lane-closure-2`` (this ECO, ``--only
-slack,clocks,electrical,routing,drc,lvs``).
+Sign-off runs ``build/signoff/lane`` (lane-4, whole), ``lane-closure-2``
+(clock moves and slew fix only, ``--only
+slack,clocks,electrical,routing,drc,lvs``) and ``lane-closure-3`` (the
+stage as committed, whole run). The stage first left the synthesis netlist
+behind, so size, equiv and gatesim stopped in ``lane-closure-3`` for want of
+``files.synth``. The target now copies ``1_2_yosys.v`` into its results,
+and size and equiv were run again on the same database
+(``lane-closure-3b``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - lane-4
-     - after ECO
+     - clock moves only
+     - lane-closure-3
    * - slew/func/SS worst (ns)
      - 0.337 (1 pin over 0.32)
      - 0.319 (0 over)
-   * - port_skew/func/SS (ps)
-     - 54.3 (4 of 210 over 50)
-     - 31.7 (0 over)
-   * - port_skew/func/TT (ps)
-     - 51.2 (2 over)
-     - 29.3
-   * - port_skew/func/FF (ps)
-     - 49.2
-     - 27.9
+     - pass (pending row left over)
+   * - port_skew/func/SS and TT
+     - 54.3 ps (4 over 50), 51.2 ps (2 over)
+     - 31.7 ps, 29.3 ps
+     - pass (pending rows left over)
    * - setup SS / TT / FF (ps)
      - +12.7 / +210.7 / +279.8
+     - +12.7 / +205.7 / +267.3
      - +12.7 / +205.7 / +267.3
    * - hold SS / TT / FF (ps)
      - +14.7 / +11.4 / +3.8
      - +2.4 / -15.6 (4 miss) / -26.9 (7 miss)
+     - +14.5 / +9.2 / +3.8 (0 miss)
    * - routing
      - pass
-     - fail (patches lost, see above)
+     - fail (patches lost)
+     - pass
    * - drc (judged rules)
-     - 0
-     - 11,377
+     - pass
+     - fail, 11,377
+     - pass
    * - lvs
      - pass
-     - fail (gds/wires, 10 M2 wires)
+     - fail (gds/wires)
+     - pass
+   * - slack, parasitics, corners, sdc, constrained, exceptions
+     - pass
+     - pass (slack fail)
+     - pass
+   * - placement, grid, macros, structure, design, crossings, power, bench, coverage, mutants
+     - pass
+     - not run
+     - pass
+   * - ir, rtl
+     - open
+     - not run
+     - open, as in lane-4 (drop 1.296%, 9.07 mV)
+   * - size, equiv
+     - pass
+     - not run
+     - pass (``lane-closure-3b``, 35,789 cells)
+   * - gatesim, record
+     - pass
+     - not run
+     - gatesim stopped without the netlist, record missed synth_cells
 
-The new hold misses are scan hops. Each moved record register now launches
-about 70 ps earlier than the FIFO register behind it in the chain, which
-stayed on the late leaf, and nothing lies between QN and SI:
-
-.. code-block:: text
-
-    u_nms/u_egress/kp_data[36]$_DFFE_PP_/QN to u_nms/u_egress/u_fifo/entry[12][17]$_DFFE_PP_/SI   -26.9 ps (FF)
-    kp_data[33] to entry[0][11] -22.5, kp_data[35] to entry[8][13] -21.5,
-    kp_data[10] to entry[12][3] -21.1, kp_data[9] to entry[12][7] -9.8, and 2 more
-
-The output ports of the moved registers keep their hold slack (output hold at
-FF +55.6 ps, as before). Only their scan-out hops were missed when the edits
-were chosen.
+The worst hold path at every corner is the one of lane-4 again, so every
+buffered scan hop now holds with more than 3.8 ps at FF. Setup and the
+output slacks are those of the clock moves alone. The clocks and
+electrical checks report only their pending rows, which no longer have a
+miss under them: ``lane:clocks:port_skew/func/SS/clk``,
+``lane:clocks:port_skew/func/TT/clk``, ``lane:electrical:slew/func/SS``
+and ``lane:electrical:slew/shift/SS`` must be removed from
+``signoff/pending``.
 
 Not done
 --------
 
-- The hold misses need a delay cell on the SI pin of each of the seven FIFO
-  registers (``insert_buffer -load_pins``, to be legalized and routed in
-  the same stage), or those registers need to move to the same earlier
-  leaves. This is not written yet.
-- The stage with the write moved ahead of extraction, and any hold fix,
-  still has to be run and checked. Expect about 9 minutes of pin access and
-  44 of routing on 4 threads.
-- The checks outside the ``--only`` list (antenna, power, ir, parasitics,
-  equiv and the rest) were not run on the ECO database.
+- gatesim was rerun with the netlist (``lane-closure-3c``), and its result
+  is not recorded here. No whole sign-off run has yet been made with the
+  netlist in place, so the record check was not seen to pass.
+- The comment above the hold buffers was corrected after the run, so make
+  will rerun the stage once.

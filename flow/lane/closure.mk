@@ -17,6 +17,7 @@ $(LANE_CLOSURE_RESULTS)/6_1_fill.odb: $(LANE_RESULTS)/6_final.odb flow/lane/clos
 	  RUN_SCRIPT=$(CURDIR)/flow/lane/closure.tcl RUN_LOG_NAME_STEM=6_0_closure run
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_CLOSURE_RESULTS)/6_1_fill.sdc
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_CLOSURE_RESULTS)/6_final.sdc
+	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_CLOSURE_RESULTS)/1_2_yosys.v
 
 # Extract, report and stream out
 $(LANE_CLOSURE_RESULTS)/6_final.odb: $(LANE_CLOSURE_RESULTS)/6_1_fill.odb

@@ -81,6 +81,56 @@ foreach {register leaf} $clock_moves {
   puts "closure: $register from [$old_net getName] to [$new_net getName]"
 }
 
+# Delay the scan hops behind the moved registers
+# A moved register now launches about 70 ps ahead of the next register of its
+# scan chain, which stays on the late leaf, and its QN drives that SI pin
+# directly. Each endpoint of a moved register that falls under the hold margin
+# gets buffers beside it, one at a time until it meets the margin. The new
+# nets have no parasitics here, and the hops read about 6 ps worse than at
+# sign-off.
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_margin 10
+set hold_pins {}
+foreach {register leaf} $clock_moves {
+  foreach hold_end [find_timing_paths -from [get_cells $register] -path_delay min \
+      -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin_name [get_full_name [[$hold_end path] pin]]
+    lappend hold_pins $pin_name
+    puts "closure: $pin_name hold [sta::format_time [$hold_end slack] 1] ps"
+  }
+}
+set hold_buffers 0
+foreach pin_name $hold_pins {
+  set pin [get_pins $pin_name]
+  for {set count 0} {$count < 6} {incr count} {
+    set slack [sta::time_sta_ui [[lindex [find_timing_paths -to $pin -path_delay min] 0] slack]]
+    if {$slack >= $hold_margin} {
+      break
+    }
+    set load_inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$load_inst getLocation] x y
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin_name \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name closure_hold_ -net_name closure_hold_net_
+    incr hold_buffers
+    set buffer [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    lappend changed $buffer
+    puts "closure: [$buffer getName] drives $pin_name, hold was [format %.1f $slack] ps"
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        lappend touched_nets [$iterm getNet]
+      }
+    }
+  }
+  set hold_slack [sta::time_sta_ui [[lindex [find_timing_paths -to $pin -path_delay min] 0] slack]]
+  set setup_slack [sta::time_sta_ui [[lindex [find_timing_paths -to $pin -path_delay max] 0] slack]]
+  puts [format "closure: %s after %d buffers hold %.1f ps, setup %.1f ps" $pin_name $count $hold_slack $setup_slack]
+  if {$hold_slack < $hold_margin} {
+    utl::error FLW 943 "closure buffers leave $pin_name under the hold margin"
+  }
+}
+puts "closure: $hold_buffers hold buffers added"
+
 # Free the nets that stopped the router
 # The ECO route on the lane stopped in its third pass with DRT-1231 (no access
 # point) on this untouched scan enable pin. Its net is routed again from the
