@@ -183,7 +183,7 @@ and size and equiv were run again on the same database
    * - gatesim, record
      - pass
      - not run
-     - gatesim stopped without the netlist, record missed synth_cells
+     - gatesim pass (``lane-closure-3c``), record missed synth_cells
 
 The worst hold path at every corner is the one of lane-4 again, so every
 buffered scan hop now holds with more than 3.8 ps at FF. Setup and the
@@ -197,8 +197,8 @@ and ``lane:electrical:slew/shift/SS`` must be removed from
 Not done
 --------
 
-- gatesim was rerun with the netlist (``lane-closure-3c``), and its result
-  is not recorded here. No whole sign-off run has yet been made with the
+- size, equiv and gatesim passed only in the reruns with the netlist. No
+  whole sign-off run has yet been made with the
   netlist in place, so the record check was not seen to pass.
 - The comment above the hold buffers was corrected after the run, so make
   will rerun the stage once.
