@@ -83,13 +83,21 @@ $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
 	$(ORFS_LANE) $(LANE_ROUTE_FLAGS) do-gds
 
+# The lane's result is the routed lane after its closure ECO stage
+LANE_CLOSURE_WORK ?= $(CURDIR)/build/lane-closure
+LANE_CLOSURE_RESULTS = $(LANE_CLOSURE_WORK)/results/asap7/kpd_lane/base
+LANE_FINAL = $(LANE_CLOSURE_RESULTS)
+
+.PHONY: lane-result
+lane-result: $(LANE_FINAL)/6_final.gds
+
 # Abstract views of the lane, one session a corner
 # They come from the routed lane with its extracted parasitics, so the top's
 # tree balances against the clock latency of the final layout.
 LANE_VIEW_STAGE ?= 6_final
 LANE_VIEWS = $(LANE_WORK)/views
 LANE_VIEW_TREE = $(if $(filter 3_place,$(LANE_VIEW_STAGE)),0,1)
-LANE_VIEW_SPEF = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_RESULTS)/6_final.spef)
+LANE_VIEW_SPEF = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_FINAL)/6_final.spef)
 
 VIEW_LIBS_slow = SLOW_LIB_FILES
 VIEW_LIBS_fast = FAST_LIB_FILES
@@ -97,7 +105,7 @@ VIEW_LIBS_typical = TC_NLDM_LIB_FILES ADDITIONAL_LIBS
 
 lane-views: $(LANE_VIEWS)/kpd_lane_slow.lib $(LANE_VIEWS)/kpd_lane_fast.lib $(LANE_VIEWS)/kpd_lane_typical.lib
 
-$(LANE_VIEWS)/kpd_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/lib/views.tcl
+$(LANE_VIEWS)/kpd_lane_%.lib: $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_FINAL),$(LANE_RESULTS))/$(LANE_VIEW_STAGE).odb flow/lib/views.tcl
 	mkdir -p $(LANE_VIEWS)
 	KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(LANE_VIEWS) KPD_VIEW_TREE=$(LANE_VIEW_TREE) KPD_VIEW_SPEF=$(LANE_VIEW_SPEF) \
 	  KPD_SDC=$(CURDIR)/constraints/kpd_lane.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -164,8 +172,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(ORFS_TOP) $(TOP_ROUTE_FLAGS) do-finish
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds
-	$(ORFS_TOP) $(TOP_ROUTE_FLAGS) KPD_LANE_GDS=$(LANE_RESULTS)/6_final.gds do-gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_FINAL)/6_final.gds
+	$(ORFS_TOP) $(TOP_ROUTE_FLAGS) KPD_LANE_GDS=$(LANE_FINAL)/6_final.gds do-gds
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -289,15 +297,15 @@ SIGNOFF_LANE = build/signoff/lane
 SIGNOFF_TOP = build/signoff/top
 
 .PHONY: signoff signoff-lane signoff-top scan-shift flat-timing targets slvt-final
-signoff-lane: lane-gds lane-views
+signoff-lane: lane-result lane-views
 	signoff run signoff/lane.toml
 
 signoff-top: top-gds lane-views
 	signoff run signoff/top.toml
 
-scan-shift: lane-final top-final
-	scripts/scan_shift.sh lane $(LANE_RESULTS)/6_final.v
-	scripts/scan_shift.sh top $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v
+scan-shift: lane-result top-final
+	scripts/scan_shift.sh lane $(LANE_FINAL)/6_final.v
+	scripts/scan_shift.sh top $(TOP_RESULTS)/6_final.v $(LANE_FINAL)/6_final.v
 
 flat-timing:
 	scripts/flat_timing.sh --out build/flat
@@ -305,8 +313,8 @@ flat-timing:
 targets:
 	python3 scripts/targets.py $(SIGNOFF_LANE)/report.json $(SIGNOFF_TOP)/report.json
 
-slvt-final: lane-final top-final
-	KPD_ODB=$(LANE_RESULTS)/6_final.odb openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
+slvt-final: lane-result top-final
+	KPD_ODB=$(LANE_FINAL)/6_final.odb openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
 	KPD_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
 
 # Every check runs, and the target fails if any of them failed
@@ -336,11 +344,11 @@ $(TOP_VIEWS)/kpd_top_%.lib: $(TOP_RESULTS)/6_final.odb flow/lib/views.tcl
 HANDOFF = build/handoff
 
 .PHONY: handoff
-handoff: lane-gds lane-views top-gds top-views
+handoff: lane-result lane-views top-gds top-views
 	mkdir -p $(HANDOFF)/lane $(HANDOFF)/top
-	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/lane/kpd_lane.gds
-	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/lane/kpd_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/lane/kpd_lane.spef
+	cp $(LANE_FINAL)/6_final.gds $(HANDOFF)/lane/kpd_lane.gds
+	cp $(LANE_FINAL)/6_final.v $(HANDOFF)/lane/kpd_lane.v
+	cp $(LANE_FINAL)/6_final.spef $(HANDOFF)/lane/kpd_lane.spef
 	cp $(LANE_VIEWS)/kpd_lane.lef $(LANE_VIEWS)/kpd_lane_*.lib constraints/kpd_lane.sdc $(HANDOFF)/lane/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/top/kpd_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/top/kpd_top.v

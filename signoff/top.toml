@@ -6,6 +6,7 @@ patience = 2
 [vars]
 work = "build/top"
 lane = "build/lane"
+lane_final = "build/lane-closure"
 
 [files]
 synth = "$work/results/asap7/kpd_top/base/1_2_yosys.v"
@@ -23,7 +24,7 @@ sdc = ["constraints/kpd_top.sdc"]
 [[macro]]
 name = "kpd_lane"
 lef = "$lane/views/kpd_lane.lef"
-gds = "$lane/results/asap7/kpd_lane/base/6_final.gds"
+gds = "$lane_final/results/asap7/kpd_lane/base/6_final.gds"
 lib = { slow = "$lane/views/kpd_lane_slow.lib", typical = "$lane/views/kpd_lane_typical.lib", fast = "$lane/views/kpd_lane_fast.lib" }
 
 [[macro]]
