@@ -202,3 +202,24 @@ Not done
   netlist in place, so the record check was not seen to pass.
 - The comment above the hold buffers was corrected after the run, so make
   will rerun the stage once.
+
+Whole sign-off run
+------------------
+
+The closure stage's database then became the lane's result (``make
+lane-result``), its timing views were written again from it, one session a
+corner, and ``signoff run signoff/lane.toml --record`` ran whole on it with
+the four slew and port-skew rows taken out of ``signoff/pending``::
+
+    SIGNOFF OPEN lane (not signed off): 25 passed; open: rtl, ir
+
+Setup is +12.7 ps and hold +3.8 ps (slow and fast corners, both modes), and
+slew, port skew, routing, DRC, LVS, gatesim, coverage and mutants pass. The
+two open checks are the rows that ``lane-4`` left: the static drop of 1.296%
+(9.07 mV at ``clkbuf_4_14__f_clk_regs``) against the lane's 1.0% share, and
+the rtl check's pairing of registers by name. ``runs/signoff.csv`` holds
+the figures of this run.
+
+The top runs so far (``top-8c`` and the clock runs of ``top-9``) used the
+views and GDS of ``lane-4``. The closure moved eleven record registers'
+clocks by 20 to 28 ps, so the next top run takes the new views.
