@@ -152,10 +152,10 @@ detailed placer's design area, macros included.
    * - ``top-8c``
      - 47791f9
      - top-8 without global-route repair, detailed route cut at three passes
-     - GDS, 1,077 router markers left
-     - not run
-     - not run
-     - not run
+     - GDS and whole sign-off (failed)
+     - -784.3 (sign-off)
+     - -70,580 (sign-off)
+     - -59.7 (sign-off, FF)
      - 101
      - 1,077 (router)
      - 150,479
@@ -189,8 +189,28 @@ detailed placer's design area, macros included.
      - 93
      - 15,587 (router, first pass)
      - not measured
+   * - ``lane-5``
+     - 47791f9
+     - lane, closure ECO on ``lane-4``
+     - GDS and whole sign-off (open: ir, rtl)
+     - +12.7 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - not measured
+   * - ``top-11``
+     - 47791f9
+     - top on the ``top-9g`` tree
+     - detailed route, stopped in its second pass
+     - -1,199 (global route)
+     - not measured
+     - -61.1 (global route)
+     - 120
+     - 15,216 (router, first pass)
+     - not measured
 
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
-and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 <top-10.rst>`_, `floorplan check
+and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 and top-11 <top-10.rst>`_, `lane-5 <lane-5.rst>`_, `floorplan check
 on a faulty lane <check-floorplan-fault.rst>`_, `function runs
 <function.rst>`_, `cell count <cells.rst>`_.

@@ -1,5 +1,5 @@
-top-10: global route on the top-9f tree, stopped
-================================================
+top-10 and top-11: global routes of the rebuilt trees, stopped
+==============================================================
 
 ``top-10`` (commit 4086186) took the ``top-9f`` clock tree through global
 route and into detailed routing, with 8 threads. It was stopped in the
@@ -20,3 +20,19 @@ repair put on those hops broke setup on the same paths (-131.4 ps at
 ``u_ingress/bus_data[53]``), since the same registers were 106 ps apart the
 other way at the slow corner. The tree, not repair, had to change. Detailed
 routing left 15,587 markers after its first pass.
+
+``top-11`` (commit fc8e1f7) took the ``top-9g`` tree the same way, with 8
+threads. Global route ended with 120 gcells over capacity. Repair after
+global route started from -1,555.5 ps of setup at
+``u_config_engine/status[3]`` and ended at -1,199.0 ps with four endpoints
+left, and hold ended at -61.1 ps on the scan hops into
+``u_ingress/bus_data[38]`` (``RSZ-0064``), after 1,413 s. The placement
+estimate after the tree step had shown +5.6 ps and +10.0 ps, so the global
+routes of the crowded band, not the tree, set these figures. A second
+analysis of the ``top-10`` database with two congestion iterations in place
+of 30 read -109 ps of setup, so the detours of the later congestion
+iterations are the likely cause; it was not checked further. Detailed
+routing left 15,216 markers after its first pass, which took about 50
+minutes, and the run was stopped in its second pass because it could not
+finish within the session. Its global-route database
+(``5_1_grt.odb``) is the starting point for the next run.
