@@ -84,3 +84,41 @@ passed placement, macros and clocks and failed slack::
 
 The setup misses come from skipping repair after global route; the hold
 misses are those of the tree described above.
+
+Whole sign-off run of ``top-8c``
+--------------------------------
+
+``signoff run signoff/top.toml -D work=build/top-8c --record`` then ran
+whole on the same database, with the ``lane-4`` views and GDS. It passed
+lock, size, placement, structure, grid, design, equiv, macros, crossings,
+parasitics, corners, exceptions, clocks, constrained, sdc, bench, coverage
+and rtl, and failed these checks, each now a row of ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -784.3 ps at SS, -506.6 ps at TT, -357.8 ps at FF in func;
+       hold -49.0 ps at SS, -53.3 ps at TT, -59.7 ps at FF in both modes
+   * - electrical
+     - 80 pins over 0.32 ns of slew at SS (worst 2.874 ns), 18 outputs over
+       the capacitance limit, all in the configuration ports
+   * - routing
+     - router markers in 24 rules, most ``Lef58EolKeepOut`` on M2 (247)
+   * - lvs
+     - 83 traced shorts
+   * - gatesim
+     - every test stops at 1.0 ns on the assertion of ``kpd_score.sv``
+       line 118 in lane 1
+   * - ir, power
+     - not measured: the check stops because the locked top limits give
+       the SRAM powers while the SRAMs sit inside ``kpd_lane``
+
+Slack, electrical, routing and LVS follow from the cut route and the
+missing repair after global route. The gatesim failure is new and
+unexplained. The assertion checks, at every clock edge with the lane's
+reset low, that a response pairs with a tested centre, and it fires at the
+first clock edge, before the top's reset flops have asserted the lane
+reset. The RTL runs of the same tests pass.
