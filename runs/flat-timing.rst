@@ -348,11 +348,50 @@ minutes, the SDC about three (the mean clock arrival times the whole design
 twice), setup and hold one and a half, and the boundary paths two and a
 half.
 
+Routed top ``top-8c``
+--------------------
+
+The first flat run on a routed top read the ``top-8c`` sign-off netlist and
+its extracted SPEF per corner, with the ``lane-4`` netlist and the flow's
+SPEF of the lane (one file for both corners) for each of the eight lane
+instances. It linked 357,850 cells, annotated every loaded driver and took
+about eight minutes with four runs side by side. It fails, as the top's own
+sign-off run does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+     - Port registers from the mean (ps)
+   * - func SS
+     - -784.3
+     - -45.4
+     - 139.7
+   * - func FF
+     - -369.2
+     - -51.8
+     - 121.6
+   * - shift SS
+     - +753.2
+     - -45.4
+     - 139.7 (500 allowed)
+   * - shift FF
+     - +887.1
+     - -51.8
+     - 121.6 (500 allowed)
+
+The boundary table (``runs/paths/flat-top-8c_boundary.txt``) shows the
+cause that ``top-9`` removes: the registers of the far lanes (0, 3, 4, 7)
+reach their mean arrival 48 to 67 ps after the band registers beside them
+at the slow corner, and those of the near lanes 74 to 88 ps before them.
+
 Not checked
 -----------
 
-The top was timed only on trial databases with estimated parasitics, so no
-figure above signs off the top or the chip. The SRAM views are typical only,
+The routed top timed here is ``top-8c``, whose detailed route was cut at
+three passes, so no figure above signs off the top or the chip. The SRAM views are typical only,
 so every path through a macro is an estimate with the 10% derate. TT was not
 timed, and neither were slew, capacitance and pulse width, which sign-off
 judges at each level.
