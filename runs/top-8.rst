@@ -117,8 +117,11 @@ and rtl, and failed these checks, each now a row of ``signoff/pending``:
        the SRAM powers while the SRAMs sit inside ``kpd_lane``
 
 Slack, electrical, routing and LVS follow from the cut route and the
-missing repair after global route. The gatesim failure is new and
-unexplained. The assertion checks, at every clock edge with the lane's
+missing repair after global route. The gatesim failure is new.
+The assertion checks, at every clock edge with the lane's
 reset low, that a response pairs with a tested centre, and it fires at the
 first clock edge, before the top's reset flops have asserted the lane
-reset. The RTL runs of the same tests pass.
+reset. The top bench starts with ``rst_n`` high, so that edge comes before any
+reset, and the netlist's scan flip-flops, which have only ``QN`` outputs, start
+the lane inputs from other values than the RTL run, where the same tests
+pass. The assertion or the bench needs a change, which was not made.
