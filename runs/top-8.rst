@@ -91,8 +91,9 @@ Whole sign-off run of ``top-8c``
 ``signoff run signoff/top.toml -D work=build/top-8c --record`` then ran
 whole on the same database, with the ``lane-4`` views and GDS. It passed
 lock, size, placement, structure, grid, design, equiv, macros, crossings,
-parasitics, corners, exceptions, clocks, constrained, sdc, bench, coverage
-and rtl, and failed these checks, each now a row of ``signoff/pending``:
+parasitics, corners, exceptions, clocks, constrained, sdc, bench, coverage,
+rtl and mutants, and failed these checks, each now a row of
+``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +126,7 @@ reset. The top bench starts with ``rst_n`` high, so that edge comes before any
 reset, and the netlist's scan flip-flops, which have only ``QN`` outputs, start
 the lane inputs from other values than the RTL run, where the same tests
 pass. The assertion or the bench needs a change, which was not made.
+
+The drc check ran its deck on 348 windows of the top and had not finished
+when the session's runs were stopped, so the run has no overall result and
+wrote no row to ``runs/signoff.csv``.
