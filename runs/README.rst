@@ -152,7 +152,7 @@ detailed placer's design area, macros included.
    * - ``top-8c``
      - 47791f9
      - top-8 without global-route repair, detailed route cut at three passes
-     - GDS and whole sign-off (failed)
+     - GDS and whole sign-off (failed; drc unfinished)
      - -784.3 (sign-off)
      - -70,580 (sign-off)
      - -59.7 (sign-off, FF)
