@@ -98,3 +98,36 @@ Hold is met and the markers fell from 95 to 8, but setup at sign-off is
 +3.1 ps; the slews of 2 ns on the configuration ports' buffers, which the
 stage's repair_design did not see, are the likely link. Not traced further
 in this session. Neither database is a sign-off result.
+The sign-off gap traced
+-----------------------
+
+The gap between the stage's +3.1 ps and sign-off's -696.6 ps has two causes,
+both read from the ``top-14c`` database and sign-off's ``SS.spef``:
+
+- The incremental global route of the stage sent new nets round the lanes.
+  ``net6859`` (``wire6869`` to ``place4897``, a buffer that the stage's
+  ``repair_design`` put into the configuration ports' reset net) has pins
+  138.3 um apart in the band, but 509.5 um of wire: down the channel at
+  x = 220 um to the die's bottom margin (y = 3.9 um), 204 um along it on M2,
+  and up the channel at x = 424 um. Its 16.6 kOhm in the SPEF gave
+  ``place4897`` 785 ps and the configuration ports 1.7 to 2.0 ns slews.
+  Five nets of that kind carry wires of 500 to 535 um for pins of 82 to
+  138 um; nine more nets of configuration ports 3 and 4 have guides 215 to
+  274 um longer than their pins' half perimeter. The flow's own route
+  (``top-14b``) has none.
+- The stage's closing report did not see them. ``extract_parasitics``
+  writes the parasitics into the database but does not pass them to the
+  timer, which kept the input route's SPEF and estimates for the new nets.
+  The stage now writes the extraction to a SPEF and reads it back per
+  corner before its report; the second round read -696.6 ps at its start,
+  sign-off's figure.
+
+The stage's sign-off shortfall on ``top-14c`` is therefore a layout fault of
+that round, not a disagreement between the tools.
+
+Sign-off ``--only drc`` on ``top-14c`` (348 of the die's 1,740 windows):
+no marker in the judged rules; the V6.S.1-2-3 markers of ``top-13`` (25,213)
+are gone with the grid rebuilt at the 78 nm cut pitch, and the pending row
+was removed. ``--only power,ir`` on the same database still stops with
+"power.macro_mw: fakeram_256x64 must be a macro of the layout" (signoff
+1.6d).
