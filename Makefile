@@ -165,15 +165,26 @@ top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
 
+# The route is cut at nine passes. The full route of top-14 stayed at 12 to
+# 14 markers from its 22nd pass on; the closure rounds reroute the nets
+# that the markers name.
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(ORFS_TOP) clean_finish
-	$(ORFS_TOP) $(TOP_ROUTE_FLAGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_TOP) $(TOP_ROUTE_FLAGS) DETAILED_ROUTE_END_ITERATION=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(ORFS_TOP) $(TOP_ROUTE_FLAGS) do-finish
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_FINAL)/6_final.gds
 	$(ORFS_TOP) $(TOP_ROUTE_FLAGS) KPD_LANE_GDS=$(LANE_FINAL)/6_final.gds do-gds
+
+# The top's result is the routed top after its two closure rounds
+# (flow/top/closure.mk)
+TOP_FINAL_WORK ?= $(CURDIR)/build/top-closure2
+TOP_FINAL = $(TOP_FINAL_WORK)/results/asap7/kpd_top/base
+
+.PHONY: top-result
+top-result: $(TOP_FINAL)/6_final.gds
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -307,12 +318,12 @@ SIGNOFF_TOP = build/signoff/top
 signoff-lane: lane-result lane-views
 	signoff run signoff/lane.toml
 
-signoff-top: top-gds lane-views
+signoff-top: top-result lane-views
 	signoff run signoff/top.toml
 
-scan-shift: lane-result top-final
+scan-shift: lane-result top-result
 	scripts/scan_shift.sh lane $(LANE_FINAL)/6_final.v
-	scripts/scan_shift.sh top $(TOP_RESULTS)/6_final.v $(LANE_FINAL)/6_final.v
+	scripts/scan_shift.sh top $(TOP_FINAL)/6_final.v $(LANE_FINAL)/6_final.v
 
 flat-timing:
 	scripts/flat_timing.sh --out build/flat
@@ -320,9 +331,9 @@ flat-timing:
 targets:
 	python3 scripts/targets.py $(SIGNOFF_LANE)/report.json $(SIGNOFF_TOP)/report.json
 
-slvt-final: lane-result top-final
+slvt-final: lane-result top-result
 	KPD_ODB=$(LANE_FINAL)/6_final.odb openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
-	KPD_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
+	KPD_ODB=$(TOP_FINAL)/6_final.odb openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
 
 # Every check runs, and the target fails if any of them failed
 signoff:
@@ -336,14 +347,14 @@ signoff:
 # Hand-off views of both levels
 
 # Views of the routed top, one session a corner, as for the lane
-TOP_VIEWS = $(TOP_WORK)/views
+TOP_VIEWS = $(TOP_FINAL_WORK)/views
 
 .PHONY: top-views
 top-views: $(TOP_VIEWS)/kpd_top_slow.lib $(TOP_VIEWS)/kpd_top_fast.lib $(TOP_VIEWS)/kpd_top_typical.lib
 
-$(TOP_VIEWS)/kpd_top_%.lib: $(TOP_RESULTS)/6_final.odb flow/lib/views.tcl
+$(TOP_VIEWS)/kpd_top_%.lib: $(TOP_FINAL)/6_final.odb flow/lib/views.tcl
 	mkdir -p $(TOP_VIEWS)
-	KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(TOP_VIEWS) KPD_VIEW_TREE=1 KPD_VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(TOP_VIEWS) KPD_VIEW_TREE=1 KPD_VIEW_SPEF=$(TOP_FINAL)/6_final.spef \
 	  KPD_SDC=$(CURDIR)/constraints/kpd_top.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  KPD_VIEW_LIBS="$$($(ORFS_TOP) $(addprefix print-,$(VIEW_LIBS_$*)) | sed 's/^[A-Z_]*: //') $(LANE_VIEWS)/kpd_lane_$*.lib" \
 	  openroad -no_init -exit -threads $(NUM_CORES) flow/lib/views.tcl
@@ -351,15 +362,15 @@ $(TOP_VIEWS)/kpd_top_%.lib: $(TOP_RESULTS)/6_final.odb flow/lib/views.tcl
 HANDOFF = build/handoff
 
 .PHONY: handoff
-handoff: lane-result lane-views top-gds top-views
+handoff: lane-result lane-views top-result top-views
 	mkdir -p $(HANDOFF)/lane $(HANDOFF)/top
 	cp $(LANE_FINAL)/6_final.gds $(HANDOFF)/lane/kpd_lane.gds
 	cp $(LANE_FINAL)/6_final.v $(HANDOFF)/lane/kpd_lane.v
 	cp $(LANE_FINAL)/6_final.spef $(HANDOFF)/lane/kpd_lane.spef
 	cp $(LANE_VIEWS)/kpd_lane.lef $(LANE_VIEWS)/kpd_lane_*.lib constraints/kpd_lane.sdc $(HANDOFF)/lane/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/top/kpd_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/top/kpd_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/top/kpd_top.spef
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/top/kpd_top.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/top/kpd_top.v
+	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/top/kpd_top.spef
 	cp $(TOP_VIEWS)/kpd_top.lef $(TOP_VIEWS)/kpd_top_*.lib constraints/kpd_top.sdc $(HANDOFF)/top/
 	ls -l $(HANDOFF)/lane $(HANDOFF)/top
 

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 2
 
 [vars]
-work = "build/top"
+work = "build/top-closure2"
 lane = "build/lane"
 lane_final = "build/lane-closure"
 

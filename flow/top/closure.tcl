@@ -37,11 +37,105 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Nets whose global-route guides run far beyond their pins: over 200 um more
+# than the half perimeter of their pins. The incremental global route
+# of the first closure round sent five new configuration-port nets of 82 to
+# 138 um down a channel between two lanes, along the die's bottom margin and
+# back up (500 um of wire, 2 ns slews, -697 ps at sign-off in top-14c);
+# their guides are 446 to 570 um longer than their pins' half perimeter.
+# Nine more nets of the same ports pass the bar at 215 to 274 um, and the
+# next net of that database stays under it (198 um). The wire's own length
+# is not read: the Tcl binding gives it as a pointer.
+proc guide_length {net} {
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set length [expr {$length + max([$box dx], [$box dy])}]
+  }
+  return $length
+}
+proc detour_nets {block nets} {
+  set found {}
+  foreach net $nets {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set hpwl [expr {[$box dx] + [$box dy]}]
+    set length [guide_length $net]
+    if {$length > $hpwl + 200 * [$block getDbUnitsPerMicron]} {
+      lappend found $net
+      puts [format "closure: detour %s guides %.1f um, pins %.1f um" [$net getName] \
+        [expr {$length / 1000.0}] [expr {$hpwl / 1000.0}]]
+    }
+  }
+  return $found
+}
+set detours [detour_nets $block [$block getNets]]
+puts "closure: [llength $detours] nets detour on entry"
+
+# Nets named by the router markers that the input route left
+set marked {}
+if {[info exists ::env(KPD_CLOSURE_DRC)] && $::env(KPD_CLOSURE_DRC) ne ""} {
+  set file [open $::env(KPD_CLOSURE_DRC)]
+  foreach line [split [read $file] "\n"] {
+    foreach word [regexp -all -inline {net:\S+} $line] {
+      set net [$block findNet [string range $word 4 end]]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend marked $net
+      }
+    }
+  }
+  close $file
+  set marked [lsort -unique $marked]
+  puts "closure: [llength $marked] signal nets named by the input route's markers"
+}
+
+# Port registers moved to an earlier leaf of the tree, in round 2
+# Port skew counts each port register's clock arrival from the mean of all
+# 214 (815.6 ps at SS in top-14c). Sign-off found
+# u_ingress/g_camera[3].u_order/left_at_end 53.5 ps after it (869.1 ps);
+# its leaf and the leaves beside it in the channel between lanes 1 and 2
+# arrive at 865 to 871 ps. Leaf 331, 15 um off, arrives at 861.3 ps.
+set clock_moves {}
+if {$::env(KPD_CLOSURE_ROUND) == 2} {
+  set clock_moves {
+    u_ingress/g_camera[3].u_order/left_at_end$_SDFFE_PP0P_ clkbuf_leaf_331_clk
+  }
+}
+set moved_clock_nets {}
+foreach {register leaf} $clock_moves {
+  set register_cell [get_cells -quiet $register]
+  set leaf_cell [get_cells -quiet $leaf]
+  if {[llength $register_cell] != 1 || [llength $leaf_cell] != 1} {
+    utl::error FLW 944 "closure clock move names $register or $leaf, which the database lacks"
+  }
+  set clock_pin [[sta::sta_to_db_inst $register_cell] findITerm CLK]
+  lappend moved_clock_nets [$clock_pin getNet]
+  set new_net [[[sta::sta_to_db_inst $leaf_cell] findITerm Y] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $new_net
+  lappend moved_clock_nets $new_net
+  puts "closure: $register clocked from $leaf"
+}
+
 # Take out the fill and start the incremental route
+# The incremental route keeps the flow's layer adjustment unless the stage
+# is given one (KPD_CLOSURE_GRT_ADJUST): with the flow's 0.25 the band was
+# full in the router's model, and new nets left it for the margins.
 remove_fillers
 source $::env(FASTROUTE_TCL)
+if {[info exists ::env(KPD_CLOSURE_GRT_ADJUST)]} {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(KPD_CLOSURE_GRT_ADJUST)
+}
 set_routing_layers -clock M4-M6
 global_route -start_incremental
+
+# The repairs leave the detoured nets alone: their extracted load is that of
+# the detour, which the reroute below removes
+foreach net $detours {
+  $net setDoNotTouch 1
+}
 
 # Repair slew and capacitance, then hold, then setup, on the extracted
 # parasitics (the configuration ports' long nets broke the slew limit by up
@@ -49,6 +143,9 @@ global_route -start_incremental
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -verbose
+foreach net $detours {
+  $net setDoNotTouch 0
+}
 
 # Find the new and resized cells
 set changed {}
@@ -118,7 +215,100 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# With KPD_CLOSURE_NEIGHBOURS (um) set, so are all signal nets of the cells
+# within that distance, in x and in y, of a pin of a detoured or marked net
+# or of a moved register: the router stopped on the scan input of
+# g_pixel_edge[6].u_pixel_edge/pix_data[27] (DRT-1231, second try of round
+# 2), 8 um from the pins of net4183, which had new guides. (The same rule
+# around the new and resized cells too took 17,869 cells, most of the band,
+# in the third try.)
+if {[info exists ::env(KPD_CLOSURE_NEIGHBOURS)] && $::env(KPD_CLOSURE_NEIGHBOURS) > 0} {
+  set reach [expr {round($::env(KPD_CLOSURE_NEIGHBOURS) * [$block getDbUnitsPerMicron])}]
+  set centres {}
+  foreach net [concat $detours $marked] {
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend centres [list [$box xMin] [$box yMin]]
+    }
+  }
+  foreach {register leaf} $clock_moves {
+    lappend centres [[sta::sta_to_db_inst [get_cells $register]] getLocation]
+  }
+  set buckets [dict create]
+  foreach centre $centres {
+    lassign $centre x y
+    dict lappend buckets [expr {$x / $reach}],[expr {$y / $reach}] $centre
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set cx [expr {$x / $reach}]
+    set cy [expr {$y / $reach}]
+    set hit 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [expr {$cx + $dx}],[expr {$cy + $dy}]
+        if {![dict exists $buckets $key]} {
+          continue
+        }
+        foreach centre [dict get $buckets $key] {
+          lassign $centre px py
+          if {abs($x - $px) < $reach && abs($y - $py) < $reach} {
+            set hit 1
+          }
+        }
+      }
+    }
+    if {!$hit} {
+      continue
+    }
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend touched_nets $net
+      }
+    }
+  }
+  puts "closure: $neighbours cells near the renewed nets have their nets rerouted"
+}
+
+# And the detoured nets, the nets of the input route's markers and the
+# clock nets of moved registers
+lappend touched_nets {*}$detours {*}$marked {*}$moved_clock_nets
 set touched_nets [lsort -unique $touched_nets]
+# The incremental global route of a routed database routes new nets only;
+# the detailed route then follows the old guides of every other net. In
+# the first try of round 2, the detoured nets kept their guides although
+# their pins were taken off and put back. So each detoured or marked net is
+# made anew under its own name, with its pins, which gives it new guides
+# (three detoured nets of top-14c: 579, 606 and 348 um of guides before,
+# 116, 167 and 119 um after, for pins of 106, 138 and 106 um). Nets on a
+# port of the top keep their guides.
+set renewed {}
+foreach net [lsort -unique [concat $detours $marked]] {
+  if {[llength [$net getBTerms]] > 0} {
+    puts "closure: [$net getName] is on a port and keeps its guides"
+    continue
+  }
+  set name [$net getName]
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  set touched_nets [lsearch -all -inline -not -exact $touched_nets $net]
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  lappend renewed $net
+}
+puts "closure: [llength $renewed] nets made anew"
+lappend touched_nets {*}$renewed
 foreach net $touched_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -127,6 +317,9 @@ foreach net $touched_nets {
 }
 puts "closure: [llength $changed] instances changed, [llength $touched_nets] nets rerouted"
 global_route -end_incremental -allow_congestion
+# Guides of the rerouted nets that run far beyond their pins
+set guide_detours [llength [detour_nets $block $touched_nets]]
+puts "closure: $guide_detours rerouted nets with detoured guides"
 # The pass count may be capped (KPD_CLOSURE_DROUTE_ITER) where a run must end
 # in time; the route's markers then stand and sign-off counts them.
 set droute_iterations [expr {[info exists ::env(KPD_CLOSURE_DROUTE_ITER)] ? $::env(KPD_CLOSURE_DROUTE_ITER) : 64}]
@@ -146,6 +339,13 @@ check_placement -verbose
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # Extract and report the result
+# The extraction goes to the timer through a SPEF file: extract_parasitics
+# alone leaves the timer on the parasitics read at the start, and the first
+# round reported +3.1 ps where sign-off read -697 ps.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_closure.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_closure.spef
+}
 report_closure "after the closure repair"
