@@ -7,7 +7,7 @@ TOP_CLOSURE_CORES = 8
 # Each round repairs the routed top in a work folder of its own, whose
 # results keep the flow's layout, and then runs the flow's final report and
 # GDS there. Round 1 takes the flow's route (cut at nine passes), round 2 the
-# result of round 1.
+# result of round 1, round 3 that of round 2.
 #   $(1) round, $(2) work folder, $(3) input work folder, $(4) input route's
 #   marker report, $(5) further settings for closure.tcl
 define TOP_CLOSURE_ROUND
@@ -47,4 +47,10 @@ $(eval $(call TOP_CLOSURE_ROUND,,$(CURDIR)/build/top-closure,$(TOP_WORK),,KPD_CL
 # last router markers, and a port register moved to an earlier leaf (see
 # closure.tcl). The global route's layer adjustment is 0 for this round, so
 # that rerouted nets stay in the band.
-$(eval $(call TOP_CLOSURE_ROUND,2,$(TOP_FINAL_WORK),$(TOP_CLOSURE_WORK),$(TOP_CLOSURE_WORK)/reports/asap7/kpd_top/base/6_0_closure_drc.rpt,KPD_CLOSURE_ROUND=2 KPD_CLOSURE_DROUTE_ITER=32 KPD_CLOSURE_GRT_ADJUST=0 KPD_CLOSURE_NEIGHBOURS=10))
+$(eval $(call TOP_CLOSURE_ROUND,2,$(CURDIR)/build/top-closure2,$(TOP_CLOSURE_WORK),$(TOP_CLOSURE_WORK)/reports/asap7/kpd_top/base/6_0_closure_drc.rpt,KPD_CLOSURE_ROUND=2 KPD_CLOSURE_DROUTE_ITER=32 KPD_CLOSURE_GRT_ADJUST=0 KPD_CLOSURE_NEIGHBOURS=10))
+
+# Round 3: timing repair on the extracted round 2, whose reroute of 8,202
+# nets left -5.7 ps of setup, -2.2 ps of hold and three slews just over the
+# limit, and a reroute of the nets of its last router marker, whose guides
+# are kept.
+$(eval $(call TOP_CLOSURE_ROUND,3,$(TOP_FINAL_WORK),$(TOP_CLOSURE2_WORK),$(TOP_CLOSURE2_WORK)/reports/asap7/kpd_top/base/6_0_closure_drc.rpt,KPD_CLOSURE_ROUND=3 KPD_CLOSURE_DROUTE_ITER=32 KPD_CLOSURE_GRT_ADJUST=0 KPD_CLOSURE_RENEW=0))

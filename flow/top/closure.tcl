@@ -140,9 +140,12 @@ foreach net $detours {
 # Repair slew and capacitance, then hold, then setup, on the extracted
 # parasitics (the configuration ports' long nets broke the slew limit by up
 # to 2.9 ns in top-13)
-repair_design -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -setup_margin 0 -verbose
+# A round given KPD_CLOSURE_REPAIR = 0 only reroutes.
+if {![info exists ::env(KPD_CLOSURE_REPAIR)] || $::env(KPD_CLOSURE_REPAIR)} {
+  repair_design -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -setup -setup_margin 0 -verbose
+}
 foreach net $detours {
   $net setDoNotTouch 0
 }
@@ -289,7 +292,13 @@ set touched_nets [lsort -unique $touched_nets]
 # 116, 167 and 119 um after, for pins of 106, 138 and 106 um). Nets on a
 # port of the top keep their guides.
 set renewed {}
-foreach net [lsort -unique [concat $detours $marked]] {
+# A round given KPD_CLOSURE_RENEW = 0 keeps the guides of the marked nets
+# and only reroutes them.
+set renewing [lsort -unique [concat $detours $marked]]
+if {[info exists ::env(KPD_CLOSURE_RENEW)] && !$::env(KPD_CLOSURE_RENEW)} {
+  set renewing $detours
+}
+foreach net $renewing {
   if {[llength [$net getBTerms]] > 0} {
     puts "closure: [$net getName] is on a port and keeps its guides"
     continue
