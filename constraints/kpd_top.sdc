@@ -122,6 +122,15 @@ if {$mode eq "func" && $stitched} {
   set_false_path -to [get_pins {u_lane*/scan_in[*]}]
   # Chain outputs of the lanes feed only the next scan input in func mode
   set_false_path -from [get_pins {u_lane*/scan_out[*]}]
+  # The chain inputs reach only the SI pins of the first chain registers and
+  # the lanes' chain pins, and scan_en low selects D at every scan register
+  # in func mode. The top's sign-off equiv and rtl checks, run with scan_en
+  # low and the chain ports free against a synthesized netlist and an RTL
+  # whose scan_in ports drive nothing, show that they change nothing in
+  # func mode. (Timed at the core budget, scan_in[3] to
+  # g_config_port[6].u_config_port/bus_wdata_out[7] SI missed by 181 ps in
+  # top-14d: the port is on the west edge, 469 um from that register.)
+  set_false_path -from [get_ports {scan_in[*]}]
 }
 set test_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -max $scan_budget $test_controls
