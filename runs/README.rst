@@ -253,11 +253,21 @@ detailed placer's design area, macros included.
      - 47791f9
      - closure stage on ``top-14b`` (247 instances, grid rebuilt)
      - GDS, sign-off ``--only slack,clocks,electrical,parasitics,routing``
-     - -696.6 (sign-off); +3.1 (OpenROAD, extracted)
+     - -696.6 (sign-off); the stage's own +3.1 was read on stale parasitics
      - -16,970 (sign-off)
      - +7.5 (sign-off)
      - incremental
      - 8 (router), 3 shorts
+     - not measured
+   * - ``top-14d``
+     - 47791f9
+     - closure round 2 on ``top-14c`` (14 detoured and 4 marked nets renewed, 103 instances, 8,202 nets rerouted)
+     - GDS, sign-off ``--only slack,clocks,electrical,parasitics,routing,lvs``
+     - -181.4 (sign-off, ``scan_in[3]`` in func); functional -4.4 (sign-off); -5.7 (OpenROAD, extracted)
+     - -619.4 (sign-off)
+     - -2.2 (sign-off, FF)
+     - incremental
+     - 1 (router), 1 short
      - not measured
 
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1

@@ -75,8 +75,9 @@ routed database:
   (2,176 nets in all, capped at 24 passes). The router had 6,175 markers
   after the first pass, 721, 601, ... 86, 52, 51, 20, 19, and 8 after the
   24th; the stage then filled, extracted, and wrote the final report and the
-  GDS (``build/top-closure``, about 55 minutes in all). OpenROAD's
-  extraction after the stage read setup +3.1 ps and hold +10.0 ps.
+  GDS (``build/top-closure``, about 55 minutes in all). The stage's closing
+  report read setup +3.1 ps and hold +10.0 ps, on stale parasitics (see
+  below).
 
 Sign-off ``--only slack,clocks,electrical,parasitics,routing`` on the
 closure result (``build/signoff/top-closure``):
@@ -94,10 +95,9 @@ closure result (``build/signoff/top-closure``):
     PASS  parasitics
 
 Hold is met and the markers fell from 95 to 8, but setup at sign-off is
--697 ps on the configuration ports, where the stage's own extraction read
-+3.1 ps; the slews of 2 ns on the configuration ports' buffers, which the
-stage's repair_design did not see, are the likely link. Not traced further
-in this session. Neither database is a sign-off result.
+-697 ps on the configuration ports, where the stage's own report read
++3.1 ps. Neither database is a sign-off result.
+
 The sign-off gap traced
 -----------------------
 
@@ -131,3 +131,69 @@ are gone with the grid rebuilt at the 78 nm cut pitch, and the pending row
 was removed. ``--only power,ir`` on the same database still stops with
 "power.macro_mw: fakeram_256x64 must be a macro of the layout" (signoff
 1.6d).
+
+Closure round 2 (``top-14d``)
+-----------------------------
+
+``make top-closure2`` (commit 19c4306 and the SDC of aa474e2 aside; eight
+threads) takes ``top-14c`` with the flow's extraction of it. Changes to the
+stage, each from a fault seen here:
+
+- Nets whose guides run over 200 um beyond their pins' half perimeter are
+  found on entry (14 in ``top-14c``: five at 446 to 570 um, nine more of
+  configuration ports 3 and 4 at 215 to 274 um), kept out of the repairs
+  (dont-touch), and made anew under their own names with the nets of the
+  input route's markers (4), so that the incremental global route gives
+  them new guides. The first try only took a pin off each and put it back:
+  the global route rerouted none of them, and ten kept their old guides
+  (stopped by hand). A study on ``top-14c`` showed the cure: three nets
+  made anew went from 579, 606 and 348 um of guides to 116, 167 and 119 um.
+- The incremental global route has a layer adjustment of 0 in place of the
+  flow's 0.25 (no rerouted net came out with detoured guides).
+- The second try stopped in the router's second pass with ``DRT-1231`` on
+  ``g_pixel_edge[6].u_pixel_edge/pix_data[27]/SI``, 8 um from the pins of
+  ``net4183``, which had new guides. The round now also reroutes every net
+  of the cells within 10 um of a pin of a renewed net or a moved register
+  (6,949 cells). The third try took the same rule around every new or
+  resized cell as well: 17,869 cells, most of the band (stopped by hand).
+- The port register ``u_ingress/g_camera[3].u_order/left_at_end`` (869.1 ps
+  at SS in ``top-14c`` against a mean of 815.6 ps) is moved to
+  ``clkbuf_leaf_331_clk`` (861.3 ps, 15 um off). The leaves beside it in the
+  channel between lanes 1 and 2 arrive at 865 to 871 ps.
+- The stage reports on its own extraction (written to a SPEF and read back).
+
+The fourth try ran through. Repair on the extracted ``top-14c`` (-696.6 ps,
+the detoured nets held): 3 slew buffers, 15 hold buffers, 187 resized cells
+(103 up, 84 threshold swaps) and 8 pin swaps, 103 instances changed in all;
+8,202 nets rerouted. Router markers by pass: 10,427, 1,230, 884, 220, 116,
+95, 66, 63, 63, 12, 12, 6, 6, 5 (six passes), 4, 4, 2 (nine passes), 1
+(the 32nd, the cap); 61 minutes of detailed routing on eight threads, 28.7
+GB peak. About 68 minutes from grid rebuild to GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``top-14d``
+     - Setup (ps)
+     - Hold (ps)
+     - Notes
+   * - OpenROAD, own extraction
+     - -5.7 (TNS -13.6)
+     - -2.2 (TNS -4.9)
+     - 3 slews over, worst 328.5 ps
+   * - sign-off ``--only slack,clocks,electrical,parasitics,routing,lvs``
+     - -181.4 at SS in func mode on five chain inputs (``scan_in[3]`` to
+       ``g_config_port[6].u_config_port/bus_wdata_out[7]`` SI); functional
+       paths -4.4 (``m_axis_tready`` to ``u_egress/skid_data[36]``)
+     - -2.2 at FF (``u_egress/g_edge[5].u_edge_buffer/tail[60]`` to
+       ``data[60]``), 3 endpoints
+     - port skew met (the pending row no longer matches); 3 slews over,
+       worst ``g_config_port[4].u_config_port/place5101/A`` 0.3285 ns;
+       parasitics pass; 1 short, ``u_egress/g_edge[5].u_edge_buffer/_0572_``
+       to VDD on M3 at (386.217, 100.170) um, beside a grid stack; LVS open
+       on that short only
+
+The chain inputs are false paths in func mode since aa474e2: scan_en low
+deselects every SI pin, and the top's sign-off equiv and rtl checks, with
+the chain ports free, show that they change nothing in func mode. The rest
+goes to round 3.
