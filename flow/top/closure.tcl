@@ -159,10 +159,76 @@ foreach inst [$block getInsts] {
   }
 }
 
+# With KPD_CLOSURE_STACK_CLEAR set, cells under a grid stack where the
+# input route left a short to VDD or VSS move out from under it. The M2-to-M7
+# stacks stand on every rail under each M7 strap (arrays 0.5 um wide), so
+# no M3 wire crosses such a column, and the router kept shorting the M3
+# enclosures of VIA23 and VIA34 there to reach pins under the column
+# (x = 364.3 and 386.1 um in the band, rounds 2 and 3). A placement
+# blockage over the column, 2 um above and below the short, is in place
+# while the cells are legalized.
+set cleared {}
+set blockages {}
+if {[info exists ::env(KPD_CLOSURE_STACK_CLEAR)] && $::env(KPD_CLOSURE_STACK_CLEAR)} {
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $::env(KPD_CLOSURE_DRC)]
+  set text [read $file]
+  close $file
+  set supply_vias {}
+  foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          lappend supply_vias [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+  set pattern {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+  foreach {all srcs x1 y1 x2 y2 layer} [regexp -all -inline $pattern $text] {
+    if {![regexp {net:(VDD|VSS)( |$)} $srcs]} {
+      continue
+    }
+    set x [expr {round($x1 * $dbu)}]
+    set y [expr {round($y1 * $dbu)}]
+    # The widest supply via array over the short, of a stack (the rails'
+    # own vias run the die's width)
+    set column {}
+    foreach via $supply_vias {
+      lassign $via vx1 vy1 vx2 vy2
+      if {$vx1 - 50 <= $x && $x <= $vx2 + 50 && abs($vy1 - $y) < 600 && $vx2 - $vx1 < 1500} {
+        if {$column eq "" || ($vx2 - $vx1) > ([lindex $column 1] - [lindex $column 0])} {
+          set column [list $vx1 $vx2]
+        }
+      }
+    }
+    if {$column eq ""} {
+      puts "closure: no grid stack over the short at $x1 $y1"
+      continue
+    }
+    lassign $column cx1 cx2
+    set box [list [expr {$cx1 - 50}] [expr {$y - 2 * $dbu}] [expr {$cx2 + 50}] [expr {$y + 2 * $dbu}]]
+    lappend blockages [odb::dbBlockage_create $block {*}$box]
+    puts "closure: placement blockage [lmap v $box {expr {$v / double($dbu)}}] over the stack at the short of $srcs"
+    lassign $box bx1 by1 bx2 by2
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set ibox [$inst getBBox]
+      if {[$ibox xMax] > $bx1 && [$ibox xMin] < $bx2 && [$ibox yMax] > $by1 && [$ibox yMin] < $by2} {
+        lappend cleared $inst
+      }
+    }
+  }
+  set cleared [lsort -unique $cleared]
+  puts "closure: [llength $cleared] cells move out from under grid stacks"
+}
+
 # Legalize with every unchanged cell locked
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed && $inst ni $cleared} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -171,6 +237,10 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+lappend changed {*}$cleared
 check_placement -verbose
 
 # Reroute the nets of the changed cells
@@ -179,6 +249,15 @@ foreach inst $changed {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
       lappend touched_nets [$iterm getNet]
+    }
+  }
+}
+# Cells moved from under a stack take their clock nets along
+foreach inst $cleared {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend touched_nets $net
     }
   }
 }
