@@ -178,9 +178,9 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_FINAL)/6_final.gds
 	$(ORFS_TOP) $(TOP_ROUTE_FLAGS) KPD_LANE_GDS=$(LANE_FINAL)/6_final.gds do-gds
 
-# The top's result is the routed top after its four closure rounds
+# The top's result is the routed top after its three closure rounds
 # (flow/top/closure.mk)
-TOP_FINAL_WORK ?= $(CURDIR)/build/top-closure4
+TOP_FINAL_WORK ?= $(CURDIR)/build/top-closure3
 TOP_FINAL = $(TOP_FINAL_WORK)/results/asap7/kpd_top/base
 
 .PHONY: top-result

@@ -112,6 +112,13 @@ was cut at three passes (``top-8.rst``).
      - 7,321 to 7,597, chain 8 14,478
      - 0
      - 6 min 25 s
+   * - top
+     - ``top-14e``, routed (``6_final.v``), and ``lane-5``, routed
+     - Verilator
+     - 6,981 to 7,257, chain 8 100
+     - 7,321 to 7,597, chain 8 14,478
+     - 0
+     - 3 min 29 s
 
 Every chain has exactly as many inversions as flip-flops, so no inverter
 lies between two chain elements.

@@ -197,3 +197,29 @@ The chain inputs are false paths in func mode since aa474e2: scan_en low
 deselects every SI pin, and the top's sign-off equiv and rtl checks, with
 the chain ports free, show that they change nothing in func mode. The rest
 goes to round 3.
+
+Closure round 3 (``top-14e``)
+-----------------------------
+
+``make top-closure3`` on the extracted ``top-14d`` (-4.0 ps setup, -2.2 ps
+hold in the stage's own timing, three slews just over): 3 slew buffers, 8
+hold buffers, 7 threshold swaps, 87 instances new or resized in all; the
+nets of round 2's last marker rerouted on their old guides, 894 nets in
+all. Router markers by pass: 3,360, 393, 315, 54, 42, 42, then 7 from the
+7th pass. The first run, capped at 32 passes, was stopped at the 12th with
+7 markers; the round is now capped at 12 passes (26 minutes of detailed
+routing) and repeated the same sequence. Stage's own extraction: setup
++0.9 ps, hold +3.8 ps.
+
+The seven markers sit at two grid stacks of the band, under the M7 straps
+at x = 364.3 and 386.1 um: shorts of five band nets
+(``u_egress/g_edge[5].u_edge_buffer/_0572_``, ``_0405_``, ``_0073_``,
+``_0461_``, ``net7134``) to the M3 enclosures of the stacks' VIA23 and
+VIA34 arrays, and M5 spacing of ``kp_data[322]`` and ``kp_data[368]`` to
+the stacks below lane 5's pins. The stacks stand on every rail under each
+M7 strap (arrays 0.5 um wide every 0.54 um), so no M3 wire crosses such a
+column, and pins under it must be reached on M2 from the side.
+
+Whole sign-off ``--record`` on ``top-14e``: see below. Scan shift on its
+``6_final.v``: see ``runs/scan-shift.rst``. SLVT share 0.55% (126 of 22,757
+cells, ``scripts/slvt_share.tcl``).

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 2
 
 [vars]
-work = "build/top-closure4"
+work = "build/top-closure3"
 lane = "build/lane"
 lane_final = "build/lane-closure"
 

@@ -53,13 +53,11 @@ $(eval $(call TOP_CLOSURE_ROUND,2,$(CURDIR)/build/top-closure2,$(TOP_CLOSURE_WOR
 # nets left -5.7 ps of setup, -2.2 ps of hold and three slews just over the
 # limit, and a reroute of the nets of its last router marker, whose guides
 # are kept. Its router is capped at 12 passes: the first run stayed at 7
-# markers from the 7th pass to the 12th, at two grid stacks (round 4).
-$(eval $(call TOP_CLOSURE_ROUND,3,$(CURDIR)/build/top-closure3,$(TOP_CLOSURE2_WORK),$(TOP_CLOSURE2_WORK)/reports/asap7/kpd_top/base/6_0_closure_drc.rpt,KPD_CLOSURE_ROUND=3 KPD_CLOSURE_DROUTE_ITER=12 KPD_CLOSURE_GRT_ADJUST=0 KPD_CLOSURE_RENEW=0))
+# markers from the 7th pass to the 12th, at two grid stacks (see below).
+$(eval $(call TOP_CLOSURE_ROUND,3,$(TOP_FINAL_WORK),$(TOP_CLOSURE2_WORK),$(TOP_CLOSURE2_WORK)/reports/asap7/kpd_top/base/6_0_closure_drc.rpt,KPD_CLOSURE_ROUND=3 KPD_CLOSURE_DROUTE_ITER=12 KPD_CLOSURE_GRT_ADJUST=0 KPD_CLOSURE_RENEW=0))
 
-# Round 4: the last router markers of round 3 sat at two grid stacks of the
-# band (x = 364.3 and 386.1 um): shorts to the M3 enclosures of VIA23 and
-# VIA34 on nets whose pins lie under the stack column, and spacing to the M5
-# enclosures on two nets of lane 5's pins above it. The cells under those
-# columns within 2 um of a short move out from under them, and the marked
-# nets are made anew with their neighbours' nets rerouted.
-$(eval $(call TOP_CLOSURE_ROUND,4,$(TOP_FINAL_WORK),$(TOP_CLOSURE3_WORK),$(TOP_CLOSURE3_WORK)/reports/asap7/kpd_top/base/6_0_closure_drc.rpt,KPD_CLOSURE_ROUND=4 KPD_CLOSURE_DROUTE_ITER=32 KPD_CLOSURE_GRT_ADJUST=0 KPD_CLOSURE_NEIGHBOURS=10 KPD_CLOSURE_STACK_CLEAR=1))
+# A fourth round (top-14f) moved the cells under the two stacks out from
+# under them (KPD_CLOSURE_STACK_CLEAR) and renewed the marked nets with
+# their neighbours; its shorts moved along the same stack columns (82
+# markers after six passes, against 42 in round 3), and it was stopped. It
+# is not part of the chain.
