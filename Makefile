@@ -240,12 +240,19 @@ top-slvt: $(TOP_RESULTS)/3_place.odb
 .PHONY: lane-picture top-picture
 lane-picture: $(LANE_WORK)/lane_placed.png
 top-picture: $(TOP_WORK)/top_placed.png
+.PHONY: top-routed-picture
 
 $(LANE_WORK)/lane_placed.png: $(LANE_RESULTS)/3_place.odb flow/lib/picture.tcl flow/lib/picture.py
 $(TOP_WORK)/top_placed.png: $(TOP_RESULTS)/3_place.odb flow/lib/picture.tcl flow/lib/picture.py
 $(LANE_WORK)/lane_placed.png $(TOP_WORK)/top_placed.png:
 	KPD_PICTURE_ODB=$< KPD_PICTURE_DATA=$(@:.png=.tsv) openroad -no_init -exit -threads 1 flow/lib/picture.tcl
 	klayout -zz -r flow/lib/picture.py -rd data=$(@:.png=.tsv) -rd out=$@
+
+# The routed top, from the final report's routing picture, scaled to 1200
+# pixels for runs/
+top-routed-picture: $(TOP_FINAL_WORK)/top_routed.png
+$(TOP_FINAL_WORK)/top_routed.png: $(TOP_FINAL)/6_final.odb
+	convert $(TOP_FINAL_WORK)/reports/asap7/kpd_top/base/final_routing.webp.png -resize 1200x -strip PNG24:$@
 
 # Early sign-off: constraints and taps before routing
 .PHONY: lane-early top-early
