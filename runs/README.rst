@@ -269,6 +269,26 @@ detailed placer's design area, macros included.
      - incremental
      - 1 (router), 1 short
      - not measured
+   * - ``top-14e``
+     - 47791f9
+     - closure round 3 on ``top-14d`` (87 instances, 894 nets rerouted); the top's result
+     - GDS, whole sign-off ``--record`` (OPEN with the pending list of this run)
+     - +0.9 (sign-off, SS); +0.9 (OpenROAD, extracted)
+     - 0 (sign-off)
+     - +2.9 (sign-off, FF)
+     - incremental
+     - 7 (router and sign-off), 6 shorts; drc 2 (M5.S.1)
+     - 22,757 placed cells
+   * - ``top-14f``
+     - 47791f9
+     - closure round 4 on ``top-14e``: 53 cells moved from under two grid stacks, 7 nets renewed
+     - detailed route, stopped at the 6th pass (82 markers, shorts moved along the stacks)
+     - not measured
+     - not measured
+     - not measured
+     - incremental
+     - 82 (router, 6th pass)
+     - not measured
 
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
 and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 and top-11 <top-10.rst>`_, `lane-5 <lane-5.rst>`_, `top-12 <top-12.rst>`_, `top-13 <top-13.rst>`_, `top-14 <top-14.rst>`_, `floorplan check

@@ -14,15 +14,15 @@ lane,synth_cells,35789
 lane,timed_endpoints,27776
 lane,wire_length_um,201710
 top,bench_gpix_per_s,2.0021
-top,cell_area_um2,3086.86
+top,cell_area_um2,3154.12
 top,core_area_um2,167477
 top,die_area_um2,168408
-top,excepted_endpoints,429
-top,exceptions,14
-top,hold_slack_ns,-0.340696
+top,excepted_endpoints,438
+top,exceptions,15
+top,hold_slack_ns,0.002919
 top,max_delays_ns,6
 top,period_ns,1
-top,setup_slack_ns,-1.29608
+top,setup_slack_ns,0.000923
 top,synth_cells,20297
-top,timed_endpoints,17531
-top,wire_length_um,287002
+top,timed_endpoints,17522
+top,wire_length_um,270966

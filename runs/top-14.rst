@@ -220,6 +220,51 @@ the stacks below lane 5's pins. The stacks stand on every rail under each
 M7 strap (arrays 0.5 um wide every 0.54 um), so no M3 wire crosses such a
 column, and pins under it must be reached on M2 from the side.
 
-Whole sign-off ``--record`` on ``top-14e``: see below. Scan shift on its
-``6_final.v``: see ``runs/scan-shift.rst``. SLVT share 0.55% (126 of 22,757
-cells, ``scripts/slvt_share.tcl``).
+Scan shift passes on its ``6_final.v`` (nine chains, ``runs/scan-shift.rst``).
+SLVT share 0.55% (126 of 22,757 cells, ``scripts/slvt_share.tcl``).
+
+Whole sign-off on ``top-14e``
+-----------------------------
+
+``signoff run signoff/top.toml --record`` (signoff 1.6d), first on
+``build/signoff/top-closure3`` with the pending list of ``top-14c``, then
+again with the list brought up to date (``build/signoff/top``):
+
+.. code-block:: text
+
+    PASS  lock placement size structure grid crossings equiv design macros
+          parasitics corners constrained sdc exceptions bench gatesim
+          coverage rtl mutants goals; electrical, slack and clocks once the
+          rows of top-14c were removed
+    OPEN  routing      7 markers: 6 shorts to VDD on M3 at the stacks at
+                       x = 364.3 and 386.1 um, 1 M5 spacing (kp_data[368])
+    OPEN  lvs          VDD shorted to kp_data[338], net7134 and
+                       u_egress/g_edge[5].u_edge_buffer/_0073_
+    OPEN  drc          M5.S.1, 2 markers at (386.35, 102.33) um
+    OPEN  power, ir    tool: power.macro_mw names SRAMs that sit in kpd_lane
+    OPEN  levels       kpd_lane's own run is OPEN (ir, rtl)
+
+Figures: setup +0.9 ps (func, SS), +208.8 ps (func, FF), +736.7 ps
+(shift, SS); hold +2.9 ps (FF), +28.9 ps (SS); port skew 48.6 ps; clock
+latency 818 ps at SS and skew 113 ps; 270,966 um of wire, 267,218 vias;
+22,757 placed cells; coverage 99.7% of lines and 98.3% of branches; mutants
+90%. Functional setup and hold, port skew and slew are met for the first
+time on a routed top; the route and the layout checks are not clean.
+
+Closure round 4 (``top-14f``, stopped)
+--------------------------------------
+
+Round 4 took ``top-14e`` with its seven markers and moved the 53 cells that
+lay under the two stack columns within 2 um of a short out from under them
+(a placement blockage over the column during legalization, 3.5 um at most),
+made the seven marked nets anew and rerouted the nets of 1,962 cells beside
+them (2,295 nets; the repair made 19 instances new or resized). Router
+markers by pass:
+5,404, 701, 502, 169, 115, 82, with 33 shorts to VDD after the sixth pass,
+now along the same columns at y = 93 to 99 um. The shorts follow the
+columns, not the cells, so the round was stopped and is not part of the
+chain. The fault lies in the grid: under each M7 strap in the band, a
+VIA23-to-VIA67 stack on every rail leaves no M3 track across a column
+0.5 um wide. A grid that joins the band's rails to M7 at fewer rails, or
+keeps the band's stacks out of the columns above pins, is the next step;
+it needs a new top run from the floorplan.
