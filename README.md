@@ -14,33 +14,32 @@ partitions (`kpd_lane`, six SRAM macros each) and the top logic (`kpd_top`).
 ## Status
 
 The first full pass is under way. **The design is not signed off.** The
-lane's result is the routed lane after its closure ECO stage (`lane-5`,
-rebuilt from an empty build folder with the same result), whose whole
-sign-off run ends with `SIGNOFF OPEN`: 25 checks pass, and the static drop
-and the rtl check's register pairing stay open in `signoff/pending`. The top
-has been routed on the rebuilt lane twice. `top-13` routed without a marker
-and ran the whole sign-off (`SIGNOFF FAIL`), but global route's congestion
-iterations had given a clock trunk and long data nets three times their
-length (-1,296 ps setup, -340.7 ps hold). `top-14` routes with two
-iterations and no clock non-default rule; its route cut at nine passes
-(`top-14b`) reads -8.1 ps setup and -9.4 ps hold extracted in OpenROAD, and
-in sign-off every functional path meets setup, with a scan port at
--186.4 ps in func mode and 95 router markers left. The closure stage on it
-(`top-14c`, 247 instances) leaves 8 markers and 3 shorts and meets hold in
-sign-off, but reads -697 ps of setup on the configuration ports
-(runs/top-14.rst), so no top has yet both a clean route and met timing.
-The RTL is frozen at commit 47791f9. Each figure below names the run that
-gave it; runs are listed in `runs/README.rst`.
+lane's result is the routed lane after its closure ECO stage (`lane-5`),
+whose whole sign-off run ends with `SIGNOFF OPEN`: 25 checks pass, and the
+static drop and the rtl check's register pairing stay open in
+`signoff/pending`. The top's result is the flow's route cut at nine passes
+(`top-14b`) after three closure rounds (`top-14c` to `top-14e`,
+runs/top-14.rst). Its whole sign-off run meets setup and hold in every mode
+and corner (+0.9 ps setup at SS, +2.9 ps hold at FF), port skew, slew,
+gatesim, equiv, rtl, crossings and coverage, but leaves 7 router markers at
+two grid stacks of the band (6 shorts to VDD, so LVS is open too) and 2 M5
+spacing markers in drc. The static drop and power of the top are not
+measured: the check stops on the SRAM powers that the locked top limits
+give, while the SRAMs sit inside `kpd_lane`. The RTL is frozen at commit
+47791f9. Each figure below names the run that gave it; runs are listed in
+`runs/README.rst`.
+
+![Routed top](runs/top_routed.png)
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, lane, routed (SS and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +12.7 ps, hold +3.8 ps, every mode and corner | `lane-5`, sign-off |
-| Core clock, top, routed | 1.0 GHz, no negative slack | functional setup met, `scan_in[3]` -186.4 ps in func mode, hold -9.7 ps at FF | `top-14b`, sign-off `--only slack` |
-| Core clock, top, after the tree | 1.0 GHz, no negative slack | setup +2.4 ps, hold -33.6 ps, placement parasitics | `top-13` |
+| Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +0.9 ps, hold +2.9 ps, every mode and corner; chain inputs false in func mode | `top-14e`, sign-off |
 | Top global route, band | no overflow | 430 gcells over after two extra iterations, left to detailed routing | `top-14` |
-| Routing and LVS, top | clean | clean (routing, LVS); DRC 25,213 V6 spacing markers in the grid's stacks | `top-13`, sign-off |
+| Routing, DRC and LVS, top | clean | 7 router markers at two grid stacks (6 shorts to VDD), LVS open on them, DRC 2 M5 spacing markers; the V6 markers of `top-13` are gone | `top-14e`, sign-off |
 | Port registers, lane | within 50 ps of the mean arrival | 31.8 ps | `lane-5`, sign-off |
-| Port registers, top | within 50 ps of the mean arrival | 53.3 ps at SS, 1 of 214 over | `top-14b`, sign-off `--only clocks` |
+| Port registers, top | within 50 ps of the mean arrival | 48.6 ps at SS | `top-14e`, sign-off |
+| Slew, top | Liberty and SDC limits | met | `top-14e`, sign-off |
 | Slew, lane | Liberty and SDC limits | met | `lane-5`, sign-off |
 | Throughput | at least 2.0 Gpix/s | 2.0021 Gpix/s | top bench, run `workload` |
 | Lane row time, level 0 | 2W - 4 = 3,836 cycles | 3,836 cycles | lane bench |
@@ -48,14 +47,14 @@ gave it; runs are listed in `runs/README.rst`.
 | Lane starting utilization | 56% | 55.96% (63.0% after routing) | `lane-4` |
 | Lane outline | near 2:1, ports on the long edge | 208.2 x 88.6 um (2.35:1), ports north | `lane-4` |
 | Lane layers | M1 to M6 | signals M2 to M6, grid to M6 | `lane-4`, sign-off routing |
-| SLVT share | at most 25% | lane 0.80% (334 of 41,625), top 0.14% (32 of 22,416) | `lane-4`, `top-14b`, `scripts/slvt_share.tcl` |
+| SLVT share | at most 25% | lane 0.80% (334 of 41,625), top 0.55% (126 of 22,757) | `lane-4`, `top-14e`, `scripts/slvt_share.tcl` |
 | Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 1.30% (pending); top not measured, the check stops on the SRAM powers of the locked top limits (pending) | `lane-5`, `top-8c`, sign-off |
 | DRC and LVS, lane | clean | clean; LVS traces metal to pins (no ASAP7 LVS deck) | `lane-5`, sign-off |
 | Lane cells | 24,000 planned, 48,000 ceiling | 33,627 logic cells, 41,625 placed | `lane-4` |
 | Top cells | 11,000 planned, 22,000 ceiling | 20,271 synthesized cells, buffers and ties included | top-5 netlist, sign-off size check |
 | Coverage | 90% lines and branches | lane 99.9% and 98.0%, top 99.9% and 98.3% | `lane-4`; `runs/function.rst` |
 | Mutants | 26 of 30, 14 of 20 | lane 27 of 30, 19 of 20; top 27 of 30, 20 of 20 | `lane-4`; `runs/function.rst` |
-| Scan shift | every chain shifts | lane 4 chains and top 9 chains pass on routed netlists (top-13 with 23 clashing net names renamed) | `runs/scan-shift.rst`, `top-13` |
+| Scan shift | every chain shifts | lane 4 chains and top 9 chains pass on the routed netlists | `runs/scan-shift.rst`, `lane-4`, `top-14e` |
 | ECO | at most 3% of lane instances | not started | |
 
 ## Using the repository
@@ -87,7 +86,12 @@ levels, the lane flow through global placement with its floorplan, scan and
 SLVT checks, and `signoff run --early` on both levels, six jobs side by side.
 
 `make` (the target `all`) builds both levels to GDS and writes the hand-off
-views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/handoff/`.
+views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/handoff/`. Each
+level's result is its routed database after the closure ECO stage: one
+round for the lane (`flow/lane/closure.mk`), three for the top
+(`flow/top/closure.mk`, results in `build/top-closure3`, eight threads
+whatever `NUM_CORES` says, since the router repeats exactly only at a fixed
+thread count).
 `make signoff` rebuilds every level to GDS, runs `signoff run` whole on the
 lane and then the top, and the project's own checks beside it: the scan
 shift simulation through every chain (`scripts/scan_shift.sh`), flat timing
@@ -103,7 +107,7 @@ of both levels (`scripts/flat_timing.sh`), the drop of both levels against
 - OpenROAD-flow-scripts with the asap7 platform in `$FLOW_HOME`, OpenROAD,
   OpenSTA and Yosys with `read_slang`.
 - Verilator 5 and Icarus Verilog 12 or later.
-- Python 3 with NumPy, and KLayout for the pictures.
+- Python 3 with NumPy, KLayout and ImageMagick (`convert`) for the pictures.
 
 The build folder `build/` holds every generated file. It may be a link to a
 larger disk.
