@@ -387,11 +387,61 @@ cause that ``top-9`` removes: the registers of the far lanes (0, 3, 4, 7)
 reach their mean arrival 48 to 67 ps after the band registers beside them
 at the slow corner, and those of the near lanes 74 to 88 ps before them.
 
+Top, ``top-14e``
+----------------
+
+``scripts/flat_timing.sh --jobs 4`` on the whole sign-off outputs of
+``lane-5`` and ``top-14e`` (``build/signoff/lane``, ``build/signoff/top``;
+363,000 cells, 56,809 registers, every net annotated, 219 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+     - Port registers (ps)
+   * - func SS
+     - -38.8 (TNS -76.9)
+     - +26.4
+     - 58.7 (50 allowed)
+   * - func FF
+     - +208.8
+     - -2.9 (TNS -8.2)
+     - 52.7 (50 allowed)
+   * - shift SS
+     - +736.7
+     - +26.4
+     - 58.7 (500 allowed)
+   * - shift FF
+     - +877.6
+     - -2.9
+     - 52.7 (500 allowed)
+
+The script fails. Sign-off, which times the top through the lane's
+Liberty view, met the same top by +0.9 ps of setup and +2.9 ps of hold.
+The worst setup path (``runs/paths/flat-top-14e_setup.txt``) runs from the
+top's reset register ``u_reset/lane_rst_n[7]`` through three buffers to
+``u_lane0/rst``, the lane's own reset register, and reaches the lane's pin
+with a 217 ps slew; the lane's input buffers (``hold9306``, ``hold7244``,
+``input230``) then take 150 ps. The worst hold path runs from
+``u_lane5/u_nms/u_egress/kp_data[58]`` to the top's
+``u_egress/g_edge[5].u_edge_buffer/data[58]``. The port registers furthest
+from the mean are ``g_config_port[6].u_config_port/bus_wdata_out[31]`` (SS)
+and ``g_pixel_edge[2].u_pixel_edge/pix_data[51]`` (FF); the registers of
+lanes 2 and 6 reach their mean arrival about 25 ps after those of the
+other lanes (837.9 and 837.6 ps against 811.6 to 822.8 ps at SS). The
+paths across the ``pix_``, ``kp_`` and ``cfg_`` pins meet with at least
+185 ps of setup and 49.8 ps of hold (``runs/paths/flat-top-14e_boundary.txt``).
+The lane's view does not carry how slowly a top net drives a lane pin
+into the lane's first cells, which is a limit of the abstract views; it is
+listed as a miss, not resolved.
+
 Not checked
 -----------
 
-The routed top timed here is ``top-8c``, whose detailed route was cut at
-three passes, so no figure above signs off the top or the chip. The SRAM views are typical only,
+The routed tops timed here are ``top-8c`` and ``top-14e``, whose routes
+keep router markers, so no figure above signs off the top or the chip. The SRAM views are typical only,
 so every path through a macro is an estimate with the 10% derate. TT was not
 timed, and neither were slew, capacitance and pulse width, which sign-off
 judges at each level.

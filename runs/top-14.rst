@@ -227,15 +227,18 @@ Whole sign-off on ``top-14e``
 -----------------------------
 
 ``signoff run signoff/top.toml --record`` (signoff 1.6d), first on
-``build/signoff/top-closure3`` with the pending list of ``top-14c``, then
-again with the list brought up to date (``build/signoff/top``):
+``build/signoff/top-closure3`` with the pending list of ``top-14c`` (FAIL:
+electrical, slack and clocks failed only on pending rows that no longer
+matched, and drc on the M5 marker, which had no row), then again with the
+list brought up to date (``build/signoff/top``), which ended ``SIGNOFF
+OPEN top (not signed off): 23 passed; open: routing, power, ir, drc, lvs,
+levels``:
 
 .. code-block:: text
 
     PASS  lock placement size structure grid crossings equiv design macros
-          parasitics corners constrained sdc exceptions bench gatesim
-          coverage rtl mutants goals; electrical, slack and clocks once the
-          rows of top-14c were removed
+          parasitics electrical slack corners constrained sdc exceptions
+          clocks bench gatesim coverage rtl mutants goals
     OPEN  routing      7 markers: 6 shorts to VDD on M3 at the stacks at
                        x = 364.3 and 386.1 um, 1 M5 spacing (kp_data[368])
     OPEN  lvs          VDD shorted to kp_data[338], net7134 and
