@@ -432,7 +432,7 @@ and ``g_pixel_edge[2].u_pixel_edge/pix_data[51]`` (FF); the registers of
 lanes 2 and 6 reach their mean arrival about 25 ps after those of the
 other lanes (837.9 and 837.6 ps against 811.6 to 822.8 ps at SS). The
 paths across the ``pix_``, ``kp_`` and ``cfg_`` pins meet with at least
-185 ps of setup and 49.8 ps of hold (``runs/paths/flat-top-14e_boundary.txt``).
+185 ps of setup and 49.8 ps of hold at SS (``runs/paths/flat-top-14e_boundary.txt``).
 The lane's view does not carry how slowly a top net drives a lane pin
 into the lane's first cells, which is a limit of the abstract views; it is
 listed as a miss, not resolved.

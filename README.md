@@ -23,7 +23,9 @@ runs/top-14.rst). Its whole sign-off run meets setup and hold in every mode
 and corner (+0.9 ps setup at SS, +2.9 ps hold at FF), port skew, slew,
 gatesim, equiv, rtl, crossings and coverage, but leaves 7 router markers at
 two grid stacks of the band (6 shorts to VDD, so LVS is open too) and 2 M5
-spacing markers in drc. The static drop and power of the top are not
+spacing markers in drc. Flat timing of both levels together fails by
+38.8 ps of setup and 2.9 ps of hold where the lane's view hides a slow
+input slew (runs/flat-timing.rst). The static drop and power of the top are not
 measured: the check stops on the SRAM powers that the locked top limits
 give, while the SRAMs sit inside `kpd_lane`. The RTL is frozen at commit
 47791f9. Each figure below names the run that gave it; runs are listed in
@@ -39,6 +41,8 @@ give, while the SRAMs sit inside `kpd_lane`. The RTL is frozen at commit
 | Routing, DRC and LVS, top | clean | 7 router markers at two grid stacks (6 shorts to VDD), LVS open on them, DRC 2 M5 spacing markers; the V6 markers of `top-13` are gone | `top-14e`, sign-off |
 | Port registers, lane | within 50 ps of the mean arrival | 31.8 ps | `lane-5`, sign-off |
 | Port registers, top | within 50 ps of the mean arrival | 48.6 ps at SS | `top-14e`, sign-off |
+| Flat timing, lane and top together | no negative slack, port registers within 50 ps | setup -38.8 ps at SS (top reset register into lane 0's reset register), hold -2.9 ps at FF, port registers 58.7 ps: fails | `top-14e` and `lane-5`, `scripts/flat_timing.sh`, runs/flat-timing.rst |
+| Clock insertion delay and skew | reported | lane 389.1 ps and 85.3 ps, top 818.3 ps and 113.1 ps at SS | `lane-5`, `top-14e`, `scripts/targets.py` |
 | Slew, top | Liberty and SDC limits | met | `top-14e`, sign-off |
 | Slew, lane | Liberty and SDC limits | met | `lane-5`, sign-off |
 | Throughput | at least 2.0 Gpix/s | 2.0021 Gpix/s | top bench, run `workload` |
