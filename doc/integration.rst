@@ -79,6 +79,10 @@ clock arrival at the block's registers.
      - 0.0, 4.0 ns
      - 0.0, 4.0 ns
 
+In func mode the scan inputs and outputs are not timed: ``scan_en`` low
+selects the functional data at every scan flop, so the chain ports change
+nothing there (``constraints/kpd_top.sdc``).
+
 Drive every input from a cell no stronger than ``BUFx2_ASAP7_75t_R`` and
 load every output with at most 10 fF.
 
