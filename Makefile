@@ -48,7 +48,7 @@ lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 
-$(LANE_RESULTS)/1_synth.odb: $(LANE_RTL) $(LANE_CONFIG) flow/common.mk constraints/kpd_lane.sdc
+$(LANE_RESULTS)/1_synth.odb: $(LANE_RTL) $(LANE_CONFIG) flow/common.mk flow/lane/synth.tcl constraints/kpd_lane.sdc
 	$(ORFS_LANE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
 
 $(LANE_WORK)/outline.mk: $(LANE_RESULTS)/1_synth.odb flow/lane/outline.tcl
@@ -83,10 +83,12 @@ $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
 	$(ORFS_LANE) $(LANE_ROUTE_FLAGS) do-gds
 
-# The lane's result is the routed lane after its closure ECO stage
+# The lane's result is the flow's routed lane. The closure ECO stage of
+# lane-5 (flow/lane/closure.tcl) names that database's cells and stays out of
+# the chain.
 LANE_CLOSURE_WORK ?= $(CURDIR)/build/lane-closure
 LANE_CLOSURE_RESULTS = $(LANE_CLOSURE_WORK)/results/asap7/kpd_lane/base
-LANE_FINAL = $(LANE_CLOSURE_RESULTS)
+LANE_FINAL = $(LANE_RESULTS)
 
 .PHONY: lane-result
 lane-result: $(LANE_FINAL)/6_final.gds

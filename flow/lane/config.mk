@@ -11,6 +11,7 @@ KPD_LANE_RTL ?= $(call KPD_RTL,designs/lane.json)
 export VERILOG_FILES = $(KPD_LANE_RTL)
 export SDC_FILE = $(KPD_ROOT)/constraints/kpd_lane.sdc
 export KPD_SDC = $(SDC_FILE)
+export SYNTH_CANONICALIZE_TCL = $(KPD_BLOCK)/synth.tcl
 
 # Floorplan: the outline comes from the synthesized area
 -include $(WORK_HOME)/outline.mk
@@ -32,3 +33,5 @@ export POST_GLOBAL_PLACE_TCL = $(KPD_ROOT)/flow/lib/spares.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(KPD_BLOCK)/clock.tcl
+# Port registers move to leaves near the mean arrival before repair
+export POST_CTS_TCL = $(KPD_BLOCK)/post_cts.tcl
