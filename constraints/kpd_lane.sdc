@@ -30,10 +30,19 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x*]
 
-# Port drive and load
-# Abstract views are written without the driving cell, because
-# write_timing_model would add its delay to every arc of the model.
-if {![info exists ::env(KPD_VIEWS)]} {
+# Port transition and load
+# The views give every input the transition that the top delivers at a lane
+# pin, and the top holds each lane input to it through a max_transition on
+# the pins of the lane's Liberty views. Sign-off wants a driving cell on
+# every input, so the flow and sign-off drive the pins with the port
+# budget's BUFx2, whose faster edge is the worse one for hold (lane-6b,
+# repaired at 60 ps, missed hold by 5.7 ps at scan_in[3] in sign-off). A
+# driving cell in the views would put its delay into every arc of
+# write_timing_model.
+set input_transition 60
+if {[info exists ::env(KPD_VIEWS)]} {
+  set_input_transition $input_transition [all_inputs]
+} else {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]

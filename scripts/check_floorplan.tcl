@@ -399,12 +399,21 @@ proc check_layers {signal_top supply_top {edge_supply_pins 0}} {
 # ---------------------------------------------------------------------------
 if {$level eq "lane"} {
 
-  # Outline: 312 rows, 2.16 um margins, width from 56% of the synthesized area
+  # Outline: whole rows over the region table, 2.16 um margins, a lane and
+  # the top's 9.936 um channel spanning an even number of 10.8 um M7 strap
+  # pitches
   set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
   set core_height [um [$core dy]]
   set core_width [um [$core dx]]
-  check "core height" [expr {abs($core_height - 312 * $row_height) < 0.001}] \
-    "[format %.3f $core_height] um, [expr {round($core_height / $row_height)}] rows"
+  set rows [expr {$core_height / $row_height}]
+  check "core height" [expr {abs($rows - round($rows)) < 0.001 && $rows >= 312}] \
+    "[format %.3f $core_height] um, [format %.2f $rows] rows"
+  set pitches [expr {([um [$die dx]] + 9.936) / 10.8}]
+  check "lane pitch" [expr {abs($pitches - round($pitches)) < 0.0001 && round($pitches) % 2 == 0}] \
+    [format "%.3f strap pitches of the top" $pitches]
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  check "die aspect ratio" [expr {$aspect <= 2.2}] \
+    [format "%.3f:1 (%.3f x %.3f um, at most 2.2:1)" $aspect [um [$die dx]] [um [$die dy]]]
   set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
     [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
   check "core margins" [expr {[lsort -unique $margins] eq {2.16}}] "[join $margins {, }] um"
@@ -459,11 +468,11 @@ if {$level eq "lane"} {
   if {[dict size $place] == 6} {
     dict with place {}
     set flush [expr {abs([lindex $table 0] - $x0) < 0.001 && abs([lindex $table 1] - $y0) < 0.001
-      && abs([lindex $line0 3] - $y1) < 0.001 && abs([lindex $line1 1] - $y0) < 0.001
-      && abs([lindex $line2 3] - $y1) < 0.001 && abs([lindex $line3 1] - $y0) < 0.001
+      && abs([lindex $line0 1] - [lindex $line1 3] - 0.54) < 0.001 && abs([lindex $line1 1] - $y0) < 0.001
+      && abs([lindex $line2 1] - [lindex $line3 3] - 0.54) < 0.001 && abs([lindex $line3 1] - $y0) < 0.001
       && abs([lindex $line0 0] - [lindex $line1 0]) < 0.001 && abs([lindex $line2 0] - [lindex $line3 0]) < 0.001
       && abs([lindex $score 2] - $x1) < 0.001 && abs([lindex $score 1] - $y0) < 0.001}]
-    check "macro columns" $flush "RT at the west edge, LB0 and LB2 on the north edge over LB1 and LB3, SB in the south-east corner"
+    check "macro columns" $flush "RT at the west edge, LB0 and LB2 two rows above LB1 and LB3 at the south edge, SB in the south-east corner"
     set widths [list [expr {[lindex $line0 0] - [lindex $table 2]}] [expr {[lindex $line2 0] - [lindex $line0 2]}] \
       [expr {[lindex $score 0] - [lindex $line2 2]}]]
     set total [tcl::mathop::+ {*}$widths]

@@ -2,8 +2,8 @@ include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 
 [vars]
-# The closure ECO stage writes the lane's result
-work = "build/lane-closure"
+# The flow writes the lane's result
+work = "build/lane"
 
 [files]
 synth = "$work/results/asap7/kpd_lane/base/1_2_yosys.v"

@@ -13,16 +13,20 @@ if {[llength [kpd_find_macros * *]] != 6} {
   utl::error FLW 940 "the lane holds [llength [kpd_find_macros * *]] macros, not 6"
 }
 
-# Place the macro columns
+# Place the macro columns on the south edge
 # The region table and LB0/LB1 face east, LB2/LB3 and SB face west, so that
-# every macro's pins face the logic column that reads it.
+# every macro's pins face the logic column that reads it. LB0 and LB2 stand
+# on LB1 and LB3, and the rows above the columns run the full width.
+# Abutted, the upper macro's edge stood too close to the lower macro's top
+# data pins on M4 (two spacing markers in lane-6b), so two rows separate them.
 set columns [kpd_lane_columns]
 dict with columns {}
-set north [expr {$y1 - $buffer_height}]
+set stack_gap 0.54
+set upper [expr {$y0 + $buffer_height + $stack_gap}]
 kpd_place_macro $table $table_x $y0 MY
-kpd_place_macro $line0 $line01_x $north MY
+kpd_place_macro $line0 $line01_x $upper MY
 kpd_place_macro $line1 $line01_x $y0 MY
-kpd_place_macro $line2 $line23_x $north R0
+kpd_place_macro $line2 $line23_x $upper R0
 kpd_place_macro $line3 $line23_x $y0 R0
 kpd_place_macro $score_buffer $score_x $y0 R0
 
