@@ -30,6 +30,8 @@ export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.27
 export PDN_TCL = $(KPD_BLOCK)/pdn.tcl
+# The band keeps its rail joins to M7 only under the lanes' pin slots
+export POST_PDN_TCL = $(KPD_BLOCK)/grid.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -13,4 +13,7 @@ pdngen -ripup
 pdngen -reset
 source $::env(PDN_TCL)
 pdngen
+source $::env(KPD_ROOT)/flow/top/setup.tcl
+source $::env(KPD_ROOT)/flow/top/band_grid.tcl
+kpd_thin_band_grid
 write_db $::env(KPD_GRID_OUT)

@@ -21,6 +21,13 @@ if {$start < 0 || ![regexp -start $start {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;}
   error "no size for kpd_lane in $::env(KPD_LANE_LEF)"
 }
 
+# Lanes stand an even number of M7 strap pitches apart, so that the
+# straps that join the band rails meet every lane's pin slots
+set pitches [expr {($lane_width + $channel) / 10.8}]
+if {abs($pitches - round($pitches)) > 0.0001 || round($pitches) % 2} {
+  error [format "lane pitch %.3f um is not an even number of 10.8 um strap pitches" [expr {$lane_width + $channel}]]
+}
+
 set width [expr {4 * $lane_width + 3 * $channel}]
 set height [expr {2 * $lane_height + $band + 2 * $margin}]
 puts [format "outline: lane %.3f x %.3f um, die %.3f x %.3f um" $lane_width $lane_height $width $height]
