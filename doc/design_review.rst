@@ -281,3 +281,76 @@ The following areas were worked without finding a fault:
 Reads of a lane with pixel traffic running and resets with ``pclk`` stopped
 were not run on the review bench. For the first, the region reads of a lane
 leave every other cycle free, so a table access waits at most one cycle.
+
+Review of the closure plan
+--------------------------
+
+The closure plan that followed the first full pass (``lane-5``, ``top-14e``)
+was reviewed in the same way, against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - The port-register limit of 50 ps has no margin across the levels.
+       The flat mean is 93% lane registers, so a top port register 48.6 ps
+       from the top's mean and lane pins 1.5 ps late already reach 50 ps;
+       ``top-14e`` read 58.7 ps flat.
+     - serious
+     - The limit is split: lane port registers within 35 ps of the lane's
+       mean, top port registers within 40 ps of the top's mean, each lane
+       clock pin within 5 ps of its target, at SS and FF. After the lane's
+       tree, a port register more than 25 ps from the mean moves to a leaf
+       of its own clock gate nearer the mean, or gets clock buffers of its
+       own.
+     - lane sign-off ``clocks`` (``lane-6b``, before the step: 64.2 ps);
+       ``scripts/flat_timing.sh`` on the top after its tree and on the
+       sign-off runs (not yet run on the new lane)
+   * - 14
+     - The arc-length ECO needs new flip-flops (bit 104 in the region unit,
+       ``arc12`` beside the FAST threshold). The spare clusters hold gates
+       only, and ``[frozen]`` ``clock_tree`` fails on an added sink.
+     - serious
+     - The new registers are added by the ECO script and listed under
+       ``frozen.except`` with their reason, and the script stitches them
+       into the chain of their neighbours.
+     - ``signoff/lane-eco.toml`` (``frozen``) and scan shift on the ECO lane
+       (not yet run)
+   * - 15
+     - OpenSTA refuses ``set_max_transition`` on an instance pin, and a BUFx2
+       behind 90 um of M7 gives about 115 ps at a lane pin at SS.
+     - moderate
+     - The lane's views are written at a 60 ps input transition and carry
+       ``max_transition : 60`` on every data input, added by the view
+       writer, so the top's repair buffers each lane input at the pin end.
+       Sign-off wants a driving cell on every input, so the lane's flow and
+       sign-off keep the BUFx2.
+     - top sign-off ``electrical`` and flat timing on the new lane (not yet
+       run)
+   * - 16
+     - Band rails left without a join to M7 over a 59.5 um pin region drop
+       about 11.5 mV (1.6%) at the edge registers, and the top's drop had
+       never been measured.
+     - moderate
+     - The lane pitch is nine pairs of M7 strap pitches (194.4 um), so the
+       straps cross every lane at the same places. The lane's pins leave a
+       2.16 um slot under every second strap of each supply, and the band
+       keeps its stacks only there, so each band rail meets its supply every
+       21.6 um.
+     - top sign-off ``ir`` on ``top-14e`` (the drop before the change) and
+       on the new top (not yet run); ``scripts/targets.py``
+   * - 17
+     - The lane cannot pass while the rtl check pairs 1,713 registers wrongly,
+       and the top's ``levels`` check needs a passing lane run.
+     - serious
+     - The points were read: the flow's memory passes widened small arrays
+       into one word (``base[0][0..23]`` for ``base[1][6]``). Synthesis now
+       maps them word by word, so the flip-flops keep the RTL's names.
+     - lane sign-off ``rtl`` (``lane-6b``: 6,655 of 6,655 registers on the
+       synthesized netlist; pass on the routed lane)

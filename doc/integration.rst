@@ -42,6 +42,11 @@ Each Liberty view is written in a tool session that loads its own corner
 only, from the constraints without a driving cell on the clock port, so the
 fast view keeps its own clock-to-output times.
 
+The lane's views are written at a 60 ps input transition, and every data
+input pin of the lane's views carries ``max_transition : 60``, so a parent's
+repair holds each lane input to the transition that the views were timed at.
+The clock pin is held by the clock slew limit instead.
+
 Clocks and resets
 -----------------
 

@@ -238,15 +238,21 @@ Lane floorplan
 --------------
 
 The lane stands in its own orientation with its ports on the north edge.
-The region table macro is 84.0 um high, so the core is 312 rows of 0.27 um,
-84.24 um, and every macro stands as a full-height column flush with the
-south and north core edges. No short rows are left beside a macro.
+Every macro stands on the south core edge: the 84.0 um region table alone,
+LB0 two rows above LB1, LB2 two rows above LB3, and SB in the south-east
+corner. The rows above the columns run the full width and hold the port
+registers and the east-west configuration and record wiring.
 
-The core width follows from the 56% starting utilization. The six macros
-cover 4,916 um2 (four 16.72 x 42.0 um line store macros, one
-16.72 x 84.0 um region table and one 16.72 x 42.0 um score buffer). With the
-planned 3,000 um2 of cells the core is 14,130 um2, about 168 um wide, and the
-flow computes the width from the synthesized cell area.
+The core follows from the 56% starting utilization. The six macros cover
+4,916 um2 (four 16.72 x 42.0 um line store macros, one 16.72 x 84.0 um region
+table and one 16.72 x 42.0 um score buffer) and the synthesized cells about
+4,750 um2, so the core holds about 17,260 um2. Its width is the widest below
+a 2:1 die at which a lane and the top's 9.936 um channel span an even number
+of the top's 10.8 um M7 strap pitches, so that the straps cross every lane
+at the same places. With 2.16 um margins this gives a 184.5 um die
+(194.4 um with the channel, nine pairs of strap pitches), and the height is
+the whole number of rows that the area needs: 355 rows, a 100.2 um die, 1.84:1
+(run ``lane-6b``). The flow computes both from the synthesized cell area.
 
 .. list-table::
    :header-rows: 1
@@ -255,22 +261,25 @@ flow computes the width from the synthesized cell area.
      - Content
    * - 0 to 17
      - RT, pins facing east
-   * - 17 to 50
+   * - 17 to 54
      - configuration, region and gather control, FAST
-   * - 50 to 67
-     - LB0 over LB1, pins facing east
-   * - 67 to 102
+   * - 54 to 71
+     - LB1, LB0 above it, pins facing east
+   * - 71 to 110
      - ingress, line store control, window, gather selects, gradients and
        column sums
-   * - 102 to 119
-     - LB2 over LB3, pins facing west
-   * - 119 to 152
+   * - 110 to 127
+     - LB3, LB2 above it, pins facing west
+   * - 127 to 163
      - Harris sums, Jacobian correction, response, NMS, record FIFO
-   * - 152 to 169
+   * - 163 to 180
      - SB in the south half, pins facing west; logic above it
 
 The ports lie on the north edge in this order: ``cfg_`` and ``scan_`` over
 the west region, ``pix_`` over the middle and ``kp_`` over the east region.
+No pin stands in a 2.16 um slot under every second M7 strap of each supply
+(VSS at 2.7 + 21.6 k um, VDD at 18.9 + 21.6 k um from the lane's west edge),
+where the top joins its band rails to M7.
 Data crosses the macros on M5 and M6, which the macros leave free.
 
 Top floorplan
@@ -297,10 +306,13 @@ the 256 read-data wires of a star. Scan and reset follow the same order.
 Power
 -----
 
-The lane grid uses M1 and M2 rails and M5 and M6 straps, with its supply pins
-on M6. The top adds M7 straps that land on the lane pins, and M8 and M9
-straps fed from bump points at a 50 um pitch, which sign-off takes as the
-power sources. The 3% static drop is shared out as 1.0% in the lane and 2.0%
+The lane grid uses M1 and M2 rails, M5 straps at a 2.7 um pitch and M6
+straps at 5.4 um, with its supply pins on M6. The top adds M7 straps at a
+10.8 um pitch that land on the lane pins, and M8 and M9 straps fed from bump
+points at a 50 um pitch, which sign-off takes as the power sources. In the
+band the rails join M7 only under every second strap of each supply, where
+the lanes leave pin slots, because a via stack from M2 to M7 blocks M3 to M6
+beside the lane pins. The 3% static drop is shared out as 1.0% in the lane and 2.0%
 at the top, because the drops of the two levels add. Macro power is taken as
 1.5 mW per 256x64 and 3 mW per 256x128 macro.
 
