@@ -13,7 +13,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 
 # M8 and M9 straps under the bumps, 50 um apart for each supply
-# VDD bumps sit at (25 + 50i, 25 + 50j) and VSS bumps 25 um further on in both directions.
+# The VSS straps come first (centres at 24.2 + 50 k um) and the VDD straps
+# 25 um further on; the bumps stand on the M9 straps (signoff/top.toml).
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 24.2
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 24.2
 
