@@ -167,12 +167,9 @@ top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
 
-# The route is cut at nine passes. The full route of top-14 stayed at 12 to
-# 14 markers from its 22nd pass on; the closure rounds reroute the nets
-# that the markers name.
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(ORFS_TOP) clean_finish
-	$(ORFS_TOP) $(TOP_ROUTE_FLAGS) DETAILED_ROUTE_END_ITERATION=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_TOP) $(TOP_ROUTE_FLAGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(ORFS_TOP) $(TOP_ROUTE_FLAGS) do-finish
@@ -180,9 +177,11 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_FINAL)/6_final.gds
 	$(ORFS_TOP) $(TOP_ROUTE_FLAGS) KPD_LANE_GDS=$(LANE_FINAL)/6_final.gds do-gds
 
-# The top's result is the routed top after its three closure rounds
-# (flow/top/closure.mk)
-TOP_FINAL_WORK ?= $(CURDIR)/build/top-closure3
+# The top's result is the flow's routed top. The closure rounds of top-14
+# (flow/top/closure.mk) rerouted the nets that its grid stacks blocked, and
+# stay out of the chain since the band keeps stacks only under the lanes'
+# pin slots.
+TOP_FINAL_WORK ?= $(TOP_WORK)
 TOP_FINAL = $(TOP_FINAL_WORK)/results/asap7/kpd_top/base
 
 .PHONY: top-result

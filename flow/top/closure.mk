@@ -54,7 +54,7 @@ $(eval $(call TOP_CLOSURE_ROUND,2,$(CURDIR)/build/top-closure2,$(TOP_CLOSURE_WOR
 # limit, and a reroute of the nets of its last router marker, whose guides
 # are kept. Its router is capped at 12 passes: the first run stayed at 7
 # markers from the 7th pass to the 12th, at two grid stacks (see below).
-$(eval $(call TOP_CLOSURE_ROUND,3,$(TOP_FINAL_WORK),$(TOP_CLOSURE2_WORK),$(TOP_CLOSURE2_WORK)/reports/asap7/kpd_top/base/6_0_closure_drc.rpt,KPD_CLOSURE_ROUND=3 KPD_CLOSURE_DROUTE_ITER=12 KPD_CLOSURE_GRT_ADJUST=0 KPD_CLOSURE_RENEW=0))
+$(eval $(call TOP_CLOSURE_ROUND,3,$(CURDIR)/build/top-closure3,$(TOP_CLOSURE2_WORK),$(TOP_CLOSURE2_WORK)/reports/asap7/kpd_top/base/6_0_closure_drc.rpt,KPD_CLOSURE_ROUND=3 KPD_CLOSURE_DROUTE_ITER=12 KPD_CLOSURE_GRT_ADJUST=0 KPD_CLOSURE_RENEW=0))
 
 # A fourth round (top-14f) moved the cells under the two stacks out from
 # under them (KPD_CLOSURE_STACK_CLEAR) and renewed the marked nets with
