@@ -306,7 +306,7 @@ function-top:
 mutants-top:
 	signoff run signoff/top.toml --only mutants --out build/signoff/top-mutants
 
-ci-function: mutants-top function-top mutants-lane function-lane review-test model-test unit-test xreset
+ci-function: mutants-top function-top mutants-lane function-lane review-test model-test unit-test xreset eco-bench
 
 # ---------------------------------------------------------------------------
 # Continuous integration: the function checks beside the lane flow through
@@ -387,3 +387,8 @@ handoff: lane-result lane-views top-result top-views
 
 include flow/lane/closure.mk
 include flow/top/closure.mk
+
+# ---------------------------------------------------------------------------
+# Arc-length ECO: the function patch on a copy of the tree
+
+include eco/eco.mk
