@@ -1,18 +1,18 @@
 name,figure,value
 lane,bench_lane_edge_row_cycles,965
 lane,bench_lane_row_cycles,3836
-lane,cell_area_um2,5843.49
-lane,core_area_um2,17176.9
-lane,die_area_um2,18440.3
+lane,cell_area_um2,5819.55
+lane,core_area_um2,17266.8
+lane,die_area_um2,18477.8
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.003842
+lane,hold_slack_ns,0.00516
 lane,period_ns,1
-lane,power_mw,42.0958
-lane,setup_slack_ns,0.012734
-lane,synth_cells,35789
-lane,timed_endpoints,27776
-lane,wire_length_um,201710
+lane,power_mw,42.349
+lane,setup_slack_ns,0.026041
+lane,synth_cells,35816
+lane,timed_endpoints,27740
+lane,wire_length_um,210893
 top,bench_gpix_per_s,2.0021
 top,cell_area_um2,3154.12
 top,core_area_um2,167477
