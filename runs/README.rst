@@ -309,6 +309,36 @@ detailed placer's design area, macros included.
      - 0
      - 2 (router, 7th to 60th pass, LB stack seam)
      - 10,693 (sign-off cell and macro area)
+   * - ``lane-6c``
+     - 47791f9
+     - lane, ``lane-6b`` netlist, LB stacks two rows apart, SRAM grid halo 0.5 um, port registers balanced, flow at the BUFx2 drive
+     - GDS, whole sign-off ``--record``: SIGNOFF PASS
+     - +26.0 (sign-off)
+     - 0
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0
+     - 40,927 placed cells, 62.6%
+   * - ``top-14e-ir``
+     - 47791f9
+     - ``power`` and ``ir`` on ``top-14e``, and on four rebuilt grids
+     - drop measured: 9.14% VDD, 7.72% VSS
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - ``top-15a``
+     - 47791f9
+     - top on ``lane-6b`` views: lane pitch 194.4 um, band joins only under pin slots, views with ``max_transition`` 60 ps
+     - global route, then detailed route without a pass cap
+     - 0 TNS (global route, after repair)
+     - 0
+     - -6.5 ps TNS (global route)
+     - 834
+     - see runs/top-15.rst
+     - not measured
 
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
 and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 and top-11 <top-10.rst>`_, `lane-5 <lane-5.rst>`_, `top-12 <top-12.rst>`_, `top-13 <top-13.rst>`_, `top-14 <top-14.rst>`_, `lane-6 <lane-6.rst>`_, `top-14e-ir <top-ir.rst>`_, `floorplan check

@@ -121,3 +121,56 @@ Causes and fixes, all in the next run:
   clock buffers of its own until it is within 25 ps (flow/lane/port_clocks.tcl).
   On ``lane-6b``'s database the step gave ``u_region/entry[24]`` two buffers,
   from 235.5 to 286.5 ps against a mean of 298.6 ps (placement estimate).
+
+lane-6c
+-------
+
+``lane-6b``'s synthesized netlist with the four fixes above, through the
+flow to GDS: the detailed route ended with no marker, and the post-tree step
+moved 76 of 244 port registers to leaves of their own clock gate within
+25 ps of the mean (placement estimate) and needed no clock buffer. The whole
+sign-off run with ``--record`` (``-D work=build/lane-6c``) gives:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lane-5``
+     - ``lane-6c``
+   * - setup, SS / hold, FF
+     - +12.7 / +3.8 ps
+     - +26.0 / +5.2 ps
+   * - port registers, SS / FF
+     - 31.8 ps
+     - 29.0 / 20.1 ps from the mean
+   * - clock insertion and skew, SS
+     - 389.1 / 85.3 ps
+     - 393.7 / 91.3 ps
+   * - drop, VDD / VSS
+     - 1.30% / 0.44%
+     - 0.24% / 0.41%
+   * - power
+     - 42.1 mW
+     - 42.3 mW
+   * - wire
+     - 201,643 um
+     - 210,893 um
+   * - placed cells, utilization
+     - 41,625, 63.0%
+     - 40,927, 62.6%
+
+One difference from a clean build stands: ``lane-6c`` reused ``lane-6b``'s
+synthesis, whose copy of the constraints (``1_synth.sdc``, which the flow
+reads up to the clock tree) still gave the pins a 60 ps transition in the
+flow. The committed constraints give them the BUFx2, and the repair after
+the tree already read those. ``make`` from a clean checkout has not yet
+rebuilt the lane, so its figures may differ slightly from these.
