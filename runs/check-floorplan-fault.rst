@@ -19,3 +19,24 @@ with status 1::
 
 The unchanged lane passed every item. The chain, enable and layer checks
 were not faulted in this run.
+
+Aspect ratio and lane pitch
+---------------------------
+
+The check now holds the die to at most 2.2:1 and the lane pitch with the
+top's channel to an even number of 10.8 um strap pitches. Run on
+``lane-5``'s placed database (208.2 x 88.6 um), it fails on both and on the
+macro columns, as it must:
+
+.. code-block:: text
+
+   check_floorplan: FAIL core height: 84.240 um, 312 rows
+   check_floorplan: FAIL die aspect ratio: 2.351:1 (208.224 x 88.560 um, at most 2.2:1)
+   check_floorplan: FAIL macro columns: RT at the west edge, LB0 and LB2 standing on LB1 and LB3 at the south edge, SB in the south-east corner
+   check_floorplan: FAIL, 3 checks failed
+
+That run used the check as first written, with 344 rows; the core height is
+now any whole number of rows from 312 up. The first CI dry run on the new
+lane then failed on the macro columns, because place_macro puts LB0 and LB2
+0.576 um above LB1 and LB3 (its 48 nm grid), not 0.54 um; the check takes
+that rounding now.

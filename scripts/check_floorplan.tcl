@@ -65,6 +65,13 @@ proc cell_areas {block} {
   return [list $cells $macros]
 }
 
+# Gap between a macro and the one it stands on: two rows, rounded up to
+# the 48 nm grid that place_macro snaps to
+proc stack_gap {upper lower} {
+  set gap [expr {[lindex $upper 1] - [lindex $lower 3]}]
+  return [expr {$gap > 0.539 && $gap < 0.589}]
+}
+
 # Side of a macro that holds its signal pins
 proc pin_side {inst} {
   set box [$inst getBBox]
@@ -468,8 +475,8 @@ if {$level eq "lane"} {
   if {[dict size $place] == 6} {
     dict with place {}
     set flush [expr {abs([lindex $table 0] - $x0) < 0.001 && abs([lindex $table 1] - $y0) < 0.001
-      && abs([lindex $line0 1] - [lindex $line1 3] - 0.54) < 0.001 && abs([lindex $line1 1] - $y0) < 0.001
-      && abs([lindex $line2 1] - [lindex $line3 3] - 0.54) < 0.001 && abs([lindex $line3 1] - $y0) < 0.001
+      && [stack_gap $line0 $line1] && abs([lindex $line1 1] - $y0) < 0.001
+      && [stack_gap $line2 $line3] && abs([lindex $line3 1] - $y0) < 0.001
       && abs([lindex $line0 0] - [lindex $line1 0]) < 0.001 && abs([lindex $line2 0] - [lindex $line3 0]) < 0.001
       && abs([lindex $score 2] - $x1) < 0.001 && abs([lindex $score 1] - $y0) < 0.001}]
     check "macro columns" $flush "RT at the west edge, LB0 and LB2 two rows above LB1 and LB3 at the south edge, SB in the south-east corner"

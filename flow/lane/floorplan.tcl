@@ -18,7 +18,8 @@ if {[llength [kpd_find_macros * *]] != 6} {
 # every macro's pins face the logic column that reads it. LB0 and LB2 stand
 # on LB1 and LB3, and the rows above the columns run the full width.
 # Abutted, the upper macro's edge stood too close to the lower macro's top
-# data pins on M4 (two spacing markers in lane-6b), so two rows separate them.
+# data pins on M4 (two spacing markers in lane-6b), so two rows separate them
+# (0.576 um once place_macro snaps the macro to its 48 nm grid).
 set columns [kpd_lane_columns]
 dict with columns {}
 set stack_gap 0.54
