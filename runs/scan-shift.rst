@@ -119,6 +119,13 @@ was cut at three passes (``top-8.rst``).
      - 7,321 to 7,597, chain 8 14,478
      - 0
      - 3 min 29 s
+   * - lane
+     - ``lane-6c``, routed
+     - Verilator
+     - 1,656, 1,656, 1,656, 1,656
+     - 1,720
+     - 0
+     - 54 s
 
 Every chain has exactly as many inversions as flip-flops, so no inverter
 lies between two chain elements.

@@ -50,14 +50,14 @@ runs are listed in `runs/README.rst`.
 | Lane starting utilization | 56% | 55.96% (62.6% after routing) | `lane-6c` |
 | Lane outline | near 2:1 (at most 2.2:1), ports on the long edge, die at most 18,650 um2 | 184.5 x 100.2 um (1.84:1), 18,478 um2, ports north | `lane-6c` |
 | Lane layers | M1 to M6 | signals M2 to M6, grid to M6 | `lane-6c`, sign-off routing |
-| SLVT share | at most 25% | lane 0.80% (334 of 41,625), top 0.55% (126 of 22,757) | `lane-4`, `top-14e`, `scripts/slvt_share.tcl` |
+| SLVT share | at most 25% | lane 0.81% (333 of 40,927), top 0.55% (126 of 22,757) | `lane-6c`, `top-14e`, `scripts/slvt_share.tcl` |
 | Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.41% (VSS); top 9.14% VDD, 7.72% VSS (pending) | `lane-6c`, `top-14e-ir`, sign-off |
 | DRC and LVS, lane | clean | clean; LVS traces metal to pins (no ASAP7 LVS deck) | `lane-6c`, sign-off |
 | Lane cells | 24,000 planned, 48,000 ceiling | 33,644 logic cells, 40,927 placed | `lane-6c` |
 | Top cells | 11,000 planned, 22,000 ceiling | 20,271 synthesized cells, buffers and ties included | top-5 netlist, sign-off size check |
 | Coverage | 90% lines and branches | lane 99.9% and 98.0%, top 99.9% and 98.3% | `lane-6c`; `runs/function.rst` |
 | Mutants | 26 of 30, 14 of 20 | lane 27 of 30, 19 of 20; top 27 of 30, 20 of 20 | `lane-4`; `runs/function.rst` |
-| Scan shift | every chain shifts | lane 4 chains and top 9 chains pass on the routed netlists | `runs/scan-shift.rst`, `lane-4`, `top-14e` |
+| Scan shift | every chain shifts | lane 4 chains pass on `lane-6c`; top 9 chains on `top-14e` with `lane-5` | `runs/scan-shift.rst` |
 | ECO | at most 3% of lane instances | RTL patch and benches only: three new registers, about 80 cells estimated (0.2%) by a separate synthesis of the FAST unit; no gate ECO yet | `eco/arc12.patch` |
 
 ## Using the repository
