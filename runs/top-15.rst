@@ -1,0 +1,54 @@
+top-15: the top on the near-2:1 lane
+====================================
+
+``top-15a`` is the first top on the new lane rules, built on ``lane-6b``'s
+views (its pins and outline are those of the lane that passed, ``lane-6c``,
+up to the placer's choice of pin positions), to judge the band's grid and
+routing before the final lane existed. ``top-15b`` starts the same flow on
+``lane-6c``'s views.
+
+What changed against ``top-14``
+-------------------------------
+
+- Die 767.7 x 218.4 um (167,682 um2 against the 169,000 um2 goal), lanes
+  194.4 um apart.
+- Band grid: after pdngen the band keeps its M2-to-M7 stacks only under VSS
+  straps at 2.7 + 21.6 k um and VDD straps at 18.9 + 21.6 k um, where the lanes
+  leave pin slots (flow/top/band_grid.tcl):
+
+  .. code-block:: text
+
+     [INFO FLW-0970] band grid: VSS keeps 4536 stack shapes under every second strap and drops 4410
+     [INFO FLW-0970] band grid: VDD keeps 4410 stack shapes under every second strap and drops 4536
+
+  The first floorplan stopped on PSM-0069 (unconnected M5 shapes on VDD),
+  because the step removed the stacks' vias and left their metal patches;
+  it now removes both.
+- Lane views with ``max_transition : 60`` on every data input.
+- The detailed route runs without a pass cap, and the closure rounds are out
+  of the chain.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - after the tree and its repair
+     - setup +4.5 ps; hold -38.0 ps, TNS -83.0 ps
+   * - global route, after repair
+     - setup TNS 0; hold TNS -6.5 ps; 293,601 um
+   * - global route overflow
+     - 834 gcells (M2 495, M4 194, M6 112, M3 28, M5 4, M7 1), against 430 on
+       ``top-14``
+   * - detailed route
+     - 9,838 markers after the first pass, 1,952 after the second, 1,330 after
+       the third
+
+The band is 95 um shorter than ``top-14``'s (the lanes are 23.8 um
+narrower), so the same wires cross it with fewer tracks; the overflow sits on
+the horizontal layers M2, M4 and M6. The overflow map was not read in this
+session, and the route was still running when the session's records were
+written.
