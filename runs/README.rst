@@ -337,7 +337,7 @@ detailed placer's design area, macros included.
      - 0
      - -6.5 ps TNS (global route)
      - 834
-     - 1,330 (router, third pass; running)
+     - 22 (router, 13th pass; running), at the kept band stacks
      - not measured
 
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1

@@ -44,11 +44,31 @@ Figures
      - 834 gcells (M2 495, M4 194, M6 112, M3 28, M5 4, M7 1), against 430 on
        ``top-14``
    * - detailed route
-     - 9,838 markers after the first pass, 1,952 after the second, 1,330 after
-       the third
+     - 9,838 markers after the first pass, 1,330 after the third, 47 after
+       the seventh, 22 after the 12th and 13th (still running)
 
 The band is 95 um shorter than ``top-14``'s (the lanes are 23.8 um
 narrower), so the same wires cross it with fewer tracks; the overflow sits on
 the horizontal layers M2, M4 and M6. The overflow map was not read in this
-session, and the route was still running when the session's records were
-written.
+session.
+
+The router's report after its tenth pass holds 23 markers, 19 shorts and 4
+M3 spacing, all in the band (y = 104 to 113 um) and all on the M3 of the
+stacks that the band keeps, for example:
+
+.. code-block:: text
+
+   violation type: Short
+     bbox = (321.3000, 110.4130) - (321.3180, 110.4470) on Layer M3
+   violation type: Short
+     bbox = (348.3000, 105.2830) - (348.3180, 105.3170) on Layer M3
+
+x = 321.3 um is a kept VDD stack (18.9 + 14 x 21.6) and 348.3 um a kept VSS
+stack (2.7 + 16 x 21.6); ten of the markers lie at those two, in lane 1's
+stretch of the band. The pin slots keep the lanes' pins clear of the stacks,
+but the band's own vertical wiring on M3 still meets them. Halving the stacks
+therefore did not clear the band: ``top-14`` stopped at 12 markers with every
+stack in place, and ``top-15a`` stood at 22 after 13 passes. The next step is
+to keep the band's own cells out from under the kept stack columns, or to
+join the band rails to M7 in the channels and margins only with wider rails
+in between, judged by the drop that the change costs.
