@@ -337,7 +337,17 @@ detailed placer's design area, macros included.
      - 0
      - -6.5 ps TNS (global route)
      - 834
-     - 22 (router, 13th pass; running), at the kept band stacks
+     - 1 (router, 31st pass; running); 22 at the 13th, at the kept band stacks
+     - not measured
+   * - ``top-15b``
+     - 47791f9
+     - top on ``lane-6c`` views, rules of ``top-15a``
+     - global route
+     - 0 TNS (global route, after repair)
+     - 0
+     - 0 TNS (global route)
+     - 1,389
+     - not run
      - not measured
 
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1

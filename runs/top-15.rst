@@ -45,7 +45,8 @@ Figures
        ``top-14``
    * - detailed route
      - 9,838 markers after the first pass, 1,330 after the third, 47 after
-       the seventh, 22 after the 12th and 13th (still running)
+       the seventh, 22 after the 12th and 13th, 3 after the 19th, 1 after
+       the 31st (still running when this was written)
 
 The band is 95 um shorter than ``top-14``'s (the lanes are 23.8 um
 narrower), so the same wires cross it with fewer tracks; the overflow sits on
@@ -63,12 +64,33 @@ stacks that the band keeps, for example:
    violation type: Short
      bbox = (348.3000, 105.2830) - (348.3180, 105.3170) on Layer M3
 
-x = 321.3 um is a kept VDD stack (18.9 + 14 x 21.6) and 348.3 um a kept VSS
+The later passes cleared most of them (1 marker after 31 passes), so the
+route may converge without a cap, but slowly. x = 321.3 um is a kept VDD stack (18.9 + 14 x 21.6) and 348.3 um a kept VSS
 stack (2.7 + 16 x 21.6); ten of the markers lie at those two, in lane 1's
 stretch of the band. The pin slots keep the lanes' pins clear of the stacks,
-but the band's own vertical wiring on M3 still meets them. Halving the stacks
-therefore did not clear the band: ``top-14`` stopped at 12 markers with every
-stack in place, and ``top-15a`` stood at 22 after 13 passes. The next step is
+but the band's own vertical wiring on M3 still meets them. ``top-14`` stopped at 12 markers with every stack in place; ``top-15a`` stood
+at 22 after 13 passes and at 1 after 31. The next step is
 to keep the band's own cells out from under the kept stack columns, or to
 join the band rails to M7 in the channels and margins only with wider rails
 in between, judged by the drop that the change costs.
+
+top-15b
+-------
+
+The same flow on ``lane-6c``'s views, to global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - after the tree and its repair
+     - setup +0.39 ps; hold -33.2 ps, TNS -55.7 ps
+   * - global route, after repair
+     - setup and hold TNS 0
+   * - global route overflow
+     - 1,389 gcells (M2 831, M4 368, M6 160, M3 21, M5 6, M7 3)
+
+Its overflow is higher than ``top-15a``'s on the same rules; the difference
+(the lane's pin positions and the placement) was not traced. It was not
+routed in this session.
