@@ -332,12 +332,12 @@ detailed placer's design area, macros included.
    * - ``top-15a``
      - 47791f9
      - top on ``lane-6b`` views: lane pitch 194.4 um, band joins only under pin slots, views with ``max_transition`` 60 ps
-     - global route, then detailed route without a pass cap
+     - detailed route without a pass cap, clean
      - 0 TNS (global route, after repair)
      - 0
      - -6.5 ps TNS (global route)
      - 834
-     - 1 (router, 31st pass; running); 22 at the 13th, at the kept band stacks
+     - 0 (router, after 36 passes, no cap); 22 at the 13th, at the kept band stacks
      - not measured
    * - ``top-15b``
      - 47791f9

@@ -46,7 +46,7 @@ Figures
    * - detailed route
      - 9,838 markers after the first pass, 1,330 after the third, 47 after
        the seventh, 22 after the 12th and 13th, 3 after the 19th, 1 after
-       the 31st (still running when this was written)
+       the 31st, none after the 36th (66 minutes on six threads, 253,643 um)
 
 The band is 95 um shorter than ``top-14``'s (the lanes are 23.8 um
 narrower), so the same wires cross it with fewer tracks; the overflow sits on
@@ -64,12 +64,14 @@ stacks that the band keeps, for example:
    violation type: Short
      bbox = (348.3000, 105.2830) - (348.3180, 105.3170) on Layer M3
 
-The later passes cleared most of them (1 marker after 31 passes), so the
-route may converge without a cap, but slowly. x = 321.3 um is a kept VDD stack (18.9 + 14 x 21.6) and 348.3 um a kept VSS
+The later passes cleared them: the route ended with no marker after 36
+passes, on its own and without a cap, for the first time on the top since
+``top-13``. x = 321.3 um is a kept VDD stack (18.9 + 14 x 21.6) and 348.3 um a kept VSS
 stack (2.7 + 16 x 21.6); ten of the markers lie at those two, in lane 1's
 stretch of the band. The pin slots keep the lanes' pins clear of the stacks,
 but the band's own vertical wiring on M3 still meets them. ``top-14`` stopped at 12 markers with every stack in place; ``top-15a`` stood
-at 22 after 13 passes and at 1 after 31. The next step is
+at 22 after 13 passes and at none after 36. Its finish stage, extraction and
+sign-off were not run in this session. The next step is
 to keep the band's own cells out from under the kept stack columns, or to
 join the band rails to M7 in the channels and margins only with wider rails
 in between, judged by the drop that the change costs.

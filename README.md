@@ -23,7 +23,9 @@ measured for the first time now that the check runs, is 9.14% against the
 top's 2.0% share (runs/top-ir.rst). The flow now keeps the band's via stacks
 only under pin slots that the lanes leave, and routes without a pass cap; a
 first top on those rules (`top-15a`, on `lane-6b`'s views) reached global
-route with 834 gcells over and is in detailed routing. Flat timing, the
+route with 834 gcells over, and its detailed route ended with no marker after
+36 passes (runs/top-15.rst); the same flow on `lane-6c`'s views (`top-15b`)
+has reached global route with timing met. Flat timing, the
 two-level drop and the top's own targets are therefore open, as are the gate
 ECO and the release. The arc-length change exists as an RTL patch
 (`eco/arc12.patch`) whose benches pass on a patched copy of the tree. The RTL
