@@ -59,5 +59,9 @@ copy of the database (``flow/top/grid_rebuild.tcl`` with a changed
 Neither comes near the 2.0% share. The drop is set by how many parallel
 paths a lane's pins have into M7 and up to the bumps near the lane's centre,
 so the next grid needs denser M7 straps and M8 straps over the lanes, and
-bumps that stand over the lane pins. That was not tried in this session, and
-the row ``top:ir`` in ``signoff/pending`` keeps the first figure.
+bumps that stand over the lane pins. Two such grids were started on the same
+layout (M7 straps at a 5.4 um pitch, and that with M8 at 25 um): the first
+attempt stopped in the band step, whose kept strap positions assume the
+10.8 um pitch, and the second, without that step, was still in pdngen after
+33 minutes and was stopped at the end of the session. The row ``top:ir`` in
+``signoff/pending`` keeps the first figure.
