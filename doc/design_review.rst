@@ -354,3 +354,25 @@ was reviewed in the same way, against the budgets.
        maps them word by word, so the flip-flops keep the RTL's names.
      - lane sign-off ``rtl`` (``lane-6b``: 6,655 of 6,655 registers on the
        synthesized netlist; pass on the routed lane)
+   * - 18
+     - The top drops 9.1% on VDD and 7.7% on VSS against its 2.0% share
+       (``top-14e``). Sign-off draws each lane's 60 mA per supply from its
+       M6 pins at the lane's centre line. From there the current runs up to
+       3 um along each 0.288 um pin to the next M7 strap, and then along
+       M7 to M8 straps 50 um apart. Wider M8 and M9 straps (8.5%) and M7
+       straps of 1.088 um (8.1%) were not enough.
+     - serious
+     - A pair of M7 straps stands on each lane's centre line, 0.4 um to
+       either side. M8 straps of 1.7 um run every 5.4 um of each supply,
+       1.35 um beside each pair of lane pins, and M9 straps of 1.7 um
+       every 10 um, every fifth of them under a bump column.
+     - top sign-off ``ir`` on the top rebuilt with this grid
+       (``runs/top-16.rst``)
+   * - 19
+     - Global route leaves 1,389 gcells over on M2, M4 and M6 in the band
+       west of the centre channel and near the channel between lanes 2 and
+       3 (``top-15b``). The band's cells reach 62% of its area there.
+     - moderate
+     - The band is 43 rows (11.61 um) instead of 37. The die grows to
+       767.664 x 220.05 um (168,924 um2), inside the area goal.
+     - top global route and detailed route (``runs/top-16.rst``)

@@ -285,8 +285,8 @@ Data crosses the macros on M5 and M6, which the macros leave free.
 Top floorplan
 -------------
 
-The lanes stand in two rows of four with a 10 um band between the rows for
-the top logic and 10 um channels between neighbours. The lower row is
+The lanes stand in two rows of four with an 11.6 um band (43 rows) between
+the rows for the top logic and 10 um channels between neighbours. The lower row is
 placed in R0 and the upper row in MX, so every lane faces the band. Lanes 0
 to 3 form the lower row and 4 to 7 the upper row, with the two halves of each
 camera side by side. Pixels and ``clk`` enter south at the centre channel,
@@ -294,11 +294,12 @@ records leave north at the centre channel, and APB, ``pclk`` and scan enter
 west.
 
 The band is the scarce resource. M7 runs north-south, so every east-west
-wire in the band uses M2, M4 or M6. Ten micrometres hold 208 M4 and 156 M6
-tracks, about 270 after the router's derating, and M2 is left to the band's
+wire in the band uses M2, M4 or M6. The band holds 241 M4 and 181 M6
+tracks, about 310 after the router's derating, and M2 is left to the band's
 own cells. The wires that cross the band centre are one pixel bus and one
-merged record stream for each half, about 160 wires or 60% of the usable
-tracks. The configuration bus is a registered chain through the eight
+merged record stream for each half, about 160 wires or half of the usable
+tracks. With 37 rows (10 um) the band was left over capacity at global
+route west of the centre channel, where the merge logic stands. The configuration bus is a registered chain through the eight
 configuration ports, in the order of lanes 0, 4, 1, 5, 2, 6, 3 and 7 from the
 west end, so 82 wires (49 out and 33 back) cross the band centre instead of
 the 256 read-data wires of a star. Scan and reset follow the same order.
@@ -308,8 +309,11 @@ Power
 
 The lane grid uses M1 and M2 rails, M5 straps at a 2.7 um pitch and M6
 straps at 5.4 um, with its supply pins on M6. The top adds M7 straps at a
-10.8 um pitch that land on the lane pins, and M8 and M9 straps fed from bump
-points at a 50 um pitch, which sign-off takes as the power sources. In the
+10.8 um pitch that land on the lane pins, and a pair of M7 straps on each
+lane's centre line, where sign-off draws the lane's current from its pins.
+M8 straps of 1.7 um run every 5.4 um for each supply beside the lane pins,
+and M9 straps of 1.7 um every 10 um. Bumps at a 50 um pitch stand on every
+fifth M9 strap, and sign-off takes them as the power sources. In the
 band the rails join M7 only under every second strap of each supply, where
 the lanes leave pin slots, because a via stack from M2 to M7 blocks M3 to M6
 beside the lane pins. The 3% static drop is shared out as 1.0% in the lane and 2.0%

@@ -2,8 +2,8 @@
 """Top bump list
 
 Prints the [power] sources of signoff/top.toml for a die of the given size:
-bumps on the centre lines of the M9 straps, VSS at x = 24.2 + 50 i um and VDD
-at x = 49.2 + 50 i um (flow/top/pdn.tcl), 50 um apart along each strap, VSS
+bumps on the centre lines of every fifth M9 strap, VSS at x = 24.2 + 50 i um
+and VDD at x = 49.2 + 50 i um (flow/top/pdn.tcl), 50 um apart along each strap, VSS
 from y = 25 um and VDD from y = 50 um, wherever the die holds them, each as
 the points of its 16 um pad on the strap.
 """

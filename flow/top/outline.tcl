@@ -4,7 +4,10 @@
 # margins north and south. Band and margins are whole rows, so the lanes sit
 # on the top's row grid. The channel is a whole number of sites and of M5
 # pitches (0.432 um steps), so that the lanes' pins stay on the M5 tracks.
-set band 9.99
+# The band takes 43 rows, six more than at first: with 37 (9.99 um) global
+# route left 1,389 gcells over on M2, M4 and M6 in the band west of the
+# centre channel (top-15b). The die then still meets its area goal.
+set band 11.61
 set channel 9.936
 set margin 4.05
 
