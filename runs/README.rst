@@ -350,7 +350,7 @@ detailed placer's design area, macros included.
      - not run
      - not measured
    * - ``lane-7``
-     - 0273603
+     - 47791f9
      - lane rebuilt by make from the committed files (synthesis to GDS)
      - GDS, whole sign-off: SIGNOFF PASS
      - +14.2 (sign-off)
