@@ -177,11 +177,32 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_FINAL)/6_final.gds
 	$(ORFS_TOP) $(TOP_ROUTE_FLAGS) KPD_LANE_GDS=$(LANE_FINAL)/6_final.gds do-gds
 
-# The top's result is the flow's routed top. The closure rounds of top-14
+# Repair slew, hold and setup on the routed top with an incremental route
+# (flow/top/repair.tcl), in a work folder of its own
+TOP_REPAIR_WORK ?= $(TOP_WORK)-repair
+TOP_REPAIR_RESULTS = $(TOP_REPAIR_WORK)/results/asap7/kpd_top/base
+ORFS_TOP_REPAIR = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_REPAIR_WORK) KPD_LANE_VIEWS=$(LANE_VIEWS)
+
+$(TOP_REPAIR_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/repair.tcl
+	mkdir -p $(TOP_REPAIR_RESULTS)
+	cp $(TOP_WORK)/outline.mk $(TOP_REPAIR_WORK)/outline.mk
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_REPAIR_RESULTS)/
+	$(ORFS_TOP_REPAIR) $(TOP_ROUTE_FLAGS) KPD_REPAIR_ODB=$< KPD_REPAIR_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  RUN_SCRIPT=$(CURDIR)/flow/top/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR_RESULTS)/6_final.sdc
+
+$(TOP_REPAIR_RESULTS)/6_final.odb: $(TOP_REPAIR_RESULTS)/6_1_fill.odb
+	$(ORFS_TOP_REPAIR) $(TOP_ROUTE_FLAGS) do-6_report
+
+$(TOP_REPAIR_RESULTS)/6_final.gds: $(TOP_REPAIR_RESULTS)/6_final.odb $(LANE_FINAL)/6_final.gds
+	$(ORFS_TOP_REPAIR) $(TOP_ROUTE_FLAGS) KPD_LANE_GDS=$(LANE_FINAL)/6_final.gds do-gds
+
+# The top's result is the repaired top. The closure rounds of top-14
 # (flow/top/closure.mk) rerouted the nets that its grid stacks blocked, and
 # stay out of the chain since the band keeps stacks only under the lanes'
 # pin slots.
-TOP_FINAL_WORK ?= $(TOP_WORK)
+TOP_FINAL_WORK ?= $(TOP_REPAIR_WORK)
 TOP_FINAL = $(TOP_FINAL_WORK)/results/asap7/kpd_top/base
 
 .PHONY: top-result

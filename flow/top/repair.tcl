@@ -1,0 +1,143 @@
+# Top repair on the routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(KPD_ROOT)/flow/lib/checks.tcl
+
+# Load the routed top with its parasitics
+# The SPEF comes before the constraints, because the port budgets count from
+# the mean clock arrival of the extracted tree.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(KPD_REPAIR_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(KPD_REPAIR_SPEF)
+}
+set ::clock_tree_built 1
+kpd_read_sdc_strict $::env(KPD_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc report_repair {stage} {
+  puts "repair: $stage"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+}
+
+report_repair "routed top"
+
+# Record every cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+set_routing_layers -clock M4-M6
+global_route -start_incremental
+
+# Buffer each lane's own scan hops
+# A lane's scan_out pin drives its next scan_in pin directly, with the
+# lane's own output transition (84 to 109 ps at the slow corner), above the
+# 60 ps that the lane's view allows at its inputs. repair_design left these
+# nets alone in every stage of top-15b and top-16, so a buffer goes beside
+# each scan_in pin, in the band.
+set hops 0
+for {set lane 0} {$lane < 8} {incr lane} {
+  set inst [$block findInst u_lane$lane]
+  for {set chain 1} {$chain < 4} {incr chain} {
+    set iterm [$inst findITerm "scan_in\[$chain\]"]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      utl::error FLW 990 "u_lane$lane/scan_in\[$chain\] has no pin shape"
+    }
+    set step [expr {[$inst getOrient] eq "R0" ? 1.0 : -1.0}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins "u_lane$lane/scan_in\[$chain\]"] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $step}]] \
+      -buffer_name scan_hop_${lane}_$chain -net_name scan_hop_${lane}_$chain
+    incr hops
+  }
+}
+puts "repair: $hops scan hop buffers"
+
+# Repair slew, hold and setup at both corners
+repair_design -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -verbose
+
+# Legalize only new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Reroute every net of a new, resized or moved cell
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation] && $inst ni $changed} {
+    lappend changed $inst
+    incr moved
+  }
+}
+set touched_nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend touched_nets $net
+    }
+  }
+}
+set touched_nets [lsort -unique $touched_nets]
+foreach net $touched_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "repair: [llength $changed] instances new, resized or moved ($moved moved only), [llength $touched_nets] nets rerouted"
+global_route -end_incremental -allow_congestion
+
+# Route without a pass cap
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_repair_drc.rpt -drc_report_iter_step 1 -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 991 "the repair route left nets unrouted"
+}
+
+# Fill and connect supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Write the database before extraction, which drops the router's patches
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Extract and report the result
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_repair.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_repair.spef
+}
+report_repair "after the repair"
