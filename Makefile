@@ -123,7 +123,7 @@ TOP_WORK ?= $(CURDIR)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/kpd_top/base
 TOP_CONFIG = $(CURDIR)/flow/top/config.mk
 TOP_RTL = $(or $(KPD_TOP_RTL),$(call KPD_RTL,design.json))
-TOP_FLOW_FILES = $(TOP_CONFIG) flow/common.mk $(wildcard flow/lib/*.tcl) $(filter-out flow/top/closure.tcl,$(wildcard flow/top/*.tcl)) constraints/kpd_top.sdc
+TOP_FLOW_FILES = $(TOP_CONFIG) flow/common.mk $(wildcard flow/lib/*.tcl) $(filter-out flow/top/closure.tcl flow/top/repair.tcl,$(wildcard flow/top/*.tcl)) constraints/kpd_top.sdc
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) KPD_LANE_VIEWS=$(LANE_VIEWS)
 
 .PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt
