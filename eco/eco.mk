@@ -27,19 +27,36 @@ eco-mutants: eco-tree
 # ---------------------------------------------------------------------------
 # Lane layout ECO
 
-# The start is the routed lane of a work folder. The stage writes its own
-# folder, whose results keep the flow's layout, and runs the flow's final
-# report and GDS there.
+# The start is the routed lane of a work folder, copied once into the ECO's
+# own folder; remove $(ECO_LANE_WORK)/start to take a new one. No rule here
+# names the start's files as prerequisites, because with the default start
+# the lane flow's own rules would then rebuild the signed-off lane. The ECO
+# scripts stay out of flow/lane/*.tcl for the same reason, since every file
+# there is a prerequisite of the lane's floorplan.
 ECO_LANE_START ?= $(CURDIR)/build/lane
 ECO_LANE_START_RESULTS = $(ECO_LANE_START)/results/asap7/kpd_lane/base
 ECO_LANE_WORK ?= $(CURDIR)/build/eco-lane
 ECO_LANE_RESULTS = $(ECO_LANE_WORK)/results/asap7/kpd_lane/base
+ECO_LANE_COPY = $(ECO_LANE_WORK)/start
 ECO_LANE_CORES ?= 3
 ECO_LANE_RTL = $(call KPD_RTL,eco/lane.json)
 ORFS_ECO_LANE = $(ORFS) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(ECO_LANE_WORK) NUM_CORES=$(ECO_LANE_CORES)
+ECO_LANE_SCRIPTS = flow/lane/eco
 
-.PHONY: eco-lane-synth
+.PHONY: eco-lane-synth eco-lane-start
 eco-lane-synth: $(ECO_LANE_RESULTS)/1_2_yosys.v
+eco-lane-start: $(ECO_LANE_COPY)/6_final.odb
+
+# Copy the finished start
+# The GDS is the flow's last step, so its presence marks a finished lane.
+$(ECO_LANE_COPY)/6_final.odb:
+	for file in 1_2_yosys.v 6_final.odb 6_final.def 6_final.spef 6_final.sdc 6_final.gds; do \
+	  test -s $(ECO_LANE_START_RESULTS)/$$file || { echo "start lacks $$file"; exit 1; }; \
+	done
+	mkdir -p $(ECO_LANE_COPY)
+	rm -f $(ECO_LANE_STOPS)
+	cp $(ECO_LANE_START)/outline.mk $(addprefix $(ECO_LANE_START_RESULTS)/,1_2_yosys.v 6_final.def 6_final.spef 6_final.sdc) $(ECO_LANE_COPY)/
+	cp $(ECO_LANE_START_RESULTS)/6_final.odb $@
 
 # Synthesize the patched lane as the lane flow does
 $(ECO_LANE_RESULTS)/1_2_yosys.v: eco/arc12.patch $(LANE_RTL) $(LANE_CONFIG) flow/common.mk flow/lane/synth.tcl constraints/kpd_lane.sdc
@@ -52,18 +69,18 @@ ECO_LANE_PATCH = $(ECO_LANE_WORK)/patch
 ECO_LANE_LIBERTY = $(foreach kind,AO OA SIMPLE INVBUF SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_RVT_SS_nldm_*.lib*))
 ECO_LANE_MACRO_LIBERTY = $(foreach m,fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
 
-$(ECO_LANE_PATCH)/start.json: $(ECO_LANE_START_RESULTS)/1_2_yosys.v
+$(ECO_LANE_PATCH)/start.json: $(ECO_LANE_COPY)/6_final.odb
 $(ECO_LANE_PATCH)/patched.json: $(ECO_LANE_RESULTS)/1_2_yosys.v
 $(ECO_LANE_PATCH)/start.json $(ECO_LANE_PATCH)/patched.json:
 	mkdir -p $(ECO_LANE_PATCH)
 	yosys -q -l $(@:.json=.log) -p "read_liberty -lib $(ECO_LANE_LIBERTY) $(ECO_LANE_MACRO_LIBERTY); \
-	  read_verilog $<; hierarchy -check -top kpd_lane; setattr -mod -unset keep_hierarchy *; \
-	  flatten -noscopeinfo -separator /; write_json $@"
+	  read_verilog $(if $(filter %start.json,$@),$(ECO_LANE_COPY)/1_2_yosys.v,$<); hierarchy -check -top kpd_lane; \
+	  setattr -mod -unset keep_hierarchy *; flatten -noscopeinfo -separator /; write_json $@"
 
 # Find the changed cones
-$(ECO_LANE_PATCH)/patch.tcl: $(ECO_LANE_PATCH)/start.json $(ECO_LANE_PATCH)/patched.json $(ECO_LANE_START_RESULTS)/6_final.def flow/lane/eco_cones.py
-	python3 flow/lane/eco_cones.py --start $(ECO_LANE_PATCH)/start.json --patched $(ECO_LANE_PATCH)/patched.json \
-	  --def $(ECO_LANE_START_RESULTS)/6_final.def --liberty $(ECO_LANE_LIBERTY) --out $@ | tee $(ECO_LANE_PATCH)/cones.log
+$(ECO_LANE_PATCH)/patch.tcl: $(ECO_LANE_PATCH)/start.json $(ECO_LANE_PATCH)/patched.json $(ECO_LANE_SCRIPTS)/cones.py
+	python3 $(ECO_LANE_SCRIPTS)/cones.py --start $(ECO_LANE_PATCH)/start.json --patched $(ECO_LANE_PATCH)/patched.json \
+	  --def $(ECO_LANE_COPY)/6_final.def --liberty $(ECO_LANE_LIBERTY) --out $@ | tee $(ECO_LANE_PATCH)/cones.log
 
 .PHONY: eco-lane eco-lane-patch eco-lane-final
 eco-lane-patch: $(ECO_LANE_PATCH)/patch.tcl
@@ -71,17 +88,24 @@ eco-lane-final: $(ECO_LANE_RESULTS)/6_final.odb
 eco-lane: $(ECO_LANE_RESULTS)/6_final.gds
 
 # Edit, legalize, repair and reroute a copy of the start
-$(ECO_LANE_RESULTS)/6_1_fill.odb: $(ECO_LANE_PATCH)/patch.tcl $(ECO_LANE_START_RESULTS)/6_final.odb flow/lane/eco.tcl
-	mkdir -p $(ECO_LANE_RESULTS) $(ECO_LANE_WORK)/start
+# A run that the router stops on a pin without access (DRT-1231) is made
+# again, with that pin's net routed afresh.
+ECO_LANE_STOPS = $(ECO_LANE_WORK)/route_stops.txt
+
+$(ECO_LANE_RESULTS)/6_1_fill.odb: $(ECO_LANE_PATCH)/patch.tcl $(ECO_LANE_SCRIPTS)/eco.tcl
+	mkdir -p $(ECO_LANE_RESULTS)
 	rm -f $@
-	cp $(ECO_LANE_START_RESULTS)/6_final.odb $(ECO_LANE_START_RESULTS)/6_final.spef $(ECO_LANE_START_RESULTS)/6_final.def $(ECO_LANE_WORK)/start/
-	cp $(ECO_LANE_START)/outline.mk $(ECO_LANE_WORK)/outline.mk
-	$(ORFS_ECO_LANE) $(LANE_ROUTE_FLAGS) KPD_ECO_START=$(ECO_LANE_WORK)/start/6_final.odb \
-	  KPD_ECO_SPEF=$(ECO_LANE_WORK)/start/6_final.spef KPD_ECO_PATCH=$(ECO_LANE_PATCH)/patch.tcl \
-	  RUN_SCRIPT=$(CURDIR)/flow/lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(ECO_LANE_COPY)/outline.mk $(ECO_LANE_WORK)/outline.mk
+	for attempt in 1 2 3; do \
+	  $(ORFS_ECO_LANE) $(LANE_ROUTE_FLAGS) KPD_ECO_START=$(ECO_LANE_COPY)/6_final.odb \
+	    KPD_ECO_SPEF=$(ECO_LANE_COPY)/6_final.spef KPD_ECO_PATCH=$(ECO_LANE_PATCH)/patch.tcl \
+	    KPD_ECO_STOPS=$(ECO_LANE_STOPS) RUN_SCRIPT=$(CURDIR)/$(ECO_LANE_SCRIPTS)/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_$$attempt run && break; \
+	  grep -q DRT-1231 $(ECO_LANE_WORK)/logs/asap7/kpd_lane/base/6_0_eco_$$attempt.log || exit 1; \
+	done
 	test -s $@
-	cp $(ECO_LANE_START_RESULTS)/6_final.sdc $(ECO_LANE_RESULTS)/6_1_fill.sdc
-	cp $(ECO_LANE_START_RESULTS)/6_final.sdc $(ECO_LANE_RESULTS)/6_final.sdc
+	cp $(ECO_LANE_COPY)/6_final.sdc $(ECO_LANE_RESULTS)/6_1_fill.sdc
+	cp $(ECO_LANE_COPY)/6_final.sdc $(ECO_LANE_RESULTS)/6_final.sdc
 
 # Extract, report and stream out as the lane flow does
 $(ECO_LANE_RESULTS)/6_final.odb: $(ECO_LANE_RESULTS)/6_1_fill.odb
@@ -89,3 +113,25 @@ $(ECO_LANE_RESULTS)/6_final.odb: $(ECO_LANE_RESULTS)/6_1_fill.odb
 
 $(ECO_LANE_RESULTS)/6_final.gds: $(ECO_LANE_RESULTS)/6_final.odb
 	$(ORFS_ECO_LANE) $(LANE_ROUTE_FLAGS) do-gds
+
+# Count the changed instances against 3% of the start's
+.PHONY: eco-lane-count eco-lane-count-fails
+eco-lane-count: $(ECO_LANE_RESULTS)/6_final.odb
+	python3 scripts/eco_count.py $(ECO_LANE_COPY)/6_final.def $(ECO_LANE_RESULTS)/6_final.def
+
+# Show that the count fails on a tight limit and on a truncated DEF
+eco-lane-count-fails: $(ECO_LANE_RESULTS)/6_final.odb
+	if python3 scripts/eco_count.py $(ECO_LANE_COPY)/6_final.def $(ECO_LANE_RESULTS)/6_final.def --limit-percent 0.01; then \
+	  echo "eco_count passed a limit of 0.01%"; exit 1; fi
+	head -c 2000000 $(ECO_LANE_RESULTS)/6_final.def > $(ECO_LANE_WORK)/truncated.def
+	if python3 scripts/eco_count.py $(ECO_LANE_COPY)/6_final.def $(ECO_LANE_WORK)/truncated.def; then \
+	  echo "eco_count passed a truncated DEF"; exit 1; fi
+	echo "eco_count failed on both bad inputs, as it must"
+
+# Sign-off of the ECO lane, and the scan shift through its chains
+.PHONY: eco-lane-signoff eco-lane-scan
+eco-lane-signoff: $(ECO_LANE_RESULTS)/6_final.gds
+	signoff run signoff/lane-eco.toml -j $(ECO_LANE_CORES) -D work=$(ECO_LANE_WORK) -D start=$(ECO_LANE_START) --out build/signoff/lane-eco
+
+eco-lane-scan: $(ECO_LANE_RESULTS)/6_final.odb
+	SCAN_WORK=$(ECO_LANE_WORK)/scan scripts/scan_shift.sh lane $(ECO_LANE_RESULTS)/6_final.v

@@ -66,7 +66,9 @@ for {set lane 0} {$lane < 8} {incr lane} {
 puts "repair: $hops scan hop buffers"
 
 # Repair slew, hold and setup at both corners
-repair_design -verbose
+# Slews are repaired 5% inside their limits: top-15a's trial left three lane
+# pins at 60.0 to 60.6 ps against the views' 60 ps.
+repair_design -slew_margin 5 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -verbose
 
