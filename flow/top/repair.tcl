@@ -70,6 +70,33 @@ puts "repair: $hops scan hop buffers"
 # pins at 60.0 to 60.6 ps against the views' 60 ps.
 repair_design -slew_margin 5 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Make room for hold where setup has none
+# Hold repair can't delay a path whose setup slack is smaller than the delay
+# it needs (m_axis_tready into the skid buffer: hold -25.2 ps after repair on
+# top-17, setup about 0). Registers still missing hold get extra setup
+# uncertainty of four times the miss, setup repair speeds their paths up,
+# and hold repair runs again with the uncertainty back at the SDC's 30 ps.
+set tight {}
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+  set slack [get_property $path_end slack]
+  set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]/CLK"]
+  if {$clock_pin ne ""} {
+    lappend tight [list $clock_pin $slack]
+  }
+}
+foreach entry $tight {
+  lassign $entry clock_pin slack
+  set_clock_uncertainty -setup [expr {30 - 4 * $slack}] $clock_pin
+}
+puts "repair: [llength $tight] registers miss hold after hold repair"
+if {[llength $tight]} {
+  repair_timing -setup -setup_margin 0 -verbose
+  foreach entry $tight {
+    set_clock_uncertainty -setup 30 [lindex $entry 0]
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 repair_timing -setup -setup_margin 0 -verbose
 
 # Legalize only new and resized cells
