@@ -45,6 +45,13 @@ puts an M8 strap of each supply 1.35 um to either side of their middle:
 The same analysis on ``top-16``'s placement, with the band's cells sharing
 12.4 mW, read 0.62% on VDD and 0.69% on VSS. pdngen took 11 s.
 
+These model figures are too low. The model left the grid's own M9 pins in
+place, so the solver also fed each supply over every M9 strap, where
+sign-off turns the pins into plain wires and feeds the net at the bumps
+only. They rank the M7 and M8 choices against each other, but say nothing
+of the M9 pitch. Sign-off's own figure on the routed ``top-17`` is in
+``runs/top-17.rst``.
+
 Band and route
 --------------
 
