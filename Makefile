@@ -123,7 +123,7 @@ TOP_WORK ?= $(CURDIR)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/kpd_top/base
 TOP_CONFIG = $(CURDIR)/flow/top/config.mk
 TOP_RTL = $(or $(KPD_TOP_RTL),$(call KPD_RTL,design.json))
-TOP_FLOW_FILES = $(TOP_CONFIG) flow/common.mk $(wildcard flow/lib/*.tcl) $(filter-out flow/top/closure.tcl flow/top/repair.tcl,$(wildcard flow/top/*.tcl)) constraints/kpd_top.sdc
+TOP_FLOW_FILES = $(TOP_CONFIG) flow/common.mk $(wildcard flow/lib/*.tcl) $(filter-out flow/top/closure.tcl flow/top/repair.tcl flow/top/vt_swap.tcl,$(wildcard flow/top/*.tcl)) constraints/kpd_top.sdc
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) KPD_LANE_VIEWS=$(LANE_VIEWS)
 
 .PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt
@@ -183,7 +183,7 @@ TOP_REPAIR_WORK ?= $(TOP_WORK)-repair
 TOP_REPAIR_RESULTS = $(TOP_REPAIR_WORK)/results/asap7/kpd_top/base
 ORFS_TOP_REPAIR = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_REPAIR_WORK) KPD_LANE_VIEWS=$(LANE_VIEWS)
 
-$(TOP_REPAIR_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/repair.tcl
+$(TOP_REPAIR_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/repair.tcl flow/top/vt_swap.tcl
 	mkdir -p $(TOP_REPAIR_RESULTS)
 	cp $(TOP_WORK)/outline.mk $(TOP_REPAIR_WORK)/outline.mk
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_REPAIR_RESULTS)/

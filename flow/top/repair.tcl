@@ -170,3 +170,5 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_repair.spef
 }
 report_repair "after the repair"
+
+source $::env(KPD_ROOT)/flow/top/vt_swap.tcl
