@@ -13,6 +13,20 @@ lane,setup_slack_ns,0.026041
 lane,synth_cells,35816
 lane,timed_endpoints,27740
 lane,wire_length_um,210893
+lane-eco,bench_lane_edge_row_cycles,965
+lane-eco,bench_lane_row_cycles,3836
+lane-eco,cell_area_um2,5876.98
+lane-eco,core_area_um2,17266.8
+lane-eco,die_area_um2,18477.8
+lane-eco,excepted_endpoints,0
+lane-eco,exceptions,4
+lane-eco,hold_slack_ns,0.009215
+lane-eco,period_ns,1
+lane-eco,power_mw,42.3874
+lane-eco,setup_slack_ns,0.015173
+lane-eco,synth_cells,35967
+lane-eco,timed_endpoints,27752
+lane-eco,wire_length_um,215208
 top,bench_gpix_per_s,2.0021
 top,cell_area_um2,3154.12
 top,core_area_um2,167477
