@@ -95,9 +95,34 @@ Power
 -----
 
 The block's grid reaches M9. Feed ``VDD`` and ``VSS`` from bumps at a 50 um
-pitch on M9. The block's own static drop is within 2.0% of the supply at
-the top and 1.0% in each lane, taking 1.5 mW for each 256x64 macro and 3 mW
-for each 256x128 macro.
+pitch on the M9 straps, ``VSS`` at (24.2 + 50 i, 25 + 50 j) um and ``VDD``
+at (49.2 + 50 i, 50 + 50 j) um from the die's lower left corner, each bump a
+16 um pad on its strap. M9 straps of 1.7 um run north-south every 10 um for
+each supply and M8 straps of 1.7 um east-west every 5.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - power of one lane on the workload
+     - 42.4 mW
+     - ``lane-7`` sign-off
+   * - power of the block on the workload
+     - 351.4 mW
+     - ``top-17`` sign-off
+   * - static drop inside a lane
+     - 0.38% (share 1.0%)
+     - ``lane-7`` sign-off
+   * - static drop of the top grid
+     - 2.09% on VDD, 2.57% on VSS (share 2.0%, not met)
+     - ``top-17`` sign-off
+
+Every power and drop figure is an estimate, because the SRAM macros have
+only a typical view. The drop limits take 1.5 mW for each 256x64 and 3 mW
+for each 256x128 macro. Sign-off draws each lane's current from its M6 pins at
+the lane's centre line, so the top places a pair of M7 straps there.
 
 Test
 ----

@@ -13,54 +13,52 @@ partitions (`kpd_lane`, six SRAM macros each) and the top logic (`kpd_top`).
 
 ## Status
 
-Closure is under way. **The design is not signed off.** The lane is signed
-off: the lane rebuilt near 2:1 with its flip-flop names kept through
-synthesis (`lane-6c`, runs/lane-6.rst) gives `SIGNOFF PASS` in its whole
-sign-off run. The top has not been rebuilt on it yet. Its last routed
-database is `top-14e` (runs/top-14.rst), on the old lane, which leaves 7
-router markers at two grid stacks of the band, and whose static drop,
-measured for the first time now that the check runs, is 9.14% against the
-top's 2.0% share (runs/top-ir.rst). The flow now keeps the band's via stacks
-only under pin slots that the lanes leave, and routes without a pass cap; a
-first top on those rules (`top-15a`, on `lane-6b`'s views) reached global
-route with 834 gcells over, and its detailed route ended with no marker after
-36 passes (runs/top-15.rst); the same flow on `lane-6c`'s views (`top-15b`)
-has reached global route with timing met. Flat timing, the
-two-level drop and the top's own targets are therefore open, as are the gate
-ECO and the release. The arc-length change exists as an RTL patch
-(`eco/arc12.patch`) whose benches pass on a patched copy of the tree. The RTL
-is frozen at commit 47791f9. Each figure below names the run that gave it;
-runs are listed in `runs/README.rst`.
+Closure is under way. **The design is not signed off.** The lane that `make`
+builds from this repository (`lane-7`, runs/lane-7.rst) gives `SIGNOFF PASS`
+in its whole sign-off run, and so does the arc-length ECO on it (`lane-eco`,
+runs/lane-eco.rst: 230 instances changed, 0.55% of the lane). The top on
+`lane-7` (`top-17`, runs/top-17.rst) routes without a marker, meets setup
+and hold after its repair stage, and passes LVS, gate simulation, rtl and the
+other checks that its whole sign-off run reached, but it is not signed off:
+its port registers stand 63.6 ps from the mean clock arrival at SS against
+50 ps, and its static drop is 2.09% (VDD) and 2.57% (VSS) against its 2.0%
+share (9.14% before the grid change). Both rows stand in `signoff/pending`.
+Flat timing of the pair misses by -2.6 ps of setup at SS and -3.6 ps of hold
+at FF. The top on the ECO lane, the hand-off views after the ECO and the
+release are not done. The RTL is frozen at commit 47791f9. Each figure below
+names the run that gave it; runs are listed in `runs/README.rst`.
 
 ![Routed top](runs/top_routed.png)
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, lane, routed (SS and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +26.0 ps, hold +5.2 ps, every mode and corner | `lane-6c`, sign-off (PASS) |
-| Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +0.9 ps, hold +2.9 ps, every mode and corner; chain inputs false in func mode | `top-14e`, sign-off |
-| Top global route, band | no overflow | 430 gcells over after two extra iterations, left to detailed routing | `top-14` |
-| Routing, DRC and LVS, top | clean | 7 router markers at two grid stacks (6 shorts to VDD), LVS open on them, DRC 2 M5 spacing markers; the V6 markers of `top-13` are gone | `top-14e`, sign-off |
-| Port registers, lane | within 50 ps of the mean arrival (35 ps as the lane's share) | 29.0 ps at SS, 20.1 ps at FF | `lane-6c`, sign-off |
-| Port registers, top | within 50 ps of the mean arrival | 48.6 ps at SS | `top-14e`, sign-off |
-| Flat timing, lane and top together | no negative slack, port registers within 50 ps | setup -38.8 ps at SS (top reset register into lane 0's reset register), hold -2.9 ps at FF, port registers 58.7 ps: fails | `top-14e` and `lane-5`, `scripts/flat_timing.sh`, runs/flat-timing.rst |
-| Clock insertion delay and skew | reported | lane 393.7 ps and 91.3 ps, top 818.3 ps and 113.1 ps at SS | `lane-6c` and `top-14e`, sign-off |
-| Slew, top | Liberty and SDC limits | met | `top-14e`, sign-off |
-| Slew, lane | Liberty and SDC limits | met | `lane-6c`, sign-off |
+| Core clock, lane, routed (SS and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +14.2 ps, hold +4.0 ps, every mode and corner | `lane-7`, sign-off (PASS) |
+| Core clock, lane after the ECO | 1.0 GHz, no negative slack | setup +15.2 ps, hold +9.2 ps | `lane-eco`, sign-off (PASS) |
+| Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +0.6 ps, hold +9.8 ps, every mode and corner (after the threshold swaps; -13.1 ps setup before them) | `top-17`, sign-off timing |
+| Top global route, band | no overflow | 62 gcells over after two extra iterations (1,389 with the 37-row band) | `top-17`, `top-15b` |
+| Routing and LVS, top | clean | no router marker after 12 passes and after the repair's reroute; LVS traces clean | `top-17`, sign-off |
+| Port registers, lane | within 50 ps of the mean arrival (35 ps as the lane's share) | 29.5 ps | `lane-7`, sign-off |
+| Port registers, top | within 50 ps of the mean arrival | 63.6 ps at SS: fails (pending) | `top-17`, sign-off |
+| Flat timing, lane and top together | no negative slack, port registers within 50 ps | setup -2.6 ps at SS, hold -3.6 ps at FF, port registers 67.4 ps at SS: fails | `top-17` and `lane-7`, `scripts/flat_timing.sh` |
+| Clock insertion delay and skew | reported | lane 400.7 ps and 95.8 ps, top 783.2 ps and 107.6 ps at SS | `lane-7` and `top-17`, sign-off |
+| Slew, lane and top | Liberty and SDC limits (60 ps at lane inputs) | met | `lane-7`, `top-17`, sign-off |
 | Throughput | at least 2.0 Gpix/s | 2.0021 Gpix/s | top bench, run `workload` |
 | Lane row time, level 0 | 2W - 4 = 3,836 cycles | 3,836 cycles | lane bench |
 | Ingress and egress latency | at most 4 cycles | 3 and 4 cycles, asserted in every top run | `kpd_top` assertions |
-| Lane starting utilization | 56% | 55.96% (62.6% after routing) | `lane-6c` |
-| Lane outline | near 2:1 (at most 2.2:1), ports on the long edge, die at most 18,650 um2 | 184.5 x 100.2 um (1.84:1), 18,478 um2, ports north | `lane-6c` |
-| Lane layers | M1 to M6 | signals M2 to M6, grid to M6 | `lane-6c`, sign-off routing |
-| SLVT share | at most 25% | lane 0.81% (333 of 40,927), top 0.55% (126 of 22,757) | `lane-6c`, `top-14e`, `scripts/slvt_share.tcl` |
-| Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.41% (VSS); top 9.14% VDD, 7.72% VSS (pending) | `lane-6c`, `top-14e-ir`, sign-off |
-| DRC and LVS, lane | clean | clean; LVS traces metal to pins (no ASAP7 LVS deck) | `lane-6c`, sign-off |
-| Lane cells | 24,000 planned, 48,000 ceiling | 33,644 logic cells, 40,927 placed | `lane-6c` |
+| Lane starting utilization | 56% | 55.96% (62.9% after routing) | `lane-7` |
+| Lane outline | near 2:1 (at most 2.2:1), ports on the long edge, die at most 18,650 um2 | 184.5 x 100.2 um (1.84:1), 18,478 um2, ports north | `lane-7` |
+| Top outline | die at most 169,000 um2 | 767.7 x 220.1 um, 168,924 um2 | `top-17` |
+| Lane layers | M1 to M6 | signals M2 to M6, grid to M6 | `lane-7`, sign-off routing |
+| SLVT share | at most 25% | lane 0.75% (311 of 41,518), top 0.37% (87 of 23,201) | `lane-7`, `top-17`, `scripts/slvt_share.tcl` |
+| Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.38%; top 2.09% VDD, 2.57% VSS (pending), 2.95% in all | `lane-7`, `top-17`, sign-off |
+| DRC and LVS, lane | clean | clean; LVS traces metal to pins (no ASAP7 LVS deck) | `lane-7`, sign-off |
+| Lane cells | 24,000 planned, 48,000 ceiling | 33,644 logic cells, 41,518 placed | `lane-7` |
 | Top cells | 11,000 planned, 22,000 ceiling | 20,271 synthesized cells, buffers and ties included | top-5 netlist, sign-off size check |
-| Coverage | 90% lines and branches | lane 99.9% and 98.0%, top 99.9% and 98.3% | `lane-6c`; `runs/function.rst` |
+| Coverage | 90% lines and branches | lane 99.9% and 98.0%, top 99.9% and 98.3% | `lane-7`; `runs/function.rst` |
 | Mutants | 26 of 30, 14 of 20 | lane 27 of 30, 19 of 20; top 27 of 30, 20 of 20 | `lane-4`; `runs/function.rst` |
-| Scan shift | every chain shifts | lane 4 chains pass on `lane-6c`; top 9 chains on `top-14e` with `lane-5` | `runs/scan-shift.rst` |
-| ECO | at most 3% of lane instances | RTL patch and benches only: three new registers, about 80 cells estimated (0.2%) by a separate synthesis of the FAST unit; no gate ECO yet | `eco/arc12.patch` |
+| Gate simulation, top | every bench test passes on the routed netlist | 18 of 18 | `top-17`, sign-off |
+| Scan shift | every chain shifts | lane 4 chains on `lane-7` and on `lane-eco`; top 9 chains on `top-17` with `lane-7` | `scripts/scan_shift.sh` |
+| ECO | at most 3% of lane instances | 230 of 41,524 (0.55%): 171 added, 59 removed | `lane-eco`, `scripts/eco_count.py` |
 
 ## Using the repository
 
@@ -92,8 +90,11 @@ arc-length patch (`make eco-bench`), the lane flow through global placement with
 SLVT checks, and `signoff run --early` on both levels, six jobs side by side.
 
 `make` (the target `all`) builds both levels to GDS and writes the hand-off
-views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/handoff/`. Each
-level's result is the flow's routed database (`build/lane`, `build/top`).
+views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/handoff/`. The
+lane's result is the flow's routed database (`build/lane`). The top's result
+is its repair stage on the routed database (`build/top-repair`,
+`flow/top/repair.tcl` and `flow/top/vt_swap.tcl`). `make eco-lane` applies
+the arc-length ECO to the routed lane (`build/eco-lane`).
 The closure ECO rounds of `lane-5` and `top-14` (`flow/lane/closure.mk`,
 `flow/top/closure.mk`) name cells and nets of those databases and are no
 longer part of the chain.
