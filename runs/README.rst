@@ -369,8 +369,28 @@ detailed placer's design area, macros included.
      - 
      - 0
      - 41,630 placed cells, 63.0%
+   * - ``top-16``
+     - 47791f9
+     - top on ``lane-6c`` views: M7 pair on each lane's centre line, M8 every 5.4 um, band of 43 rows
+     - detailed route, stopped at 26 markers (killed for memory)
+     - +0.6 (global route, after repair)
+     - 0
+     - -48.8 ps, TNS -1,151 ps (global route)
+     - 73
+     - 26 after 6 passes
+     - not measured
+   * - ``top-17``
+     - 47791f9
+     - top on ``lane-7``: rules of ``top-16``, repair stage with reroute, threshold swaps
+     - GDS, whole sign-off: FAIL (port skew, drop; slack before the swaps)
+     - +0.6 (sign-off, after the swaps)
+     - 0
+     - +9.8 (sign-off, FF)
+     - 62
+     - 0 (router); LVS clean
+     - 23,201 cells
 
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
-and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 and top-11 <top-10.rst>`_, `lane-5 <lane-5.rst>`_, `top-12 <top-12.rst>`_, `top-13 <top-13.rst>`_, `top-14 <top-14.rst>`_, `lane-6 <lane-6.rst>`_, `top-14e-ir <top-ir.rst>`_, `top-15 <top-15.rst>`_, `lane-7 <lane-7.rst>`_, `lane-eco <lane-eco.rst>`_, `floorplan check
+and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 and top-11 <top-10.rst>`_, `lane-5 <lane-5.rst>`_, `top-12 <top-12.rst>`_, `top-13 <top-13.rst>`_, `top-14 <top-14.rst>`_, `lane-6 <lane-6.rst>`_, `top-14e-ir <top-ir.rst>`_, `top-15 <top-15.rst>`_, `lane-7 <lane-7.rst>`_, `lane-eco <lane-eco.rst>`_, `top-16 <top-16.rst>`_, `top-17 <top-17.rst>`_, `floorplan check
 on a faulty lane <check-floorplan-fault.rst>`_, `function runs
 <function.rst>`_, `cell count <cells.rst>`_.
