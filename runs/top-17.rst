@@ -72,8 +72,24 @@ timing run on the top after the swaps:
    PASS  slack        36 of 36 items passed        setup +0.6 ps at SS, hold +9.8 ps at FF
    FAIL  clocks       15 of 16 items passed        port_skew/func/SS/clk: 0.063607 ns
 
-The routing and LVS failures are only the two pending rows of ``top-14e``,
-which are now removed.
+The whole run then went on:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 5318 s
+           fail pending/rule/M5.S.1: nothing fails under the pending row top:drc:rule/M5.S.1: remove the row
+           note: the deck ran on 355 of the die's 1771 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   FAIL  record       13 of 15 items passed
+           fail wire_length_um: 2.4975e+05, recorded as 2.7097e+05 (within 5.42e+03)
+   SIGNOFF FAIL top (not signed off): 23 passed; failed: routing, drc, lvs, slack, clocks, record; open: ir
+
+The routing, LVS and DRC failures are only the three pending rows of
+``top-14e``, which are now removed. The record check compares with the
+figures of ``top-8c`` in ``runs/signoff.csv``; this run was not made with
+``--record``, since it does not pass.
 
 Port registers. The top's port registers hang on leaf buffers under the
 register tree's fifth level, and at SS they come 63.6 ps after the mean of
@@ -116,6 +132,9 @@ Own checks
 - Scan shift on the swapped top's netlist with ``lane-7``'s: nine chains
   (6,941 to 7,301 flip-flops, and 100 on ``pclk``), no mismatch, no unknown.
 - SLVT: 0.37% of the top's cells (87 of 23,201).
+- ``scripts/targets.py`` on ``lane-7`` and ``top-17``: drop 0.377% + 2.569% =
+  2.947% against 3.0%, PASS; insertion delay and skew 400.7 ps and 95.8 ps
+  (lane), 783.2 ps and 107.6 ps (top).
 - Flat timing of ``top-17`` (after the swaps) with ``lane-7``, sign-off
   netlists and SPEFs:
 

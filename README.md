@@ -18,8 +18,8 @@ builds from this repository (`lane-7`, runs/lane-7.rst) gives `SIGNOFF PASS`
 in its whole sign-off run, and so does the arc-length ECO on it (`lane-eco`,
 runs/lane-eco.rst: 230 instances changed, 0.55% of the lane). The top on
 `lane-7` (`top-17`, runs/top-17.rst) routes without a marker, meets setup
-and hold after its repair stage, and passes LVS, gate simulation, rtl and the
-other checks that its whole sign-off run reached, but it is not signed off:
+and hold after its repair stage, and passes DRC, LVS, gate simulation, rtl,
+mutants and levels in its whole sign-off run, but it is not signed off:
 its port registers stand 63.6 ps from the mean clock arrival at SS against
 50 ps, and its static drop is 2.09% (VDD) and 2.57% (VSS) against its 2.0%
 share (9.14% before the grid change). Both rows stand in `signoff/pending`.
@@ -36,7 +36,7 @@ names the run that gave it; runs are listed in `runs/README.rst`.
 | Core clock, lane after the ECO | 1.0 GHz, no negative slack | setup +15.2 ps, hold +9.2 ps | `lane-eco`, sign-off (PASS) |
 | Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +0.6 ps, hold +9.8 ps, every mode and corner (after the threshold swaps; -13.1 ps setup before them) | `top-17`, sign-off timing |
 | Top global route, band | no overflow | 62 gcells over after two extra iterations (1,389 with the 37-row band) | `top-17`, `top-15b` |
-| Routing and LVS, top | clean | no router marker after 12 passes and after the repair's reroute; LVS traces clean | `top-17`, sign-off |
+| Routing, DRC and LVS, top | clean | no router marker after 12 passes and after the repair's reroute; DRC clean on the 355 windows drawn; LVS traces clean | `top-17`, sign-off |
 | Port registers, lane | within 50 ps of the mean arrival (35 ps as the lane's share) | 29.5 ps | `lane-7`, sign-off |
 | Port registers, top | within 50 ps of the mean arrival | 63.6 ps at SS: fails (pending) | `top-17`, sign-off |
 | Flat timing, lane and top together | no negative slack, port registers within 50 ps | setup -2.6 ps at SS, hold -3.6 ps at FF, port registers 67.4 ps at SS: fails | `top-17` and `lane-7`, `scripts/flat_timing.sh` |
