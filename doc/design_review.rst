@@ -376,3 +376,40 @@ was reviewed in the same way, against the budgets.
      - The band is 43 rows (11.61 um) instead of 37. The die grows to
        767.664 x 220.05 um (168,924 um2), inside the area goal.
      - top global route and detailed route (``runs/top-16.rst``)
+   * - 20
+     - The lane's Liberty views time the lane without its derates.
+       ``write_timing_model`` leaves them out, and the top derates only the
+       views' delay arcs, not their setup and hold checks. At lane 2's
+       ``pix_data[31]`` the top read hold +13.2 ps at FF, and flat timing of
+       ``top-17`` missed it by 3.6 ps.
+     - serious
+     - The view writer times every input with and without the derates,
+       takes out the change in the pin's own arrival, and adds the rest to
+       that input's setup and hold constraints (up to 18.2 ps hold and
+       36.4 ps setup at FF, 32.3 ps and 66.2 ps at SS).
+     - the fast view's hold constraint at ``pix_data[31]`` (149.8 ps, the
+       derated lane's figure); flat timing of ``top-18``
+   * - 21
+     - With joins only under the lanes' pin slots, each band rail runs
+       21.6 um between joins of its supply, and a BUFx24 of the clock tree
+       (about 55 uA) midway between two joins drops the rail by 10 mV more
+       than the rest of the band (``top-17``: 2.09% VDD, 2.57% VSS).
+     - moderate
+     - The band joins its rails at every strap with no lane pin within
+       1.5 um (63 VSS and 51 VDD columns instead of 36 and 35), and the tree
+       step moves each BUFx24 of the band to within 2.7 um of a join of
+       both supplies.
+     - top sign-off ``ir`` on ``top-17``'s layout with the new joins
+       (VDD 1.84%, VSS 2.47% at one clock buffer between two joins 21.6 um
+       apart) and on ``top-18``
+   * - 22
+     - The top's port registers hang on leaf buffers behind one more buffer
+       for each die edge, 63.6 ps after the mean at SS (``top-17``). Hold
+       repair then puts about 180 ps of buffers on ``m_axis_tready``, whose
+       paths into the skid buffer miss setup by 2.6 ps in flat timing.
+     - serious
+     - Each leaf buffer of the port registers hangs directly on one of the
+       tree nets that feed the register leaves, chosen among the five
+       nearest by its arrival at both corners (at most two leaves a net).
+       The leaves come within -5 to +17 ps of the mean after the tree.
+     - top sign-off ``clocks`` and flat timing of ``top-18``

@@ -49,6 +49,94 @@ proc kpd_pin_location {name} {
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# Band rail joins of each supply
+proc kpd_join_columns {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [kpd_band_span] band_low band_high
+  set columns {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M2"} {
+        continue
+      }
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {$y > $band_low && $y < $band_high} {
+        lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  return [lsort -real -unique $columns]
+}
+
+proc kpd_nearest {values x} {
+  set best 1e9
+  foreach value $values {
+    set best [expr {min($best, abs($value - $x))}]
+  }
+  return $best
+}
+
+# Move the band's large clock buffers beside rail joins
+# A BUFx24 of the tree draws about 55 uA. Between two joins 21.6 um apart,
+# along a pin group of the lanes, one of them raised the band rail's drop
+# to 17.3 mV (2.5%) where the rest of the band read under 9 mV (top-17 with
+# the denser joins). Each buffer moves to the place within 12 um that is
+# nearest a join of both supplies, and the placer legalizes the rest.
+proc kpd_buffers_to_joins {pattern} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [kpd_band_span] band_low band_high
+  set vss [kpd_join_columns VSS]
+  set vdd [kpd_join_columns VDD]
+  if {![llength $vss] || ![llength $vdd]} {
+    utl::error FLW 937 "no band rail join found"
+  }
+  set site [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+  set moved 0
+  set worst 0.0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $pattern $name] || [string match clkbuf_leaf* $name]
+        || [[$inst getMaster] getName] ne $::kpd_trunk_cell} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [expr {[$box getDX] / double($dbu)}]
+    set x [expr {[$box xMin] / double($dbu) + $width / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$y < $band_low || $y > $band_high} {
+      continue
+    }
+    set best_x $x
+    set best [expr {max([kpd_nearest $vss $x], [kpd_nearest $vdd $x])}]
+    for {set step -220} {$step <= 220} {incr step} {
+      set trial [expr {$x + $step * $site}]
+      set distance [expr {max([kpd_nearest $vss $trial], [kpd_nearest $vdd $trial])}]
+      if {$distance < $best - 1e-6} {
+        set best $distance
+        set best_x $trial
+      }
+    }
+    if {$best_x != $x} {
+      $inst setLocation [expr {int(round(($best_x - $width / 2) * $dbu))}] [$box yMin]
+      incr moved
+    }
+    set worst [expr {max($worst, $best)}]
+  }
+  utl::info FLW 936 [format "%d clock buffers %s moved beside rail joins, each within %.1f um of both supplies" $moved $pattern $worst]
+}
+set ::kpd_trunk_cell $trunk_cell
+kpd_buffers_to_joins clkbuf_*
+detailed_placement
+
 # Hang the lane pins on the clock port's net again
 foreach name $::kpd_lane_clock_pins {
   [$block findITerm $name] connect $::kpd_lane_clock_net
@@ -106,7 +194,6 @@ proc kpd_repeat {pins x_from x_to} {
 # and a root beside the register tree's root. Repeaters every 55 um keep
 # the band's long wires fast. Near and far columns are the same distance
 # from their branch point, so every lane has the same depth.
-set ::kpd_trunk_cell $trunk_cell
 set ::kpd_lane_buffers 0
 set ::kpd_repeat 55.0
 set ::kpd_band_middle $band_middle
@@ -193,10 +280,11 @@ proc kpd_register_arrival {} {
 }
 
 # Give the port registers leaves of their own at the mean arrival
-# They are grouped by location, ten to a leaf buffer, and the leaf buffers
-# of each die edge share one edge buffer, which is then hung on the built
-# tree where its registers come nearest the mean arrival of every register,
-# which the port budgets count from.
+# They are grouped by location, ten to a leaf buffer. Each leaf hangs on one
+# of the tree nets that feed the register tree's leaf buffers, so the port
+# registers see as many buffers as every other register. top-17 hung them
+# behind one more buffer for each die edge, 63.6 ps after the mean at SS,
+# and hold repair then delayed m_axis_tready by 180 ps into the skid buffer.
 set groups [dict create]
 foreach name $::kpd_port_registers {
   set pin [[$block findInst $name] findITerm CLK]
@@ -204,7 +292,7 @@ foreach name $::kpd_port_registers {
   dict lappend groups "[expr {int($x / $dbu / 15)}] [expr {int($y / $dbu / 15)}]" $pin
 }
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set edges [dict create]
+set leaves {}
 dict for {key pins} $groups {
   for {set first 0} {$first < [llength $pins]} {incr first 10} {
     set name port_clock_[incr ::kpd_lane_buffers]
@@ -222,76 +310,63 @@ dict for {key pins} $groups {
     $leaf setLocation [expr {int($x)}] [expr {int($y)}]
     $leaf setPlacementStatus PLACED
     [$leaf findITerm Y] connect $net
-    [$leaf findITerm A] connect $root_net
-    dict lappend edges [expr {$y / $dbu < $band_middle ? "south" : "north"}] $name
+    lappend leaves $name
   }
 }
 global_connect
 detailed_placement
-estimate_parasitics -placement
-set edge_inputs [dict create]
-dict for {edge leaves} $edges {
-  set xs {}
-  set ys {}
-  set pins {}
-  foreach leaf $leaves {
-    lassign [kpd_pin_location $leaf/A] x y
-    lappend xs $x
-    lappend ys $y
-    lappend pins $leaf/A
-  }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  dict set edge_inputs $edge [kpd_buffer_at $pins $x $y]
-}
-detailed_placement
-estimate_parasitics -placement
 
-# Mean clock arrival at an edge's leaf buffer outputs, late and early
-proc kpd_edge_arrival {leaves} {
-  set late 0.0
-  set early 0.0
-  foreach leaf $leaves {
-    set late [expr {$late + [get_property [get_pins $leaf/Y] arrival_max_rise]}]
-    set early [expr {$early + [get_property [get_pins $leaf/Y] arrival_min_rise]}]
-  }
-  return [list [expr {$late / [llength $leaves]}] [expr {$early / [llength $leaves]}]]
-}
-
-# Hang each edge buffer on the register tree buffer that fits both corners
-# Delay cells in front of the edge buffer matched the slow corner but left
-# the registers 130 ps early at the fast one (top-10), because a chain of
-# small buffers scales between the corners unlike the tree's long wires.
-# A tree buffer within 150 um, at the depth that fits, scales like the rest.
+# Find the tree nets that feed leaf buffers
 set taps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match clkbuf_* $name] || [string match *pclk* $name]} {
+  if {![string match clkbuf_* $name] || [string match clkbuf_leaf* $name] || [string match *pclk* $name]} {
     continue
   }
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match clkbuf_leaf* [[$iterm getInst] getName]]} {
+      lassign [kpd_pin_location $name/Y] x y
+      lappend taps [list $net $x $y]
+      break
+    }
   }
-  lassign [kpd_pin_location $name/Y] x y
-  lappend taps [list [$output getNet] $x $y]
 }
-dict for {edge leaves} $edges {
-  set input [dict get $edge_inputs $edge]
-  set pin [$block findITerm $input]
-  lassign [kpd_pin_location $input] edge_x edge_y
-  set best [$pin getNet]
-  set best_error 1e9
-  foreach tap $taps {
+if {![llength $taps]} {
+  utl::error FLW 935 "no tree net feeds a leaf buffer"
+}
+
+# Hang each leaf where its clock comes nearest the mean at both corners
+# Of the five nearest tree nets with fewer than two port leaves, the one
+# whose late and early arrivals at the leaf output come nearest the mean
+# of every register wins.
+set taken [dict create]
+foreach leaf $leaves {
+  lassign [kpd_pin_location $leaf/A] leaf_x leaf_y
+  set ranked [lsort -real -index 0 [lmap tap $taps {
     lassign $tap net x y
-    if {hypot($x - $edge_x, $y - $edge_y) > 150} {
+    list [expr {hypot($x - $leaf_x, $y - $leaf_y)}] $net
+  }]]
+  set pin [$block findITerm $leaf/A]
+  set best ""
+  set best_error 1e9
+  set tried 0
+  foreach entry $ranked {
+    set net [lindex $entry 1]
+    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 2} {
       continue
     }
-    $pin disconnect
+    if {[incr tried] > 5} {
+      break
+    }
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
     $pin connect $net
     estimate_parasitics -placement
     lassign [kpd_register_arrival] target target_early
-    lassign [kpd_edge_arrival $leaves] late early
+    set late [get_property [get_pins $leaf/Y] arrival_max_rise]
+    set early [get_property [get_pins $leaf/Y] arrival_min_rise]
     set error [expr {max(abs($late - $target), abs($early - $target_early))}]
     if {$error < $best_error} {
       set best_error $error
@@ -300,12 +375,22 @@ dict for {edge leaves} $edges {
   }
   $pin disconnect
   $pin connect $best
-  estimate_parasitics -placement
-  lassign [kpd_register_arrival] target target_early
-  lassign [kpd_edge_arrival $leaves] late early
-  utl::info FLW 934 [format "%s port registers on %d leaf buffers from %s: mean clock arrival %.0f ps late and %.0f ps early, against %.0f and %.0f ps for every register" \
-    $edge [llength $leaves] [$best getName] $late $early $target $target_early]
+  dict incr taken [$best getName]
 }
+estimate_parasitics -placement
+lassign [kpd_register_arrival] target target_early
+foreach leaf $leaves {
+  utl::info FLW 934 [format "%s on %s: clock arrival %.0f ps late and %.0f ps early, against %.0f and %.0f ps for every register" \
+    $leaf [[[$block findITerm $leaf/A] getNet] getName] [get_property [get_pins $leaf/Y] arrival_max_rise] \
+    [get_property [get_pins $leaf/Y] arrival_min_rise] $target $target_early]
+}
+
+# Move the lane tree's and the delay chain's buffers beside rail joins too
+kpd_buffers_to_joins lane_clock_*
+kpd_buffers_to_joins register_clock_delay_*
+kpd_buffers_to_joins clock_root*
+detailed_placement
+estimate_parasitics -placement
 
 # Report the lane pins
 foreach lane $lanes {
