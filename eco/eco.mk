@@ -135,3 +135,78 @@ eco-lane-signoff: $(ECO_LANE_RESULTS)/6_final.gds
 
 eco-lane-scan: $(ECO_LANE_RESULTS)/6_final.odb
 	SCAN_WORK=$(ECO_LANE_WORK)/scan scripts/scan_shift.sh lane $(ECO_LANE_RESULTS)/6_final.v
+
+# ---------------------------------------------------------------------------
+# ECO lane views and the top on them
+
+# Abstract views of the ECO lane, one session a corner, as for the lane
+ECO_LANE_VIEWS = $(ECO_LANE_WORK)/views
+
+.PHONY: eco-lane-views
+eco-lane-views: $(ECO_LANE_VIEWS)/kpd_lane_slow.lib $(ECO_LANE_VIEWS)/kpd_lane_fast.lib $(ECO_LANE_VIEWS)/kpd_lane_typical.lib
+
+$(ECO_LANE_VIEWS)/kpd_lane_%.lib: $(ECO_LANE_RESULTS)/6_final.odb flow/lib/views.tcl
+	mkdir -p $(ECO_LANE_VIEWS)
+	KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(ECO_LANE_VIEWS) KPD_VIEW_TREE=1 KPD_VIEW_SPEF=$(ECO_LANE_RESULTS)/6_final.spef \
+	  KPD_SDC=$(CURDIR)/constraints/kpd_lane.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  KPD_VIEW_LIBS="$$($(ORFS_ECO_LANE) $(addprefix print-,$(VIEW_LIBS_$*)) | sed 's/^[A-Z_]*: //')" \
+	  openroad -no_init -exit -threads $(ECO_LANE_CORES) flow/lib/views.tcl
+
+$(ECO_LANE_VIEWS)/kpd_lane.lef: $(ECO_LANE_VIEWS)/kpd_lane_slow.lib
+
+# The top's ECO stage starts from a finished top, by default the repaired
+# one, copied once into the stage's own folder. Remove $(ECO_TOP_WORK)/start
+# to take a new one. As for the lane, no rule here names the start's files,
+# so make never rebuilds the top for this stage. Both folders are made
+# absolute, because the flow's make runs in its own folder.
+ECO_TOP_START ?= $(TOP_FINAL_WORK)
+ECO_TOP_WORK ?= $(CURDIR)/build/eco-top
+override ECO_TOP_START := $(abspath $(ECO_TOP_START))
+override ECO_TOP_WORK := $(abspath $(ECO_TOP_WORK))
+ECO_TOP_START_RESULTS = $(ECO_TOP_START)/results/asap7/kpd_top/base
+ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/kpd_top/base
+ECO_TOP_COPY = $(ECO_TOP_WORK)/start
+ECO_TOP_CORES ?= 4
+ECO_LANE_GDS = $(ECO_LANE_RESULTS)/6_final.gds
+ORFS_ECO_TOP = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(ECO_TOP_WORK) NUM_CORES=$(ECO_TOP_CORES) \
+  KPD_LANE_VIEWS=$(ECO_LANE_VIEWS) KPD_LANE_GDS=$(ECO_LANE_GDS)
+
+.PHONY: eco-top-start eco-top-final eco-top
+eco-top-start: $(ECO_TOP_COPY)/6_final.odb
+eco-top-final: $(ECO_TOP_RESULTS)/6_final.odb
+eco-top: $(ECO_TOP_RESULTS)/6_final.gds
+
+# Copy the finished start
+$(ECO_TOP_COPY)/6_final.odb:
+	for file in 1_2_yosys.v 1_2_yosys.sdc 6_final.odb 6_final.def 6_final.spef 6_final.sdc 6_final.gds; do \
+	  test -s $(ECO_TOP_START_RESULTS)/$$file || { echo "start lacks $$file"; exit 1; }; \
+	done
+	mkdir -p $(ECO_TOP_COPY)
+	cp $(ECO_TOP_START)/outline.mk $(addprefix $(ECO_TOP_START_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 6_final.spef 6_final.sdc) $(ECO_TOP_COPY)/
+	cp $(ECO_TOP_START_RESULTS)/6_final.odb $@
+
+# Time the start on the ECO lane's views, and repair only what fails
+$(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_COPY)/6_final.odb $(ECO_LANE_VIEWS)/kpd_lane.lef \
+    $(ECO_LANE_VIEWS)/kpd_lane_slow.lib $(ECO_LANE_VIEWS)/kpd_lane_fast.lib flow/top/eco/eco_top.tcl flow/top/eco/repair.tcl
+	mkdir -p $(ECO_TOP_RESULTS)
+	rm -f $@
+	cp $(ECO_TOP_COPY)/outline.mk $(ECO_TOP_WORK)/outline.mk
+	cp $(ECO_TOP_COPY)/1_2_yosys.v $(ECO_TOP_COPY)/1_2_yosys.sdc $(ECO_TOP_RESULTS)/
+	$(ORFS_ECO_TOP) $(TOP_ROUTE_FLAGS) KPD_ECO_TOP_START=$< KPD_ECO_TOP_SPEF=$(ECO_TOP_COPY)/6_final.spef \
+	  RUN_SCRIPT=$(CURDIR)/flow/top/eco/eco_top.tcl RUN_LOG_NAME_STEM=6_0_eco_top run
+	test -s $@
+	cp $(ECO_TOP_COPY)/6_final.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
+	cp $(ECO_TOP_COPY)/6_final.sdc $(ECO_TOP_RESULTS)/6_final.sdc
+
+# Extract, report and stream out with the ECO lane's GDS
+$(ECO_TOP_RESULTS)/6_final.odb: $(ECO_TOP_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO_TOP) $(TOP_ROUTE_FLAGS) do-6_report
+
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_LANE_GDS)
+	$(ORFS_ECO_TOP) $(TOP_ROUTE_FLAGS) do-gds
+
+# Sign-off of the top on the ECO lane
+.PHONY: eco-top-signoff
+eco-top-signoff: $(ECO_TOP_RESULTS)/6_final.gds
+	signoff run signoff/top-eco.toml -j $(ECO_TOP_CORES) -D work=$(ECO_TOP_WORK) -D start=$(ECO_TOP_START) \
+	  -D lane=$(ECO_LANE_WORK) -D lane_signoff=build/signoff/lane-eco --out build/signoff/top-eco

@@ -1,0 +1,120 @@
+# Top on the ECO lane
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(KPD_ROOT)/flow/lib/checks.tcl
+
+# Load the start top with the ECO lane's timing views
+# The flow's Liberty lists take the lane views from KPD_LANE_VIEWS, which
+# names the ECO lane's. The start's parasitics stay, since the ECO changes
+# nothing inside the top until a repair is needed.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(KPD_ECO_TOP_START)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(KPD_ECO_TOP_SPEF)
+}
+set ::clock_tree_built 1
+kpd_read_sdc_strict $::env(KPD_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Compare the lane master with the ECO lane's abstract
+# The ECO keeps the lane's outline and pins, so its abstract must match the
+# master that the start was placed and routed with. The stage does not swap
+# masters: a difference here means the ECO lane broke its frame.
+set master [$db findMaster kpd_lane]
+set abstract_db [odb::dbDatabase_create]
+odb::read_lef $abstract_db $::env(TECH_LEF)
+odb::read_lef $abstract_db $::env(KPD_LANE_VIEWS)/kpd_lane.lef
+set abstract [$abstract_db findMaster kpd_lane]
+
+# Shapes as layer and corners, in order
+proc box_list {boxes} {
+  set shapes {}
+  foreach box $boxes {
+    lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $shapes]
+}
+
+# Pins are compared as signal or supply, because the top's clock tree marks
+# the lane's clk pin as CLOCK in the start.
+proc pin_list {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      lappend shapes {*}[box_list [$mpin getGeometry]]
+    }
+    set kind [expr {[$mterm getSigType] in {POWER GROUND} ? [$mterm getSigType] : "SIGNAL"}]
+    lappend pins [list [$mterm getName] [$mterm getIoType] $kind [lsort $shapes]]
+  }
+  return [lsort -index 0 $pins]
+}
+
+set differences {}
+if {[$master getWidth] != [$abstract getWidth] || [$master getHeight] != [$abstract getHeight]} {
+  lappend differences "size"
+}
+if {[pin_list $master] ne [pin_list $abstract]} {
+  lappend differences "pins"
+}
+if {[box_list [$master getObstructions]] ne [box_list [$abstract getObstructions]]} {
+  lappend differences "obstructions"
+}
+if {[llength $differences]} {
+  utl::error FLW 970 "the ECO lane's abstract differs from the start's kpd_lane in [join $differences {, }]"
+}
+odb::dbDatabase_destroy $abstract_db
+set lane_count 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $master} {
+    incr lane_count
+  }
+}
+utl::info FLW 971 "the ECO lane's abstract matches the start's kpd_lane in size, [llength [$master getMTerms]] pins and obstructions; $lane_count instances"
+
+# Report each corner and collect what fails
+proc report_corners {stage} {
+  set failures {}
+  puts "eco top: $stage"
+  foreach corner $::env(CORNERS) {
+    set setup [worst_slack -corner $corner -max]
+    set hold [worst_slack -corner $corner -min]
+    puts [format "eco top: %-5s setup %7.1f ps  TNS %8.1f ps  hold %7.1f ps  TNS %8.1f ps" $corner \
+      $setup [total_negative_slack -corner $corner -max] $hold [total_negative_slack -corner $corner -min]]
+    if {$setup < 0} {
+      lappend failures "setup/$corner"
+    }
+    if {$hold < 0} {
+      lappend failures "hold/$corner"
+    }
+    foreach check {max_slew max_capacitance} {
+      sta::redirect_string_begin
+      report_check_types -corner $corner -$check -violators -digits 1
+      set text [string trim [sta::redirect_string_end]]
+      if {$text ne ""} {
+        puts $text
+        lappend failures "$check/$corner"
+      } else {
+        puts "eco top: $corner $check clean"
+      }
+    }
+  }
+  return $failures
+}
+
+set failures [report_corners "start top on the ECO lane's views, start parasitics"]
+
+# Repair only what fails
+# A top that passes on the ECO lane's views is written unchanged, so its
+# layout stays exactly the start's.
+if {[llength $failures]} {
+  utl::info FLW 973 "repair needed for [join $failures {, }]"
+  source $::env(KPD_ROOT)/flow/top/eco/repair.tcl
+} else {
+  utl::info FLW 972 "nothing fails on the ECO lane's views: the result is the start, unchanged, with the ECO lane's views and GDS"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
