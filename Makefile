@@ -365,11 +365,18 @@ slvt-final: lane-result top-result
 	KPD_ODB=$(TOP_FINAL)/6_final.odb openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
 
 # Every check runs, and the target fails if any of them failed
+RELEASE_CHECKS = signoff-lane signoff-top scan-shift flat-timing targets slvt-final xreset \
+  eco-lane-signoff eco-top-signoff eco-lane-count eco-lane-scan eco-top-scan eco-flat-timing eco-targets eco-slvt eco-xreset \
+  handoff handoff-eco
+
 signoff:
 	status=0; \
-	for target in signoff-lane signoff-top scan-shift flat-timing targets slvt-final xreset; do \
-	  $(MAKE) $$target || status=1; \
+	failed=""; \
+	for target in $(RELEASE_CHECKS); do \
+	  echo "release: $$target"; \
+	  $(MAKE) $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \
+	echo "release: failed:$${failed:- none}"; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -381,27 +388,79 @@ TOP_VIEWS = $(TOP_FINAL_WORK)/views
 .PHONY: top-views
 top-views: $(TOP_VIEWS)/kpd_top_slow.lib $(TOP_VIEWS)/kpd_top_fast.lib $(TOP_VIEWS)/kpd_top_typical.lib
 
-$(TOP_VIEWS)/kpd_top_%.lib: $(TOP_FINAL)/6_final.odb flow/lib/views.tcl
+$(TOP_VIEWS)/kpd_top_%.lib: $(TOP_FINAL)/6_final.odb $(LANE_VIEWS)/kpd_lane_%.lib flow/lib/views.tcl
 	mkdir -p $(TOP_VIEWS)
 	KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(TOP_VIEWS) KPD_VIEW_TREE=1 KPD_VIEW_SPEF=$(TOP_FINAL)/6_final.spef \
 	  KPD_SDC=$(CURDIR)/constraints/kpd_top.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  KPD_VIEW_LIBS="$$($(ORFS_TOP) $(addprefix print-,$(VIEW_LIBS_$*)) | sed 's/^[A-Z_]*: //') $(LANE_VIEWS)/kpd_lane_$*.lib" \
 	  openroad -no_init -exit -threads $(NUM_CORES) flow/lib/views.tcl
 
+$(TOP_VIEWS)/kpd_top.lef: $(TOP_VIEWS)/kpd_top_slow.lib
+
+# Constraints by mode
+# The project's SDCs take their mode from SIGNOFF_MODE and place the port
+# delays through the sign-off tool's helper, so they cannot be read without
+# that tool. Each mode is written flat from the final layout at the slow
+# corner, with the port delays counted from the register that the helper
+# chose there, and read back against the hand-off netlist in a fresh
+# session. A file that fails the read-back is removed.
 HANDOFF = build/handoff
+HANDOFF_WORK = build/handoff-work
+HANDOFF_MODES = func shift
+
+# $(1) flow command of the level, $(2) design, $(3) final results, $(4) SDC,
+# $(5) netlists of the read-back
+define HANDOFF_SDC
+mkdir -p $(@D) $(HANDOFF_WORK)/$(notdir $(@D))/$*
+libraries="$$($(1) print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //')"; \
+KPD_SDC_LIBS="$$libraries" KPD_SDC_LIB_COPY=$(abspath $(HANDOFF_WORK)/$(notdir $(@D))/$*/liberty) \
+  KPD_SDC_ODB=$(3)/6_final.odb KPD_SDC_SPEF=$(3)/6_final.spef KPD_SDC_MODE=$* KPD_SDC=$(CURDIR)/$(4) KPD_SDC_OUT=$@ \
+  openroad -no_init -exit -threads 1 flow/handoff/write_sdc.tcl; \
+KPD_SDC_LIBS="$$libraries" KPD_SDC_DESIGN=$(2) KPD_SDC_MODE=$* KPD_SDC_FILE=$@ KPD_SDC_NETLISTS="$(5)" \
+  KPD_SDC_READBACK=$(HANDOFF_WORK)/$(notdir $(@D))/$*/readback.sdc \
+  sta -no_splash -exit flow/handoff/check_sdc.tcl || { rm -f $@; exit 1; }
+endef
+
+$(HANDOFF)/lane/kpd_lane_%.sdc: $(LANE_FINAL)/6_final.odb constraints/kpd_lane.sdc flow/handoff/write_sdc.tcl flow/handoff/check_sdc.tcl
+	$(call HANDOFF_SDC,$(ORFS_LANE),kpd_lane,$(LANE_FINAL),constraints/kpd_lane.sdc,$(LANE_FINAL)/6_final.v)
+
+$(HANDOFF)/top/kpd_top_%.sdc: $(TOP_FINAL)/6_final.odb $(LANE_VIEWS)/kpd_lane_slow.lib constraints/kpd_top.sdc \
+    flow/handoff/write_sdc.tcl flow/handoff/check_sdc.tcl
+	$(call HANDOFF_SDC,$(ORFS_TOP),kpd_top,$(TOP_FINAL),constraints/kpd_top.sdc,$(TOP_FINAL)/6_final.v)
+
+# Copy one level's layout, netlist, parasitics and views
+# $(1) final results, $(2) views, $(3) design, $(4) hand-off folder
+define HANDOFF_COPY
+mkdir -p $(4)
+cp $(1)/6_final.odb $(4)/$(3).odb
+cp $(1)/6_final.gds $(4)/$(3).gds
+cp $(1)/6_final.v $(4)/$(3).v
+cp $(1)/6_final.spef $(4)/$(3).spef
+cp $(2)/$(3).lef $(2)/$(3)_slow.lib $(2)/$(3)_typical.lib $(2)/$(3)_fast.lib $(4)/
+ls -l $(4)
+endef
+
+HANDOFF_LANE_FILES = $(LANE_FINAL)/6_final.odb $(LANE_FINAL)/6_final.gds $(LANE_VIEWS)/kpd_lane.lef \
+  $(foreach corner,slow typical fast,$(LANE_VIEWS)/kpd_lane_$(corner).lib) $(HANDOFF_MODES:%=$(HANDOFF)/lane/kpd_lane_%.sdc)
+HANDOFF_TOP_FILES = $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.gds $(TOP_VIEWS)/kpd_top.lef \
+  $(foreach corner,slow typical fast,$(TOP_VIEWS)/kpd_top_$(corner).lib) $(HANDOFF_MODES:%=$(HANDOFF)/top/kpd_top_%.sdc)
 
 .PHONY: handoff
-handoff: lane-result lane-views top-result top-views
-	mkdir -p $(HANDOFF)/lane $(HANDOFF)/top
-	cp $(LANE_FINAL)/6_final.gds $(HANDOFF)/lane/kpd_lane.gds
-	cp $(LANE_FINAL)/6_final.v $(HANDOFF)/lane/kpd_lane.v
-	cp $(LANE_FINAL)/6_final.spef $(HANDOFF)/lane/kpd_lane.spef
-	cp $(LANE_VIEWS)/kpd_lane.lef $(LANE_VIEWS)/kpd_lane_*.lib constraints/kpd_lane.sdc $(HANDOFF)/lane/
-	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/top/kpd_top.gds
-	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/top/kpd_top.v
-	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/top/kpd_top.spef
-	cp $(TOP_VIEWS)/kpd_top.lef $(TOP_VIEWS)/kpd_top_*.lib constraints/kpd_top.sdc $(HANDOFF)/top/
-	ls -l $(HANDOFF)/lane $(HANDOFF)/top
+handoff: $(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES)
+	$(call HANDOFF_COPY,$(LANE_FINAL),$(LANE_VIEWS),kpd_lane,$(HANDOFF)/lane)
+	$(call HANDOFF_COPY,$(TOP_FINAL),$(TOP_VIEWS),kpd_top,$(HANDOFF)/top)
+
+# Show that the read-back fails on a written file with a renamed port and
+# without its case analysis
+.PHONY: handoff-sdc-fails
+handoff-sdc-fails: $(HANDOFF)/lane/kpd_lane_func.sdc
+	mkdir -p $(HANDOFF_WORK)/bad
+	sed -e 's/get_ports {pix_sof}]$$/get_ports {pix_start}]/' -e '/set_case_analysis 0 \[get_ports {scan_en}\]/d' $< > $(HANDOFF_WORK)/bad/kpd_lane_func.sdc
+	if KPD_SDC_LIBS="$$($(ORFS_LANE) print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //')" KPD_SDC_DESIGN=kpd_lane KPD_SDC_MODE=func \
+	    KPD_SDC_FILE=$(HANDOFF_WORK)/bad/kpd_lane_func.sdc KPD_SDC_NETLISTS=$(LANE_FINAL)/6_final.v \
+	    KPD_SDC_READBACK=$(HANDOFF_WORK)/bad/readback.sdc sta -no_splash -exit flow/handoff/check_sdc.tcl; then \
+	  echo "check_sdc passed a damaged file"; exit 1; fi
+	echo "check_sdc failed on the damaged file, as it must"
 
 # ---------------------------------------------------------------------------
 # Closure ECO stages on the routed databases

@@ -210,3 +210,71 @@ $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_LANE_GDS)
 eco-top-signoff: $(ECO_TOP_RESULTS)/6_final.gds
 	signoff run signoff/top-eco.toml -j $(ECO_TOP_CORES) -D work=$(ECO_TOP_WORK) -D start=$(ECO_TOP_START) \
 	  -D lane=$(ECO_LANE_WORK) -D lane_signoff=build/signoff/lane-eco --out build/signoff/top-eco
+
+# Views of the top on the ECO lane, one session a corner, as for the top
+ECO_TOP_VIEWS = $(ECO_TOP_WORK)/views
+
+.PHONY: eco-top-views
+eco-top-views: $(ECO_TOP_VIEWS)/kpd_top_slow.lib $(ECO_TOP_VIEWS)/kpd_top_fast.lib $(ECO_TOP_VIEWS)/kpd_top_typical.lib
+
+$(ECO_TOP_VIEWS)/kpd_top_%.lib: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_LANE_VIEWS)/kpd_lane_%.lib flow/lib/views.tcl
+	mkdir -p $(ECO_TOP_VIEWS)
+	KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(ECO_TOP_VIEWS) KPD_VIEW_TREE=1 KPD_VIEW_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
+	  KPD_SDC=$(CURDIR)/constraints/kpd_top.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  KPD_VIEW_LIBS="$$($(ORFS_ECO_TOP) $(addprefix print-,$(VIEW_LIBS_$*)) | sed 's/^[A-Z_]*: //') $(ECO_LANE_VIEWS)/kpd_lane_$*.lib" \
+	  openroad -no_init -exit -threads $(ECO_TOP_CORES) flow/lib/views.tcl
+
+$(ECO_TOP_VIEWS)/kpd_top.lef: $(ECO_TOP_VIEWS)/kpd_top_slow.lib
+
+# ---------------------------------------------------------------------------
+# Hand-off views and checks after the ECO
+
+# Constraints by mode of both levels, as before the ECO
+$(HANDOFF)/lane-eco/kpd_lane_%.sdc: $(ECO_LANE_RESULTS)/6_final.odb constraints/kpd_lane.sdc \
+    flow/handoff/write_sdc.tcl flow/handoff/check_sdc.tcl
+	$(call HANDOFF_SDC,$(ORFS_ECO_LANE),kpd_lane,$(ECO_LANE_RESULTS),constraints/kpd_lane.sdc,$(ECO_LANE_RESULTS)/6_final.v)
+
+$(HANDOFF)/top-eco/kpd_top_%.sdc: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_LANE_VIEWS)/kpd_lane_slow.lib constraints/kpd_top.sdc \
+    flow/handoff/write_sdc.tcl flow/handoff/check_sdc.tcl
+	$(call HANDOFF_SDC,$(ORFS_ECO_TOP),kpd_top,$(ECO_TOP_RESULTS),constraints/kpd_top.sdc,$(ECO_TOP_RESULTS)/6_final.v)
+
+HANDOFF_ECO_LANE_FILES = $(ECO_LANE_RESULTS)/6_final.odb $(ECO_LANE_RESULTS)/6_final.gds $(ECO_LANE_VIEWS)/kpd_lane.lef \
+  $(foreach corner,slow typical fast,$(ECO_LANE_VIEWS)/kpd_lane_$(corner).lib) $(HANDOFF_MODES:%=$(HANDOFF)/lane-eco/kpd_lane_%.sdc)
+HANDOFF_ECO_TOP_FILES = $(ECO_TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_VIEWS)/kpd_top.lef \
+  $(foreach corner,slow typical fast,$(ECO_TOP_VIEWS)/kpd_top_$(corner).lib) $(HANDOFF_MODES:%=$(HANDOFF)/top-eco/kpd_top_%.sdc)
+
+.PHONY: handoff-eco
+handoff-eco: $(HANDOFF_ECO_LANE_FILES) $(HANDOFF_ECO_TOP_FILES)
+	$(call HANDOFF_COPY,$(ECO_LANE_RESULTS),$(ECO_LANE_VIEWS),kpd_lane,$(HANDOFF)/lane-eco)
+	$(call HANDOFF_COPY,$(ECO_TOP_RESULTS),$(ECO_TOP_VIEWS),kpd_top,$(HANDOFF)/top-eco)
+
+# Scan shift through every chain of the top on the ECO lane
+.PHONY: eco-top-scan eco-flat-timing eco-targets eco-slvt eco-xreset
+eco-top-scan: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_LANE_RESULTS)/6_final.odb
+	SCAN_WORK=$(ECO_TOP_WORK)/scan scripts/scan_shift.sh top $(ECO_TOP_RESULTS)/6_final.v $(ECO_LANE_RESULTS)/6_final.v
+
+# Flat timing of the changed pair, from the outputs of both ECO sign-off runs
+ECO_SIGNOFF_LANE = build/signoff/lane-eco
+ECO_SIGNOFF_TOP = build/signoff/top-eco
+
+eco-flat-timing:
+	scripts/flat_timing.sh --out build/flat-eco \
+	  --lane-netlist $(ECO_SIGNOFF_LANE)/layout/final.v --lane-spef $(ECO_SIGNOFF_LANE)/parasitics/CORNER.spef \
+	  --top-netlist $(ECO_SIGNOFF_TOP)/layout/final.v --top-spef $(ECO_SIGNOFF_TOP)/parasitics/CORNER.spef
+
+# Drop of both levels against 3% and the clock figures, after the ECO
+eco-targets:
+	python3 scripts/targets.py $(ECO_SIGNOFF_LANE)/report.json $(ECO_SIGNOFF_TOP)/report.json
+
+eco-slvt: $(ECO_LANE_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_final.odb
+	KPD_ODB=$(ECO_LANE_RESULTS)/6_final.odb openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
+	KPD_ODB=$(ECO_TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
+
+# Four-state reset of both levels on the patched RTL
+# The reset check takes extra files in place of the modules of the same
+# name, so the patched lane modules stand in for the frozen ones.
+ECO_RTL = $(addprefix $(ECO_TREE)/,$(shell sed -n 's|^+++ b/\(rtl/.*\)|\1|p' eco/arc12.patch))
+
+eco-xreset: eco-tree
+	scripts/xreset.sh lane $(ECO_RTL)
+	scripts/xreset.sh top $(ECO_RTL)
