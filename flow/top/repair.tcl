@@ -65,6 +65,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 puts "repair: $hops scan hop buffers"
 
+# Buffer register clock pins with a slow edge
+source $::env(KPD_ROOT)/flow/top/eco/clock_slew.tcl
+kpd_buffer_slow_clock_pins 50
+
 # Repair slew, hold and setup at both corners
 # Slews are repaired 5% inside their limits: top-15a's trial left three lane
 # pins at 60.0 to 60.6 ps against the views' 60 ps.

@@ -3,17 +3,20 @@
 # Swap setup-critical cells for their faster flavour
 # The rerouted nets come out slower than their estimate (top-17: setup
 # -12.2 ps after the reroute). A swap keeps the cell's footprint and pins,
-# so only the nets of the swapped cells are routed again. The global router
-# must be open around the swaps, or its database callback crashes on the
-# first one.
+# so only the nets of the swapped cells are routed again. Size-ups still
+# take wider masters, which cover their neighbours until the overlaps are
+# legalized. The global router must be open around the swaps, or its
+# database callback crashes on the first one.
 source $::env(FASTROUTE_TCL)
 set_routing_layers -clock M4-M6
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -skip_size_down -verbose
+source $::env(KPD_ROOT)/flow/top/eco/legalize.tcl
+kpd_legalize_overlaps
 global_route -end_incremental -allow_congestion
 
-# Route again the nets of the swapped cells
+# Route again the nets of the swapped and moved cells
 # The incremental global route drops their wires.
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_vt_swap_drc.rpt -verbose 1
 if {![design_is_routed]} {
