@@ -11,16 +11,20 @@ proc kpd_buffer_slow_clock_pins {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
+  set slow {}
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $limit} {
       continue
     }
+    lappend slow [list $pin $slew]
+  }
+  foreach entry $slow {
+    lassign $entry pin slew
     set name [get_full_name $pin]
-    set iterm [$block findITerm $name]
-    lassign [$iterm getAvgXY] found x y
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set buffer clock_slew_[incr count]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list $name] \
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pin \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name $buffer -net_name ${buffer}_net
     puts [format "clock slew: %s at %.1f ps, buffered by %s" $name $slew $buffer]
