@@ -1,13 +1,21 @@
 # Overlap legalization on a routed top
 
-# Move only the cells that overlap a neighbour
+# Move only new cells and the cells that overlap a neighbour
 # A size-up in the threshold swaps keeps the cell's origin, so a wider
 # master can cover its neighbours (top-18: input167 grew to BUFx12f over
 # output335 and a hold buffer). The other cells stay locked, and the moved
 # cells' nets are routed again by the incremental route around the call.
-proc kpd_legalize_overlaps {} {
+proc kpd_legalize_overlaps {{patterns {}}} {
   set block [ord::get_db_block]
   remove_fillers
+  set loose [dict create]
+  foreach pattern $patterns {
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        dict set loose $inst 1
+      }
+    }
+  }
   set rows [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -17,7 +25,6 @@ proc kpd_legalize_overlaps {} {
     set box [$inst getBBox]
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   }
-  set loose [dict create]
   dict for {y cells} $rows {
     set reach -1
     set last ""
@@ -34,7 +41,7 @@ proc kpd_legalize_overlaps {} {
     }
   }
   set names [lmap inst [dict keys $loose] {$inst getName}]
-  puts "legalize: [llength $names] cells overlap a neighbour: [lrange $names 0 9]"
+  puts "legalize: [llength $names] cells to place, new or over a neighbour: [lrange $names 0 9]"
   if {[llength $names]} {
     set locked {}
     foreach inst [$block getInsts] {
