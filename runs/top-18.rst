@@ -104,3 +104,64 @@ swaps.
        route is clean, but sign-off reads setup -8.4 ps at SS into
        ``u_egress/skid_data[18]`` and hold -2.7 ps at FF on a scan hop in
        ``g_config_port[4]``
+   * - timing (the top-eco stage's repair, on the lane's own views)
+     - 40 instances new or resized (28 hold buffers), 78 nets rerouted;
+       extracted: setup -3.3 ps at SS (TNS -11.3 ps), hold +9.1 ps at FF
+
+The timing round ran ``flow/top/eco/eco_top.tcl``, the top-eco stage's
+script, with ``lane-7``'s views in place of the ECO lane's
+(``build/top-18-fix``). Its hold repair added 28 buffers, and its setup
+repair then resized only two cells, so the skid buffer's paths behind
+``m_axis_tready`` stay 3 ps short.
+
+Sign-off of the closing round
+-----------------------------
+
+``signoff run signoff/top.toml -j 12 -D work=build/top-18-fix`` (not
+``--record``, since slack fails):
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.003001 ns (at least 0), m_axis_tready to u_egress/skid_data[9]$_DFFE_PP_/D; 4 of 8631 endpoints miss, by 0.009981 ns in all
+   PASS  clocks       16 of 16 items passed
+   PASS  placement, size, structure, design, equiv, grid, parasitics, electrical, crossings,
+         corners, macros, constrained, exceptions, sdc, bench, coverage, routing, power,
+         gatesim (18 of 18), rtl, ir, lvs
+
+Own checks
+----------
+
+- Scan shift on the closing round's netlist with ``lane-7``'s: nine chains,
+  no mismatch, no unknown. A first build of the same bench on the repaired
+  netlist stopped in Verilator's link step (undefined ``Vkpd_lane``
+  symbols of the hierarchical build); built again from an empty folder, it
+  passed.
+- SLVT: 0.39% of the top's cells (92 of 23,729).
+- Flat timing of ``top-18-fix`` with ``lane-7``, sign-off netlists and
+  SPEFs:
+
+  .. code-block:: text
+
+     mode   corner   setup_ps    hold_ps  hold_tns_ps  port_ps
+     func   SS           4.6       30.1          0.0   51.8/50.0
+     func   FF         215.5      -13.5       -494.0   51.9/50.0
+
+  Setup now meets flat (-2.6 ps on ``top-17``), since the skid buffer no
+  longer carries 180 ps of hold buffers. Hold misses by 13.5 ps at FF from
+  lane 6's ``kp_data`` registers into ``u_egress/g_edge[6]``'s tail
+  registers, where the top's sign-off meets hold with the lane's views. The
+  lane's register launches 100 ps before the band's. One likely cause, not
+  yet checked, is that the views' clock-to-output arcs are timed at the
+  60 ps input transition that the lane's SDC gives every input, the clock
+  included, while the top drives the lane's clock pin with a much sharper
+  edge. Nothing was changed for it in this run.
+
+Top on the ECO lane
+-------------------
+
+``make eco-top`` on ``top-18-final`` (before the timing round) with the
+ECO lane's views found setup -8.4 ps at SS and hold -3.6 ps at FF, the same
+as on ``lane-7``'s views, and its repair left setup at -3.3 ps (39 instances,
+76 nets). The figures are the top's own misses; the ECO lane's views move
+no worst path. Its sign-off was not run.

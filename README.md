@@ -16,17 +16,21 @@ partitions (`kpd_lane`, six SRAM macros each) and the top logic (`kpd_top`).
 Closure is under way. **The design is not signed off.** The lane that `make`
 builds from this repository (`lane-7`, runs/lane-7.rst) gives `SIGNOFF PASS`
 in its whole sign-off run, and so does the arc-length ECO on it (`lane-eco`,
-runs/lane-eco.rst: 230 instances changed, 0.55% of the lane). The top on
-`lane-7` (`top-17`, runs/top-17.rst) routes without a marker, meets setup
-and hold after its repair stage, and passes DRC, LVS, gate simulation, rtl,
-mutants and levels in its whole sign-off run, but it is not signed off:
-its port registers stand 63.6 ps from the mean clock arrival at SS against
-50 ps, and its static drop is 2.09% (VDD) and 2.57% (VSS) against its 2.0%
-share (9.14% before the grid change). Both rows stand in `signoff/pending`.
-Flat timing of the pair misses by -2.6 ps of setup at SS and -3.6 ps of hold
-at FF. The top on the ECO lane, the hand-off views after the ECO and the
-release are not done. The RTL is frozen at commit 47791f9. Each figure below
-names the run that gave it; runs are listed in `runs/README.rst`.
+runs/lane-eco.rst: 230 instances changed, 0.55% of the lane). The newest top
+(`top-18`, runs/top-18.rst) is built on lane views that now carry the lane's
+derates in their input checks, with band rail joins at every pin-free strap
+and the port registers' leaves on the tree's branch nets. Its drop share and
+port-register window are met (1.83% VDD and 1.76% VSS against 2.0%), and its
+latest closing round (`build/top-18-fix`) passes every check of the whole
+sign-off run read so far except setup, which misses by 3.0 ps at SS on
+`m_axis_tready` into the skid buffer (4 endpoints). Flat timing of that top
+with `lane-7` meets setup (+4.6 ps at SS) but misses hold by 13.5 ps at FF
+on lane 6's record outputs, and the flat port-register window is 51.9 ps
+against 50 ps. The top on the ECO lane has a scripted stage and a whole
+sign-off configuration (`make eco-top`, signoff/top-eco.toml); on `top-18`
+it misses setup by 3.3 ps, as the top itself does. The release run and the
+v1.0 tag are not done. The RTL is frozen at commit 47791f9. Each figure
+below names the run that gave it; runs are listed in `runs/README.rst`.
 
 ![Routed top](runs/top_routed.png)
 
@@ -34,12 +38,12 @@ names the run that gave it; runs are listed in `runs/README.rst`.
 |---|---|---|---|
 | Core clock, lane, routed (SS and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +14.2 ps, hold +4.0 ps, every mode and corner | `lane-7`, sign-off (PASS) |
 | Core clock, lane after the ECO | 1.0 GHz, no negative slack | setup +15.2 ps, hold +9.2 ps | `lane-eco`, sign-off (PASS) |
-| Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +0.6 ps, hold +9.8 ps, every mode and corner (after the threshold swaps; -13.1 ps setup before them) | `top-17`, sign-off timing |
-| Top global route, band | no overflow | 62 gcells over after two extra iterations (1,389 with the 37-row band) | `top-17`, `top-15b` |
+| Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup -3.0 ps at SS (4 endpoints, `m_axis_tready` into the skid buffer), hold met at every mode and corner: fails | `top-18`, closing round `top-18-fix`, sign-off |
+| Top global route, band | no overflow | 60 gcells over after two extra iterations (62 on `top-17`, 1,389 with the 37-row band) | `top-18` |
 | Routing, DRC and LVS, top | clean | no router marker after 12 passes and after the repair's reroute; DRC clean on the 355 windows drawn; LVS traces clean | `top-17`, sign-off |
 | Port registers, lane | within 50 ps of the mean arrival (35 ps as the lane's share) | 29.5 ps | `lane-7`, sign-off |
-| Port registers, top | within 50 ps of the mean arrival | 63.6 ps at SS: fails (pending) | `top-17`, sign-off |
-| Flat timing, lane and top together | no negative slack, port registers within 50 ps | setup -2.6 ps at SS, hold -3.6 ps at FF, port registers 67.4 ps at SS: fails | `top-17` and `lane-7`, `scripts/flat_timing.sh` |
+| Port registers, top | within 50 ps of the mean arrival (40 ps as the top's share) | met at SS, TT and FF (63.6 ps on `top-17`) | `top-18-fix`, sign-off clocks |
+| Flat timing, lane and top together | no negative slack, port registers within 50 ps | setup +4.6 ps at SS, hold -13.5 ps at FF (lane 6 record outputs into the band), port registers 51.9 ps: fails | `top-18-fix` and `lane-7`, `scripts/flat_timing.sh` |
 | Clock insertion delay and skew | reported | lane 400.7 ps and 95.8 ps, top 783.2 ps and 107.6 ps at SS | `lane-7` and `top-17`, sign-off |
 | Slew, lane and top | Liberty and SDC limits (60 ps at lane inputs) | met | `lane-7`, `top-17`, sign-off |
 | Throughput | at least 2.0 Gpix/s | 2.0021 Gpix/s | top bench, run `workload` |
@@ -47,17 +51,17 @@ names the run that gave it; runs are listed in `runs/README.rst`.
 | Ingress and egress latency | at most 4 cycles | 3 and 4 cycles, asserted in every top run | `kpd_top` assertions |
 | Lane starting utilization | 56% | 55.96% (62.9% after routing) | `lane-7` |
 | Lane outline | near 2:1 (at most 2.2:1), ports on the long edge, die at most 18,650 um2 | 184.5 x 100.2 um (1.84:1), 18,478 um2, ports north | `lane-7` |
-| Top outline | die at most 169,000 um2 | 767.7 x 220.1 um, 168,924 um2 | `top-17` |
+| Top outline | die at most 169,000 um2 | 767.7 x 220.1 um, 168,924 um2 | `top-18` |
 | Lane layers | M1 to M6 | signals M2 to M6, grid to M6 | `lane-7`, sign-off routing |
-| SLVT share | at most 25% | lane 0.75% (311 of 41,518), top 0.37% (87 of 23,201) | `lane-7`, `top-17`, `scripts/slvt_share.tcl` |
-| Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.38%; top 2.09% VDD, 2.57% VSS (pending), 2.95% in all | `lane-7`, `top-17`, sign-off |
+| SLVT share | at most 25% | lane 0.75% (311 of 41,518), top 0.39% (92 of 23,729) | `lane-7`, `top-18-fix`, `scripts/slvt_share.tcl` |
+| Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.38%; top 1.83% VDD, 1.76% VSS (routed `top-18`), 2.21% in all | `lane-7`, `top-18`, sign-off ir |
 | DRC and LVS, lane | clean | clean; LVS traces metal to pins (no ASAP7 LVS deck) | `lane-7`, sign-off |
 | Lane cells | 24,000 planned, 48,000 ceiling | 33,644 logic cells, 41,518 placed | `lane-7` |
 | Top cells | 11,000 planned, 22,000 ceiling | 20,271 synthesized cells, buffers and ties included | top-5 netlist, sign-off size check |
 | Coverage | 90% lines and branches | lane 99.9% and 98.0%, top 99.9% and 98.3% | `lane-7`; `runs/function.rst` |
 | Mutants | 26 of 30, 14 of 20 | lane 27 of 30, 19 of 20; top 27 of 30, 20 of 20 | `lane-4`; `runs/function.rst` |
-| Gate simulation, top | every bench test passes on the routed netlist | 18 of 18 | `top-17`, sign-off |
-| Scan shift | every chain shifts | lane 4 chains on `lane-7` and on `lane-eco`; top 9 chains on `top-17` with `lane-7` | `scripts/scan_shift.sh` |
+| Gate simulation, top | every bench test passes on the routed netlist | 18 of 18 | `top-18-fix`, sign-off |
+| Scan shift | every chain shifts | lane 4 chains on `lane-7` and on `lane-eco`; top 9 chains on `top-18-fix` with `lane-7` | `scripts/scan_shift.sh` |
 | ECO | at most 3% of lane instances | 230 of 41,524 (0.55%): 171 added, 59 removed | `lane-eco`, `scripts/eco_count.py` |
 
 ## Using the repository
