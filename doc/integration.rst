@@ -217,8 +217,8 @@ line, so the top places a pair of M7 straps there.
      - 351.4 mW
      - ``top-17`` sign-off
    * - power of the block on the workload, new top
-     - FIGURE
-     - ``top-18`` sign-off
+     - 351.5 mW
+     - ``top-18-fix`` sign-off
    * - static drop inside a lane (share 1.0%)
      - 0.38% (0.38% after the ECO)
      - ``lane-7`` and ``lane-eco`` sign-off
@@ -229,8 +229,8 @@ line, so the top places a pair of M7 straps there.
      - 1.84% on VDD, 2.47% on VSS (VSS not met)
      - ``top-17``'s layout with the new joins
    * - static drop of the top grid, new top
-     - FIGURE
-     - ``top-18`` sign-off
+     - 1.83% on VDD, 1.76% on VSS (met), 2.21% with the lane
+     - ``top-18-fix`` sign-off
    * - both levels together (limit 3%)
      - 2.95%
      - ``lane-7`` and ``top-17``
@@ -281,6 +281,7 @@ changing the floorplan or the power plan around the block.
    * - lane clock insertion delay at SS
      - 400.7 ps
      - 401.4 ps
-   * - setup and hold slack of the top on the ECO lane
-     -
-     - FIGURE
+   * - setup and hold slack of the top on the ECO lane (``top-18``, after
+       the ECO stage's repair, not signed off)
+     - setup -3.0 ps at SS, hold met (sign-off of ``top-18-fix``)
+     - setup -3.3 ps at SS, hold +9.1 ps at FF (the stage's extraction)

@@ -392,13 +392,13 @@ detailed placer's design area, macros included.
    * - ``top-18``
      - 47791f9
      - top on ``lane-7`` with derated lane views, band joins at every pin-free strap, port leaves on the tree's branch nets; closing rounds for overlaps, clock slew and timing
-     - GDS; sign-off: see runs/top-18.rst
-     - +4.9 (repair's extraction, after the swaps)
-     - 0
-     - +4.7 (repair's extraction)
+     - GDS; whole sign-off of the closing round ``top-18-fix``: FAIL (setup only; DRC, LVS, drop, port skew pass)
+     - -3.0 (sign-off, SS, 4 endpoints)
+     - -10.0
+     - met (sign-off)
      - 60
-     - 0 (router)
-     - 23,688 cells
+     - 0 (router); LVS clean
+     - 23,729 cells
 
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
 and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 and top-11 <top-10.rst>`_, `lane-5 <lane-5.rst>`_, `top-12 <top-12.rst>`_, `top-13 <top-13.rst>`_, `top-14 <top-14.rst>`_, `lane-6 <lane-6.rst>`_, `top-14e-ir <top-ir.rst>`_, `top-15 <top-15.rst>`_, `lane-7 <lane-7.rst>`_, `lane-eco <lane-eco.rst>`_, `top-16 <top-16.rst>`_, `top-17 <top-17.rst>`_, `top-18 <top-18.rst>`_, `floorplan check

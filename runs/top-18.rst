@@ -125,9 +125,28 @@ Sign-off of the closing round
    FAIL  slack        35 of 36 items passed
            fail setup/func/SS: -0.003001 ns (at least 0), m_axis_tready to u_egress/skid_data[9]$_DFFE_PP_/D; 4 of 8631 endpoints miss, by 0.009981 ns in all
    PASS  clocks       16 of 16 items passed
+   PASS  clocks       port_skew/func/SS/clk: 0.03397 ns (at most 0.05), 0 of 207 port registers over
+   PASS  ir           drop/VDD: 1.8289 % at u_lane3; drop/VSS: 1.7636 % at u_lane4
+   PASS  power        total 351.5 mW on the run test=workload, mode func, corner TT
+   PASS  drc          3 of 3 items passed, 2248 s (355 windows)
+   PASS  mutants      2 of 2 items passed, 1698 s
    PASS  placement, size, structure, design, equiv, grid, parasitics, electrical, crossings,
-         corners, macros, constrained, exceptions, sdc, bench, coverage, routing, power,
-         gatesim (18 of 18), rtl, ir, lvs
+         corners, macros, constrained, exceptions, sdc, bench, coverage, routing,
+         gatesim (18 of 18), rtl, lvs, levels, goals
+   FAIL  record       fail wire_length_um: 2.5396e+05, recorded as 2.7097e+05; power_mw not recorded
+   SIGNOFF FAIL top (not signed off): 28 passed; failed: slack, record
+
+``scripts/targets.py`` on ``lane-7`` and ``top-18-fix``: drop 0.377% +
+1.829% = 2.206% against 3.0%, insertion delay and skew 808.7 ps and 94.7 ps
+(top), PASS. The record check compares with ``top-8c``'s row, since no top
+run passed to be recorded.
+
+Open after this run: setup -3.0 ps at SS on ``m_axis_tready`` into the skid
+buffer, flat hold -13.5 ps at FF on lane 6's record outputs, the flat
+port-register window (51.9 ps), and 60 gcells of global-route overflow. The
+closing rounds ran as separate sessions on the repaired database; a clean
+``make`` now runs the clock-slew buffers and the legalization inside the
+repair stage, which has not been seen yet, and has no timing round after it.
 
 Own checks
 ----------

@@ -21,9 +21,11 @@ runs/lane-eco.rst: 230 instances changed, 0.55% of the lane). The newest top
 derates in their input checks, with band rail joins at every pin-free strap
 and the port registers' leaves on the tree's branch nets. Its drop share and
 port-register window are met (1.83% VDD and 1.76% VSS against 2.0%), and its
-latest closing round (`build/top-18-fix`) passes every check of the whole
-sign-off run read so far except setup, which misses by 3.0 ps at SS on
-`m_axis_tready` into the skid buffer (4 endpoints). Flat timing of that top
+latest closing round (`top-18-fix`) passes 28 checks of its whole sign-off
+run, DRC, LVS, gate simulation, mutants and levels among them, and fails
+setup by 3.0 ps at SS on `m_axis_tready` into the skid buffer (4 endpoints),
+so the run was not recorded. `scripts/targets.py` passes on it (drop 2.21%
+of both levels against 3%). Flat timing of that top
 with `lane-7` meets setup (+4.6 ps at SS) but misses hold by 13.5 ps at FF
 on lane 6's record outputs, and the flat port-register window is 51.9 ps
 against 50 ps. The top on the ECO lane has a scripted stage and a whole
@@ -40,11 +42,11 @@ below names the run that gave it; runs are listed in `runs/README.rst`.
 | Core clock, lane after the ECO | 1.0 GHz, no negative slack | setup +15.2 ps, hold +9.2 ps | `lane-eco`, sign-off (PASS) |
 | Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup -3.0 ps at SS (4 endpoints, `m_axis_tready` into the skid buffer), hold met at every mode and corner: fails | `top-18`, closing round `top-18-fix`, sign-off |
 | Top global route, band | no overflow | 60 gcells over after two extra iterations (62 on `top-17`, 1,389 with the 37-row band) | `top-18` |
-| Routing, DRC and LVS, top | clean | no router marker after 12 passes and after the repair's reroute; DRC clean on the 355 windows drawn; LVS traces clean | `top-17`, sign-off |
+| Routing, DRC and LVS, top | clean | no router marker after 17 passes and after each closing reroute; DRC clean on the 355 windows drawn; LVS traces clean | `top-18`, `top-18-fix`, sign-off |
 | Port registers, lane | within 50 ps of the mean arrival (35 ps as the lane's share) | 29.5 ps | `lane-7`, sign-off |
-| Port registers, top | within 50 ps of the mean arrival (40 ps as the top's share) | met at SS, TT and FF (63.6 ps on `top-17`) | `top-18-fix`, sign-off clocks |
+| Port registers, top | within 50 ps of the mean arrival (40 ps as the top's share) | 34.0 ps at SS (63.6 ps on `top-17`) | `top-18-fix`, sign-off clocks |
 | Flat timing, lane and top together | no negative slack, port registers within 50 ps | setup +4.6 ps at SS, hold -13.5 ps at FF (lane 6 record outputs into the band), port registers 51.9 ps: fails | `top-18-fix` and `lane-7`, `scripts/flat_timing.sh` |
-| Clock insertion delay and skew | reported | lane 400.7 ps and 95.8 ps, top 783.2 ps and 107.6 ps at SS | `lane-7` and `top-17`, sign-off |
+| Clock insertion delay and skew | reported | lane 400.7 ps and 95.8 ps, top 808.7 ps and 94.7 ps at SS | `lane-7` and `top-18-fix`, sign-off, `scripts/targets.py` |
 | Slew, lane and top | Liberty and SDC limits (60 ps at lane inputs) | met | `lane-7`, `top-17`, sign-off |
 | Throughput | at least 2.0 Gpix/s | 2.0021 Gpix/s | top bench, run `workload` |
 | Lane row time, level 0 | 2W - 4 = 3,836 cycles | 3,836 cycles | lane bench |
@@ -54,7 +56,7 @@ below names the run that gave it; runs are listed in `runs/README.rst`.
 | Top outline | die at most 169,000 um2 | 767.7 x 220.1 um, 168,924 um2 | `top-18` |
 | Lane layers | M1 to M6 | signals M2 to M6, grid to M6 | `lane-7`, sign-off routing |
 | SLVT share | at most 25% | lane 0.75% (311 of 41,518), top 0.39% (92 of 23,729) | `lane-7`, `top-18-fix`, `scripts/slvt_share.tcl` |
-| Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.38%; top 1.83% VDD, 1.76% VSS (routed `top-18`), 2.21% in all | `lane-7`, `top-18`, sign-off ir |
+| Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.38%; top 1.83% VDD, 1.76% VSS; 2.21% in all | `lane-7`, `top-18-fix`, sign-off ir, `scripts/targets.py` |
 | DRC and LVS, lane | clean | clean; LVS traces metal to pins (no ASAP7 LVS deck) | `lane-7`, sign-off |
 | Lane cells | 24,000 planned, 48,000 ceiling | 33,644 logic cells, 41,518 placed | `lane-7` |
 | Top cells | 11,000 planned, 22,000 ceiling | 20,271 synthesized cells, buffers and ties included | top-5 netlist, sign-off size check |
