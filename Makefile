@@ -34,7 +34,10 @@ LANE_WORK ?= $(CURDIR)/build/lane
 LANE_RESULTS = $(LANE_WORK)/results/asap7/kpd_lane/base
 LANE_CONFIG = $(CURDIR)/flow/lane/config.mk
 LANE_RTL = $(or $(KPD_LANE_RTL),$(call KPD_RTL,designs/lane.json))
-LANE_FLOW_FILES = $(LANE_CONFIG) flow/common.mk $(wildcard flow/lib/*.tcl) $(filter-out flow/lane/closure.tcl,$(wildcard flow/lane/*.tcl)) constraints/kpd_lane.sdc
+# The view writer and the pictures are no flow step, so a change to them
+# rebuilds only what reads them
+FLOW_LIB_FILES = $(filter-out flow/lib/views.tcl flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl))
+LANE_FLOW_FILES = $(LANE_CONFIG) flow/common.mk $(FLOW_LIB_FILES) $(filter-out flow/lane/closure.tcl,$(wildcard flow/lane/*.tcl)) constraints/kpd_lane.sdc
 ORFS_LANE = $(ORFS) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) $(if $(LANE_QUICK),$(QUICK_SETTINGS))
 
 # A quick lane run, for CI, places without timing optimization: no repair at
@@ -105,11 +108,22 @@ VIEW_LIBS_slow = SLOW_LIB_FILES
 VIEW_LIBS_fast = FAST_LIB_FILES
 VIEW_LIBS_typical = TC_NLDM_LIB_FILES ADDITIONAL_LIBS
 
+# The lane's clock pin at the transition that the top's lane clock buffers
+# deliver there (top-18: 20.1 ps at SS, 14.5 ps at TT, 11.8 ps at FF), and
+# the fast view, which the top times hold with, with its clock-to-output
+# arcs at the earliest arrival (flow/lib/views.tcl)
+LANE_VIEW_CLOCK_slow = 20
+LANE_VIEW_CLOCK_typical = 14.5
+LANE_VIEW_CLOCK_fast = 12
+VIEW_EARLY_fast = 1
+LANE_VIEW_FLAGS = KPD_VIEW_CLOCK_TRANSITION=$(LANE_VIEW_CLOCK_$*) KPD_VIEW_EARLY_OUTPUTS=$(or $(VIEW_EARLY_$*),0)
+TOP_VIEW_FLAGS = KPD_VIEW_EARLY_OUTPUTS=$(or $(VIEW_EARLY_$*),0)
+
 lane-views: $(LANE_VIEWS)/kpd_lane_slow.lib $(LANE_VIEWS)/kpd_lane_fast.lib $(LANE_VIEWS)/kpd_lane_typical.lib
 
 $(LANE_VIEWS)/kpd_lane_%.lib: $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_FINAL),$(LANE_RESULTS))/$(LANE_VIEW_STAGE).odb flow/lib/views.tcl
 	mkdir -p $(LANE_VIEWS)
-	KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(LANE_VIEWS) KPD_VIEW_TREE=$(LANE_VIEW_TREE) KPD_VIEW_SPEF=$(LANE_VIEW_SPEF) \
+	$(LANE_VIEW_FLAGS) KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(LANE_VIEWS) KPD_VIEW_TREE=$(LANE_VIEW_TREE) KPD_VIEW_SPEF=$(LANE_VIEW_SPEF) \
 	  KPD_SDC=$(CURDIR)/constraints/kpd_lane.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  KPD_VIEW_LIBS="$$($(ORFS_LANE) $(addprefix print-,$(VIEW_LIBS_$*)) | sed 's/^[A-Z_]*: //')" \
 	  openroad -no_init -exit -threads $(NUM_CORES) flow/lib/views.tcl
@@ -123,7 +137,7 @@ TOP_WORK ?= $(CURDIR)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/kpd_top/base
 TOP_CONFIG = $(CURDIR)/flow/top/config.mk
 TOP_RTL = $(or $(KPD_TOP_RTL),$(call KPD_RTL,design.json))
-TOP_FLOW_FILES = $(TOP_CONFIG) flow/common.mk $(wildcard flow/lib/*.tcl) $(filter-out flow/top/closure.tcl flow/top/repair.tcl flow/top/vt_swap.tcl,$(wildcard flow/top/*.tcl)) constraints/kpd_top.sdc
+TOP_FLOW_FILES = $(TOP_CONFIG) flow/common.mk $(FLOW_LIB_FILES) $(filter-out flow/top/closure.tcl flow/top/repair.tcl flow/top/vt_swap.tcl,$(wildcard flow/top/*.tcl)) constraints/kpd_top.sdc
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) KPD_LANE_VIEWS=$(LANE_VIEWS)
 
 .PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt
@@ -390,7 +404,7 @@ top-views: $(TOP_VIEWS)/kpd_top_slow.lib $(TOP_VIEWS)/kpd_top_fast.lib $(TOP_VIE
 
 $(TOP_VIEWS)/kpd_top_%.lib: $(TOP_FINAL)/6_final.odb $(LANE_VIEWS)/kpd_lane_%.lib flow/lib/views.tcl
 	mkdir -p $(TOP_VIEWS)
-	KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(TOP_VIEWS) KPD_VIEW_TREE=1 KPD_VIEW_SPEF=$(TOP_FINAL)/6_final.spef \
+	$(TOP_VIEW_FLAGS) KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(TOP_VIEWS) KPD_VIEW_TREE=1 KPD_VIEW_SPEF=$(TOP_FINAL)/6_final.spef \
 	  KPD_SDC=$(CURDIR)/constraints/kpd_top.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  KPD_VIEW_LIBS="$$($(ORFS_TOP) $(addprefix print-,$(VIEW_LIBS_$*)) | sed 's/^[A-Z_]*: //') $(LANE_VIEWS)/kpd_lane_$*.lib" \
 	  openroad -no_init -exit -threads $(NUM_CORES) flow/lib/views.tcl

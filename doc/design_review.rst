@@ -413,3 +413,21 @@ was reviewed in the same way, against the budgets.
        nearest by its arrival at both corners (at most two leaves a net).
        The leaves come within -5 to +17 ps of the mean after the tree.
      - top sign-off ``clocks`` and flat timing of ``top-18``
+   * - 23
+     - The lane's views give each output the latest clock-to-output arrival,
+       which is all that ``write_timing_model`` tabulates, and time the clock
+       root at the 60 ps that the lane's SDC gives every input, where the
+       top's lane clock buffers deliver 11.8 ps at FF. At FF, lane 6's
+       ``kp_data[56]`` came out of the view 26.3 ps later than in flat
+       timing, and ``top-18-fix`` read hold +11.1 ps at band registers
+       where flat timing missed by 13.5 ps.
+     - serious
+     - The view writer sets each clock port to the transition that the top
+       delivers there (20 ps SS, 14.5 ps TT, 12 ps FF, from ``top-18``), and
+       moves the fast view's clock-to-output tables by the difference
+       between the earliest and the latest arrival at each output and edge
+       (up to 16.4 ps). The fast view then gives ``kp_data[56]`` 2.6 ps
+       after flat timing, and the top reads that hold path at -12.6 ps
+       where flat timing reads -13.5 ps.
+     - the lane's fast view against flat timing of ``top-18-fix``; repair,
+       sign-off and flat timing of ``top-19``

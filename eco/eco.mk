@@ -147,7 +147,7 @@ eco-lane-views: $(ECO_LANE_VIEWS)/kpd_lane_slow.lib $(ECO_LANE_VIEWS)/kpd_lane_f
 
 $(ECO_LANE_VIEWS)/kpd_lane_%.lib: $(ECO_LANE_RESULTS)/6_final.odb flow/lib/views.tcl
 	mkdir -p $(ECO_LANE_VIEWS)
-	KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(ECO_LANE_VIEWS) KPD_VIEW_TREE=1 KPD_VIEW_SPEF=$(ECO_LANE_RESULTS)/6_final.spef \
+	$(LANE_VIEW_FLAGS) KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(ECO_LANE_VIEWS) KPD_VIEW_TREE=1 KPD_VIEW_SPEF=$(ECO_LANE_RESULTS)/6_final.spef \
 	  KPD_SDC=$(CURDIR)/constraints/kpd_lane.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  KPD_VIEW_LIBS="$$($(ORFS_ECO_LANE) $(addprefix print-,$(VIEW_LIBS_$*)) | sed 's/^[A-Z_]*: //')" \
 	  openroad -no_init -exit -threads $(ECO_LANE_CORES) flow/lib/views.tcl
@@ -219,7 +219,7 @@ eco-top-views: $(ECO_TOP_VIEWS)/kpd_top_slow.lib $(ECO_TOP_VIEWS)/kpd_top_fast.l
 
 $(ECO_TOP_VIEWS)/kpd_top_%.lib: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_LANE_VIEWS)/kpd_lane_%.lib flow/lib/views.tcl
 	mkdir -p $(ECO_TOP_VIEWS)
-	KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(ECO_TOP_VIEWS) KPD_VIEW_TREE=1 KPD_VIEW_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
+	$(TOP_VIEW_FLAGS) KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(ECO_TOP_VIEWS) KPD_VIEW_TREE=1 KPD_VIEW_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
 	  KPD_SDC=$(CURDIR)/constraints/kpd_top.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  KPD_VIEW_LIBS="$$($(ORFS_ECO_TOP) $(addprefix print-,$(VIEW_LIBS_$*)) | sed 's/^[A-Z_]*: //') $(ECO_LANE_VIEWS)/kpd_lane_$*.lib" \
 	  openroad -no_init -exit -threads $(ECO_TOP_CORES) flow/lib/views.tcl

@@ -20,6 +20,21 @@ if {[info exists ::env(KPD_VIEW_SPEF)] && $::env(KPD_VIEW_SPEF) ne ""} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# Clock ports at the transition that the parent delivers
+# The block's SDC gives every input one transition, the clock included, and
+# the model's clock arcs have no input-transition axis, so the view keeps
+# whatever the clock root saw here. At 60 ps the lane's clock-to-output came
+# out 10.3 ps later at FF than at the 11.8 ps that top-18's lane clock
+# buffers deliver (lane-7, kp_data[56]).
+if {[info exists ::env(KPD_VIEW_CLOCK_TRANSITION)] && $::env(KPD_VIEW_CLOCK_TRANSITION) ne ""} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set_input_transition $::env(KPD_VIEW_CLOCK_TRANSITION) [get_ports [get_full_name $source]]
+    }
+  }
+  utl::info FLW 964 "clock ports of the view at $::env(KPD_VIEW_CLOCK_TRANSITION) ps"
+}
+
 set name [[ord::get_db_block] getName]
 set view $::env(KPD_VIEW_DIR)/${name}_$corner.lib
 write_timing_model -library_name ${name}_$corner -cell_name $name $view
@@ -101,6 +116,72 @@ if {!$count} {
 }
 utl::info FLW 962 [format "derates added to %d input constraints of %s, up to %.1f ps hold and %.1f ps setup" \
   $count $view $worst_hold $worst_setup]
+
+# Clock-to-output arcs of a hold view at the earliest arrival
+# write_timing_model tabulates each output's latest arrival, and the parent
+# times hold with that one table too. At FF, lane-7's kp_data[56] had its
+# view 14 ps later than its earliest arrival, and flat timing of top-18-fix
+# missed hold by 13.5 ps at band registers behind lane 6's kp_data outputs
+# where the top read +11.1 ps. A hold view's arcs move by the difference
+# between the earliest and the latest arrival at each output and edge,
+# taken without derates and external load, as the model is.
+if {[info exists ::env(KPD_VIEW_EARLY_OUTPUTS)] && $::env(KPD_VIEW_EARLY_OUTPUTS)} {
+  set_load 0 [all_outputs]
+  proc kpd_output_arrival {port edge delay} {
+    set paths [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      return {}
+    }
+    return [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+  }
+  set shifts [dict create]
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      set early [kpd_output_arrival $port $edge min]
+      set late [kpd_output_arrival $port $edge max]
+      if {$early ne "" && $late ne ""} {
+        dict set shifts [get_full_name $port] $edge [expr {$early - $late}]
+      }
+    }
+  }
+  set file [open $view]
+  set lines [split [read $file] "\n"]
+  close $file
+  set edited {}
+  set group ""
+  set kind ""
+  set table ""
+  set count 0
+  set largest 0.0
+  foreach line $lines {
+    regexp {^\s*(?:pin|bus)\("?([^")]+)"?\)} $line -> group
+    regexp {timing_type : (\w+);} $line -> kind
+    regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
+    if {$kind eq "rising_edge" && $table in {cell_rise cell_fall} && [dict exists $shifts $group]
+        && [regexp {^(\s*values\(")([-0-9.,\s]+)("\);)$} $line -> head values tail]} {
+      set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+      if {[dict exists $shifts $group $edge]} {
+        set shift [dict get $shifts $group $edge]
+        set moved {}
+        foreach value [split $values ,] {
+          lappend moved [format %.5f [expr {[string trim $value] + $shift}]]
+        }
+        set line "$head[join $moved ,]$tail"
+        set largest [expr {min($largest, $shift)}]
+        incr count
+      }
+    }
+    lappend edited $line
+  }
+  set file [open $view w]
+  puts -nonewline $file [join $edited "\n"]
+  close $file
+  if {!$count} {
+    utl::error FLW 965 "no clock-to-output arc of $view moved to its earliest arrival"
+  }
+  utl::info FLW 966 [format "%d clock-to-output tables of %s at the earliest arrival, up to %.1f ps earlier" \
+    $count $view [expr {-$largest}]]
+}
 
 # Hold every data input to the transition that the block's SDC assumes
 # OpenSTA takes no set_max_transition on an instance pin, so the parent sees

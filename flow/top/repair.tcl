@@ -72,8 +72,13 @@ kpd_buffer_slow_clock_pins 50
 # Repair slew, hold and setup at both corners
 # Slews are repaired 5% inside their limits: top-15a's trial left three lane
 # pins at 60.0 to 60.6 ps against the views' 60 ps.
+# Setup is repaired to a margin of its own, and hold repair keeps inside
+# it: top-18's repair read setup +4.9 ps on its own extraction where
+# sign-off read -3.0 ps on the same paths (m_axis_tready into the skid
+# buffer, whose hold buffers at FF cost their setup at SS).
+set setup_margin 10
 repair_design -slew_margin 5 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -verbose
 
 # Make room for hold where setup has none
 # Hold repair can't delay a path whose setup slack is smaller than the delay
@@ -95,13 +100,13 @@ foreach entry $tight {
 }
 puts "repair: [llength $tight] registers miss hold after hold repair"
 if {[llength $tight]} {
-  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -setup -setup_margin $setup_margin -verbose
   foreach entry $tight {
     set_clock_uncertainty -setup 30 [lindex $entry 0]
   }
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -verbose
 }
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
 
 # Legalize only new and resized cells
 set changed {}

@@ -10,7 +10,7 @@
 source $::env(FASTROUTE_TCL)
 set_routing_layers -clock M4-M6
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
+repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -skip_size_down -verbose
 source $::env(KPD_ROOT)/flow/top/eco/legalize.tcl
 kpd_legalize_overlaps

@@ -17,8 +17,8 @@ global_route -start_incremental
 # by up to 4 ps and its pin checks by up to 3 ps against the lane's, which can
 # take a start closed on the old views past its last margins.
 repair_design -slew_margin 5 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 10 -verbose
+repair_timing -setup -setup_margin 10 -verbose
 
 # Legalize only new and resized cells
 set changed {}
