@@ -197,7 +197,7 @@ TOP_REPAIR_WORK ?= $(TOP_WORK)-repair
 TOP_REPAIR_RESULTS = $(TOP_REPAIR_WORK)/results/asap7/kpd_top/base
 ORFS_TOP_REPAIR = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_REPAIR_WORK) KPD_LANE_VIEWS=$(LANE_VIEWS)
 
-$(TOP_REPAIR_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/repair.tcl flow/top/vt_swap.tcl flow/top/eco/legalize.tcl flow/top/eco/clock_slew.tcl
+$(TOP_REPAIR_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/repair.tcl flow/top/vt_swap.tcl flow/top/eco/legalize.tcl flow/top/eco/clock_slew.tcl flow/top/eco/late_leaves.tcl
 	mkdir -p $(TOP_REPAIR_RESULTS)
 	cp $(TOP_WORK)/outline.mk $(TOP_REPAIR_WORK)/outline.mk
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_REPAIR_RESULTS)/

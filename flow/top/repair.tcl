@@ -69,6 +69,10 @@ puts "repair: $hops scan hop buffers"
 source $::env(KPD_ROOT)/flow/top/eco/clock_slew.tcl
 kpd_buffer_slow_clock_pins 50
 
+# Speed up the leaves of late lane-boundary registers
+source $::env(KPD_ROOT)/flow/top/eco/late_leaves.tcl
+kpd_speed_late_leaves 38
+
 # Repair slew, hold and setup at both corners
 # Slews are repaired 5% inside their limits: top-15a's trial left three lane
 # pins at 60.0 to 60.6 ps against the views' 60 ps.
