@@ -212,11 +212,37 @@ $(TOP_REPAIR_RESULTS)/6_final.odb: $(TOP_REPAIR_RESULTS)/6_1_fill.odb
 $(TOP_REPAIR_RESULTS)/6_final.gds: $(TOP_REPAIR_RESULTS)/6_final.odb $(LANE_FINAL)/6_final.gds
 	$(ORFS_TOP_REPAIR) $(TOP_ROUTE_FLAGS) KPD_LANE_GDS=$(LANE_FINAL)/6_final.gds do-gds
 
-# The top's result is the repaired top. The closure rounds of top-14
+# Closing round on the repaired top: time both corners on the lane's views
+# and the repair's final extraction, and repair only what fails, with the
+# top-eco stage's script (flow/top/eco/eco_top.tcl). The repair's own
+# timing sees its new nets without parasitics, so a few hold checks can
+# stay a little short (top-19b: -2.1 ps at FF on three endpoints).
+TOP_CLOSE_WORK ?= $(TOP_WORK)-close
+TOP_CLOSE_RESULTS = $(TOP_CLOSE_WORK)/results/asap7/kpd_top/base
+ORFS_TOP_CLOSE = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_CLOSE_WORK) KPD_LANE_VIEWS=$(LANE_VIEWS)
+
+$(TOP_CLOSE_RESULTS)/6_1_fill.odb: $(TOP_REPAIR_RESULTS)/6_final.odb flow/top/eco/eco_top.tcl flow/top/eco/repair.tcl
+	mkdir -p $(TOP_CLOSE_RESULTS)
+	rm -f $@
+	cp $(TOP_REPAIR_WORK)/outline.mk $(TOP_CLOSE_WORK)/outline.mk
+	cp $(TOP_REPAIR_RESULTS)/1_2_yosys.v $(TOP_REPAIR_RESULTS)/1_2_yosys.sdc $(TOP_CLOSE_RESULTS)/
+	$(ORFS_TOP_CLOSE) $(TOP_ROUTE_FLAGS) KPD_CLOSE=1 KPD_ECO_TOP_START=$< KPD_ECO_TOP_SPEF=$(TOP_REPAIR_RESULTS)/6_final.spef \
+	  RUN_SCRIPT=$(CURDIR)/flow/top/eco/eco_top.tcl RUN_LOG_NAME_STEM=6_0_close run
+	test -s $@
+	cp $(TOP_REPAIR_RESULTS)/6_final.sdc $(TOP_CLOSE_RESULTS)/6_1_fill.sdc
+	cp $(TOP_REPAIR_RESULTS)/6_final.sdc $(TOP_CLOSE_RESULTS)/6_final.sdc
+
+$(TOP_CLOSE_RESULTS)/6_final.odb: $(TOP_CLOSE_RESULTS)/6_1_fill.odb
+	$(ORFS_TOP_CLOSE) $(TOP_ROUTE_FLAGS) do-6_report
+
+$(TOP_CLOSE_RESULTS)/6_final.gds: $(TOP_CLOSE_RESULTS)/6_final.odb $(LANE_FINAL)/6_final.gds
+	$(ORFS_TOP_CLOSE) $(TOP_ROUTE_FLAGS) KPD_LANE_GDS=$(LANE_FINAL)/6_final.gds do-gds
+
+# The top's result is the closed top. The closure rounds of top-14
 # (flow/top/closure.mk) rerouted the nets that its grid stacks blocked, and
 # stay out of the chain since the band keeps stacks only under the lanes'
 # pin slots.
-TOP_FINAL_WORK ?= $(TOP_REPAIR_WORK)
+TOP_FINAL_WORK ?= $(TOP_CLOSE_WORK)
 TOP_FINAL = $(TOP_FINAL_WORK)/results/asap7/kpd_top/base
 
 .PHONY: top-result

@@ -19,13 +19,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc report_repair {stage} {
+proc report_repair {stage {limits 1}} {
   puts "repair: $stage"
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
-  report_check_types -max_slew -max_capacitance -violators -digits 1
+  if {$limits} {
+    report_check_types -max_slew -max_capacitance -violators -digits 1
+  }
 }
 
 report_repair "routed top"

@@ -23,4 +23,10 @@ if {![design_is_routed]} {
   utl::error FLW 992 "the threshold swaps left nets unrouted"
 }
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-report_repair "after the threshold swaps"
+
+# Slacks on the extraction before the swaps
+# report_check_types after this session's second detailed route stopped
+# with "invalid command name -corner" (top-19), though the same call ran
+# after the first; the final report (6_report) and sign-off check the
+# limits on a new extraction.
+report_repair "after the threshold swaps" 0

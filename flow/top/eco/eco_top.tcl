@@ -20,6 +20,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# The top's closing round runs this stage on the repaired top with the
+# lane's own views (KPD_CLOSE), to time both corners on the final
+# parasitics and repair only what fails
+set views [expr {[info exists ::env(KPD_CLOSE)] && $::env(KPD_CLOSE) ? "the lane's" : "the ECO lane's"}]
+
 # Compare the lane master with the ECO lane's abstract
 # The ECO keeps the lane's outline and pins, so its abstract must match the
 # master that the start was placed and routed with. The stage does not swap
@@ -74,7 +79,7 @@ foreach inst [$block getInsts] {
     incr lane_count
   }
 }
-utl::info FLW 971 "the ECO lane's abstract matches the start's kpd_lane in size, [llength [$master getMTerms]] pins and obstructions; $lane_count instances"
+utl::info FLW 971 "$views abstract matches the start's kpd_lane in size, [llength [$master getMTerms]] pins and obstructions; $lane_count instances"
 
 # Report each corner and collect what fails
 proc report_corners {stage} {
@@ -106,7 +111,7 @@ proc report_corners {stage} {
   return $failures
 }
 
-set failures [report_corners "start top on the ECO lane's views, start parasitics"]
+set failures [report_corners "start top on $views views, start parasitics"]
 
 # Repair only what fails
 # A top that passes on the ECO lane's views is written unchanged, so its
@@ -115,6 +120,6 @@ if {[llength $failures]} {
   utl::info FLW 973 "repair needed for [join $failures {, }]"
   source $::env(KPD_ROOT)/flow/top/eco/repair.tcl
 } else {
-  utl::info FLW 972 "nothing fails on the ECO lane's views: the result is the start, unchanged, with the ECO lane's views and GDS"
+  utl::info FLW 972 "nothing fails on $views views: the result is the start, unchanged"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }

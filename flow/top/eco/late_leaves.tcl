@@ -68,7 +68,7 @@ proc kpd_late_boundary {boundary limit corner} {
     }
     set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] 0]
     if {$driver eq ""} {
-      utl::error FLW 970 "no driver on the clock net of $name"
+      utl::error FLW 976 "no driver on the clock net of $name"
     }
     set leaf [get_full_name [get_cells -of_objects $driver]]
     if {![dict exists $leaves $leaf] || [dict get $leaves $leaf] < $offset} {
@@ -106,7 +106,7 @@ proc kpd_speed_late_leaves {limit {corner slow}} {
       }
       set new [$db findMaster $faster]
       if {$new eq "NULL"} {
-        utl::error FLW 971 "no master $faster"
+        utl::error FLW 977 "no master $faster"
       }
       $inst swapMaster $new
       incr count
