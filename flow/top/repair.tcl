@@ -100,15 +100,20 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
     lappend tight [list $clock_pin $slack]
   }
 }
+# A pin's uncertainty replaces the clock's for both checks, so each pin
+# keeps the SDC's 8 ps of hold uncertainty (top-19b: without it, the second
+# hold repair met these registers 8 ps short, and three missed by 2.1 ps)
 foreach entry $tight {
   lassign $entry clock_pin slack
   set_clock_uncertainty -setup [expr {30 - 4 * $slack}] $clock_pin
+  set_clock_uncertainty -hold 8 $clock_pin
 }
 puts "repair: [llength $tight] registers miss hold after hold repair"
 if {[llength $tight]} {
   repair_timing -setup -setup_margin $setup_margin -verbose
   foreach entry $tight {
     set_clock_uncertainty -setup 30 [lindex $entry 0]
+    set_clock_uncertainty -hold 8 [lindex $entry 0]
   }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -verbose
 }

@@ -26,7 +26,7 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # Slacks on the extraction before the swaps
 # report_check_types after this session's second detailed route stopped
-# with "invalid command name -corner" (top-19), though the same call ran
-# after the first; the final report (6_report) and sign-off check the
-# limits on a new extraction.
+# once with "invalid command name -corner" (top-19, eight threads), though
+# the same call ran after the first and in top-19b; the final report
+# (6_report) and sign-off check the limits on a new extraction.
 report_repair "after the threshold swaps" 0

@@ -17,6 +17,38 @@ set ::clock_tree_built 1
 kpd_read_sdc_strict $::env(KPD_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Hold of the core clock's input ports against the mean of all registers
+# The top's own timing counts the port budgets from the mean arrival of the
+# top's registers, flat timing from the mean of all registers, the lanes'
+# included, which at FF comes earlier. On top-19b, m_axis_tready into
+# u_egress/skid_data[5] read hold -1.4 ps on the top's timing and -7.8 ps in
+# flat timing. The registers that those inputs reach get that much more
+# hold uncertainty here, so the repair meets both.
+set input_hold_extra 8
+set input_ends [get_fanout -from [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid
+  m_axis_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
+  -flat -endpoints_only]
+set input_clocks [dict create]
+foreach end $input_ends {
+  if {[catch {get_cells -of_objects $end} cell] || $cell eq ""} {
+    continue
+  }
+  set clock [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$clock ne ""} {
+    dict set input_clocks [get_full_name $clock] 1
+  }
+}
+if {![dict size $input_clocks]} {
+  utl::error FLW 978 "no register found behind the core clock's input ports"
+}
+# A pin's uncertainty replaces the clock's for both checks, so setup keeps
+# the SDC's 30 ps there
+foreach name [dict keys $input_clocks] {
+  set_clock_uncertainty -setup 30 [get_pins $name]
+  set_clock_uncertainty -hold [expr {8 + $input_hold_extra}] [get_pins $name]
+}
+utl::info FLW 979 "[dict size $input_clocks] registers behind the core clock's input ports get $input_hold_extra ps more hold uncertainty"
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 
