@@ -221,7 +221,7 @@ TOP_CLOSE_WORK ?= $(TOP_WORK)-close
 TOP_CLOSE_RESULTS = $(TOP_CLOSE_WORK)/results/asap7/kpd_top/base
 ORFS_TOP_CLOSE = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_CLOSE_WORK) KPD_LANE_VIEWS=$(LANE_VIEWS)
 
-$(TOP_CLOSE_RESULTS)/6_1_fill.odb: $(TOP_REPAIR_RESULTS)/6_final.odb flow/top/eco/eco_top.tcl flow/top/eco/repair.tcl
+$(TOP_CLOSE_RESULTS)/6_1_fill.odb: $(TOP_REPAIR_RESULTS)/6_final.odb flow/top/eco/eco_top.tcl flow/top/eco/repair.tcl flow/top/vt_swap.tcl flow/top/eco/legalize.tcl
 	mkdir -p $(TOP_CLOSE_RESULTS)
 	rm -f $@
 	cp $(TOP_REPAIR_WORK)/outline.mk $(TOP_CLOSE_WORK)/outline.mk

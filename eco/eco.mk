@@ -187,7 +187,7 @@ $(ECO_TOP_COPY)/6_final.odb:
 
 # Time the start on the ECO lane's views, and repair only what fails
 $(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_COPY)/6_final.odb $(ECO_LANE_VIEWS)/kpd_lane.lef \
-    $(ECO_LANE_VIEWS)/kpd_lane_slow.lib $(ECO_LANE_VIEWS)/kpd_lane_fast.lib flow/top/eco/eco_top.tcl flow/top/eco/repair.tcl
+    $(ECO_LANE_VIEWS)/kpd_lane_slow.lib $(ECO_LANE_VIEWS)/kpd_lane_fast.lib flow/top/eco/eco_top.tcl flow/top/eco/repair.tcl flow/top/vt_swap.tcl flow/top/eco/legalize.tcl
 	mkdir -p $(ECO_TOP_RESULTS)
 	rm -f $@
 	cp $(ECO_TOP_COPY)/outline.mk $(ECO_TOP_WORK)/outline.mk

@@ -91,6 +91,26 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_top.spef
 }
 set failures [report_corners "after the repair, extracted"]
+
+# Threshold swaps where setup fails on the extraction
+# The repair times its new nets without parasitics, so hold buffers can
+# cost more setup than it saw (top-19b's closing round: setup +17.0 ps at
+# SS before, -8.3 ps after, on the skid buffer's paths). The swaps keep
+# footprints and pins, as in the repair stage (flow/top/vt_swap.tcl).
+if {[lsearch -glob $failures setup/*] >= 0} {
+  utl::info FLW 958 "threshold swaps for [join $failures {, }]"
+  set setup_margin 10
+  proc report_repair {stage {limits 1}} {
+    report_corners $stage
+  }
+  source $::env(KPD_ROOT)/flow/top/vt_swap.tcl
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_0_eco_top.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_top.spef
+  }
+  set failures [report_corners "after the threshold swaps, extracted"]
+}
 if {[llength $failures]} {
   utl::warn FLW 975 "still failing after the repair: [join $failures {, }]"
 }
