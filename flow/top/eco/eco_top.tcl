@@ -23,8 +23,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # included, which at FF comes earlier. On top-19b, m_axis_tready into
 # u_egress/skid_data[5] read hold -1.4 ps on the top's timing and -7.8 ps in
 # flat timing. The registers that those inputs reach get that much more
-# hold uncertainty here, so the repair meets both.
-set input_hold_extra 8
+# hold uncertainty in the closing round, so the repair meets both. The ECO
+# stage judges the top with the SDC's own uncertainties, so that a top which
+# the ECO lane leaves passing stays unchanged.
+set input_hold_extra [expr {[info exists ::env(KPD_CLOSE)] && $::env(KPD_CLOSE) ? 8 : 0}]
 set input_ends [get_fanout -from [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid
   m_axis_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
   -flat -endpoints_only]
@@ -38,12 +40,12 @@ foreach end $input_ends {
     dict set input_clocks [get_full_name $clock] 1
   }
 }
-if {![dict size $input_clocks]} {
+if {$input_hold_extra && ![dict size $input_clocks]} {
   utl::error FLW 978 "no register found behind the core clock's input ports"
 }
 # A pin's uncertainty replaces the clock's for both checks, so setup keeps
 # the SDC's 30 ps there
-foreach name [dict keys $input_clocks] {
+foreach name [expr {$input_hold_extra ? [dict keys $input_clocks] : {}}] {
   set_clock_uncertainty -setup 30 [get_pins $name]
   set_clock_uncertainty -hold [expr {8 + $input_hold_extra}] [get_pins $name]
 }

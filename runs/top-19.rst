@@ -1,0 +1,101 @@
+top-19: lane views at the top's clock edge and earliest outputs, closing round
+==============================================================================
+
+``top-19`` repairs ``top-18``'s routed top again, on lane views that time
+hold the way flat timing does, and adds a closing round to make's chain.
+``top-18``'s synthesis, floorplan, placement, tree and route are kept (make
+ran with ``-o`` on those stages, ``build/o19b.txt``); only the repair stage
+and what follows ran again.
+
+Cause
+-----
+
+Flat timing of ``top-18-fix`` missed hold by 13.5 ps at FF on band
+registers behind lane 6's ``kp_data`` outputs, where the top read +11.1 ps
+on the same path. Timing the same path both ways (``build/cmp``) put the
+whole difference in the lane's fast view: ``u_lane6/kp_data[56]`` left the
+view at 563.7 ps and the flat lane at 537.4 ps, 26.3 ps apart.
+
+- ``write_timing_model`` tabulates each output's latest arrival (OpenSTA's
+  ``MakeTimingModel`` builds clock-to-output arcs from the max path only),
+  and the parent times hold with that one table. At FF the latest arrival
+  at ``kp_data[56]`` was about 14 ps after the earliest.
+- The lane's SDC gives every input 60 ps, the clock included, and the
+  model's clock arcs have no input-transition axis. The top's lane clock
+  buffers deliver 20.1 ps at SS, 14.5 ps at TT and 11.8 ps at FF; at 60 ps
+  the lane's clock-to-output at FF came out 10.3 ps later than at 12 ps.
+
+The view writer now sets each clock port to the transition that the top
+delivers and moves the fast view's clock-to-output tables to the earliest
+arrival (168 tables, up to 16.4 ps earlier). The fast view then gives
+``kp_data[56]`` at 540.1 ps, 2.6 ps after flat timing, and the top reads
+that hold path at -12.6 ps against flat timing's -13.5 ps. Lane and ECO lane
+views were written again; their LEFs are unchanged. Design review case 23.
+
+Repair stage
+------------
+
+Two repair runs on ``top-18``'s routed database, side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ``top-19`` (eight threads)
+     - new views; hold and setup repair keep 10 ps of setup margin
+     - 717 instances new or resized, 1,393 nets rerouted; after the
+       threshold swaps the session stopped in its last
+       ``report_check_types`` ("invalid command name -corner") after
+       writing its database; on the final extraction SS setup +11.9 ps,
+       FF hold -2.9 ps
+   * - ``top-19b`` (six threads)
+     - as ``top-19``, and the clock leaves of lane-boundary registers more
+       than 38 ps after the top's mean get their SLVT flavour
+       (``flow/top/eco/late_leaves.tcl``: 11 leaves, latest boundary
+       register +44.9 to +35.6 ps)
+     - 696 instances, 1,335 nets, route 20.6 minutes; after the swaps
+       SS setup +17.4 ps, FF hold -2.1 ps on three endpoints
+       (``right_beat[3]/SI``, ``skid_data[5]``, ``skid_data[54]``)
+
+Flat timing of ``top-19b`` with ``lane-7`` (func, the repair's own
+extraction): setup +21.7 ps at SS, port-register window 43.7 ps at SS and
+42.6 ps at FF against 50 ps (51.8 ps on ``top-18-fix``), hold -7.8 ps at FF
+on ``m_axis_tready`` into the skid buffer (5 endpoints, TNS -48.8 ps).
+
+Two causes of the remaining hold misses were found:
+
+- The repair gives registers that still miss hold extra setup uncertainty
+  on their clock pins. A pin's uncertainty replaces the clock's for both
+  checks, so those pins lost the SDC's 8 ps of hold uncertainty, and the
+  second hold repair met them 8 ps short (seen in OpenSTA on
+  ``skid_data[5]``: hold -1.4 ps with the clock's uncertainty, -9.4 ps with
+  16 ps on the pin, setup +240.9 ps moving to +270.9 ps until the pin's
+  setup uncertainty was set as well). The repair now sets both.
+- Flat timing counts the input budgets from the mean of all registers,
+  which at FF comes before the top's own mean, so ``m_axis_tready`` reads
+  6.4 ps worse flat than on the top.
+
+Closing round
+-------------
+
+A closing round now follows the repair in make's chain (``build/top-close``):
+the top-eco stage's script with the lane's own views times both corners on
+the repair's final extraction and repairs only what fails. It gives the 213
+registers behind the core clock's data and chain inputs 8 ps more hold
+uncertainty, and runs the threshold swaps when setup fails on its own
+extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Result
+   * - ``top-19b-close`` (first form: no input margin, no swaps)
+     - 61 instances, 118 nets; extracted: SS setup -8.3 ps (TNS -27.8 ps),
+       FF hold +7.2 ps. Its hold buffers, timed without parasitics, cost
+       25 ps of setup on the skid buffer's paths. Not used.
+   * - ``top-19c``
+     - 261 instances, 490 nets; extracted: SS setup -8.4 ps, FF hold -0.2 ps
+       with the 8 ps input margin; threshold swaps: RESULT
