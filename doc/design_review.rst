@@ -431,3 +431,22 @@ was reviewed in the same way, against the budgets.
        where flat timing reads -13.5 ps.
      - the lane's fast view against flat timing of ``top-18-fix``; repair,
        sign-off and flat timing of ``top-19``
+   * - 24
+     - The top's own timing counts the port budgets from the mean clock
+       arrival of the top's registers, while flat timing counts them from
+       the mean of all registers, the lanes' included, which comes earlier
+       at FF. The top's inputs on the core clock then read hold 6 to 9 ps
+       worse flat than on the top (``top-19b``: ``m_axis_tready`` into
+       ``u_egress/skid_data[5]``, -1.4 ps on the top, -7.8 ps flat). The
+       same paths are the top's tightest setup paths at SS, since their
+       500 ps budget counts from a late-derated reference register with no
+       reconvergence credit.
+     - serious
+     - The closing round gives the 213 registers behind the core clock's
+       data and chain inputs 8 ps more hold uncertainty, and runs threshold
+       swaps where its hold buffers cost setup. On ``top-19c`` the hold
+       repair stopped at the 10 ps setup margin that it keeps, 3.9 ps short
+       of the extra 8 ps: sign-off passes (setup +3.9 ps, hold +1.9 ps),
+       flat timing misses hold by 5.6 ps at FF on five of these paths.
+       Open.
+     - sign-off and flat timing of ``top-19c``

@@ -399,8 +399,18 @@ detailed placer's design area, macros included.
      - 60
      - 0 (router); LVS clean
      - 23,729 cells
+   * - ``top-19``
+     - 47791f9
+     - repair of ``top-18``'s routed top on lane views with the clock at the top's edge and earliest outputs; late boundary leaves to SLVT (``top-19b``); closing round with 8 ps more hold at the core inputs and threshold swaps (``top-19c``)
+     - GDS; whole sign-off of ``top-19c``: SIGNOFF PASS (recorded); flat timing misses hold by 5.6 ps at FF on ``m_axis_tready``
+     - +3.9 (sign-off, SS)
+     - 0.0
+     - +1.9 ps at FF (sign-off)
+     - 60 (``top-18``'s route)
+     - 0 (router); DRC on 355 windows and LVS clean
+     - 24,268 cells
 
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
-and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 and top-11 <top-10.rst>`_, `lane-5 <lane-5.rst>`_, `top-12 <top-12.rst>`_, `top-13 <top-13.rst>`_, `top-14 <top-14.rst>`_, `lane-6 <lane-6.rst>`_, `top-14e-ir <top-ir.rst>`_, `top-15 <top-15.rst>`_, `lane-7 <lane-7.rst>`_, `lane-eco <lane-eco.rst>`_, `top-16 <top-16.rst>`_, `top-17 <top-17.rst>`_, `top-18 <top-18.rst>`_, `floorplan check
+and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 and top-11 <top-10.rst>`_, `lane-5 <lane-5.rst>`_, `top-12 <top-12.rst>`_, `top-13 <top-13.rst>`_, `top-14 <top-14.rst>`_, `lane-6 <lane-6.rst>`_, `top-14e-ir <top-ir.rst>`_, `top-15 <top-15.rst>`_, `lane-7 <lane-7.rst>`_, `lane-eco <lane-eco.rst>`_, `top-16 <top-16.rst>`_, `top-17 <top-17.rst>`_, `top-18 <top-18.rst>`_, `top-19 <top-19.rst>`_, `floorplan check
 on a faulty lane <check-floorplan-fault.rst>`_, `function runs
 <function.rst>`_, `cell count <cells.rst>`_.

@@ -28,15 +28,16 @@ lane-eco,synth_cells,35967
 lane-eco,timed_endpoints,27752
 lane-eco,wire_length_um,215208
 top,bench_gpix_per_s,2.0021
-top,cell_area_um2,3154.12
-top,core_area_um2,167477
-top,die_area_um2,168408
+top,cell_area_um2,3248.56
+top,core_area_um2,168095
+top,die_area_um2,168924
 top,excepted_endpoints,438
 top,exceptions,15
-top,hold_slack_ns,0.002919
+top,hold_slack_ns,0.001948
 top,max_delays_ns,6
 top,period_ns,1
-top,setup_slack_ns,0.000923
+top,power_mw,351.691
+top,setup_slack_ns,0.003948
 top,synth_cells,20297
 top,timed_endpoints,17522
-top,wire_length_um,270966
+top,wire_length_um,255513

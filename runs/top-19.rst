@@ -97,5 +97,51 @@ extraction.
        FF hold +7.2 ps. Its hold buffers, timed without parasitics, cost
        25 ps of setup on the skid buffer's paths. Not used.
    * - ``top-19c``
-     - 261 instances, 490 nets; extracted: SS setup -8.4 ps, FF hold -0.2 ps
-       with the 8 ps input margin; threshold swaps: RESULT
+     - 261 instances, 490 nets; extracted: SS setup -8.4 ps (TNS -39.8 ps),
+       FF hold -0.2 ps with the 8 ps input margin; threshold swaps (8 cells
+       legalized, route clean): SS setup +4.4 ps, FF hold -3.9 ps with the
+       margin (TNS -17.0 ps), +1.9 ps without it
+
+The closing round ran 56 minutes on eight threads (09:04 to 10:00 UTC with
+its final report and GDS).
+
+Sign-off of ``top-19c``
+-----------------------
+
+``signoff run signoff/top.toml -j 10 --record -D work=build/top-19c``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+           setup/func/SS: 0.003948 ns, m_axis_tready to u_egress/skid_data[63]$_DFFE_PP_/D
+           hold/func/FF: 0.001948 ns, u_egress/g_half[0].u_half_merge/u_buffer/data[28]$_DFFE_PP_/QN to u_ingress/credit[15]$_SDFF_PP0_/SI
+   PASS  clocks       16 of 16 items passed (port skew 28.0 ps at SS)
+   PASS  ir           drop/VDD: 1.829 % at u_lane3; drop/VSS: 1.7636 % at u_lane4
+   PASS  power        351.69 mW (each kpd_lane with the 42.38 mW of its own run)
+   PASS  drc          3 of 3 items passed, 1828 s (355 windows)
+   PASS  gatesim      18 of 18; lvs, rtl, equiv, mutants, levels, goals pass
+   SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run wrote its figures to ``runs/signoff.csv``. ``scripts/targets.py``
+on ``lane-7`` and ``top-19c``: drop 0.377% + 1.829% = 2.206% against 3.0%,
+top insertion delay 807.5 ps and skew 108.7 ps at SS, PASS. Scan shift
+passes through all nine chains (``build/scan-top-19c``), SLVT share 0.70%
+(169 of 24,268 cells).
+
+Flat timing of ``top-19c`` with ``lane-7`` (``scripts/flat_timing.sh`` on
+both sign-off runs' netlists and parasitics):
+
+.. code-block:: text
+
+   mode   corner   setup_ps    hold_ps  port_ps     result
+   func   SS            9.1       30.2  43.7/50.0   PASS
+   func   FF          215.6       -5.6  42.7/50.0   FAIL
+   shift  SS          752.5       30.2  43.7/500.0  PASS
+   shift  FF          887.0       -5.6  42.7/500.0  FAIL
+
+The lane-output hold misses of ``top-18-fix`` (-13.5 ps) are gone and the
+port-register window is met (51.9 ps before). The five paths left, with
+TNS -32.7 ps, all start at ``m_axis_tready`` and end at the skid buffer and
+the output registers behind it (design review case 24): the closing round's
+hold repair stopped at the 10 ps of setup margin that it keeps, since the
+same paths hold the top's worst setup slack.
