@@ -67,6 +67,14 @@ its delay arcs. Every data input pin of the lane's views carries
 the transition that the views were timed at. The clock pin is held by the
 clock slew limit instead.
 
+The lane's views time its clock pin at the transition that the top's lane
+clock buffers deliver there (20 ps at SS, 14.5 ps at TT, 12 ps at FF), since
+the timing model's clock arcs have no input-transition axis. The fast views
+of both levels give each clocked output its earliest arrival, and the slow
+and typical views its latest. Time hold with the fast view and setup with
+the slow view: setup at FF read from the fast view is optimistic by up to
+16 ps at the lane's outputs and 52 ps at the top's.
+
 The project's own SDC files (``constraints/``) take their mode from the
 sign-off environment and place the port delays through a helper of the
 sign-off tool, so they do not read on their own. The hand-off SDC of each
@@ -148,7 +156,11 @@ Top ports and budgets
 ---------------------
 
 The top's budgets count from the mean clock arrival at the block's own
-registers.
+registers. Timed flat, with the lanes' registers in the mean, the budgets
+count from an earlier point at FF, and five paths from ``m_axis_tready``
+into the egress skid buffer miss hold by up to 5.6 ps (``top-19c`` with
+``lane-7``). Give ``m_axis_tready`` at least 6 ps of hold after the clock
+at the block's mean arrival until this is closed.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +231,9 @@ line, so the top places a pair of M7 straps there.
    * - power of the block on the workload, new top
      - 351.5 mW
      - ``top-18-fix`` sign-off
+   * - power of the block on the workload, signed-off top
+     - 351.7 mW
+     - ``top-19c`` sign-off
    * - static drop inside a lane (share 1.0%)
      - 0.38% (0.38% after the ECO)
      - ``lane-7`` and ``lane-eco`` sign-off
@@ -231,6 +246,9 @@ line, so the top places a pair of M7 straps there.
    * - static drop of the top grid, new top
      - 1.83% on VDD, 1.76% on VSS (met), 2.21% with the lane
      - ``top-18-fix`` sign-off
+   * - static drop of the top grid, signed-off top
+     - 1.83% on VDD, 1.76% on VSS (met), 2.21% with the lane
+     - ``top-19c`` sign-off
    * - both levels together (limit 3%)
      - 2.95%
      - ``lane-7`` and ``top-17``
