@@ -299,7 +299,11 @@ changing the floorplan or the power plan around the block.
    * - lane clock insertion delay at SS
      - 400.7 ps
      - 401.4 ps
-   * - setup and hold slack of the top on the ECO lane (``top-18``, after
-       the ECO stage's repair, not signed off)
-     - setup -3.0 ps at SS, hold met (sign-off of ``top-18-fix``)
-     - setup -3.3 ps at SS, hold +9.1 ps at FF (the stage's extraction)
+   * - setup and hold slack of the top (``top-19c``; on the ECO lane the
+       stage found nothing failing and kept the top unchanged)
+     - setup +3.9 ps at SS, hold +1.9 ps at FF (sign-off of ``top-19c``)
+     - setup +3.9 ps at SS, hold +1.9 ps at FF (sign-off of ``top-eco``
+       on ``top-19c``)
+   * - flat timing of lane and top together
+     - setup +9.1 ps at SS, hold -5.6 ps at FF on ``m_axis_tready``
+     - setup +8.2 ps at SS, hold -5.1 ps at FF on ``m_axis_tready``

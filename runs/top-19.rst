@@ -145,3 +145,29 @@ TNS -32.7 ps, all start at ``m_axis_tready`` and end at the skid buffer and
 the output registers behind it (design review case 24): the closing round's
 hold repair stopped at the 10 ps of setup margin that it keeps, since the
 same paths hold the top's worst setup slack.
+
+The top on the ECO lane
+-----------------------
+
+``make eco-top ECO_TOP_START=build/top-19c ECO_TOP_WORK=build/eco-top-19c``
+timed ``top-19c`` on the ECO lane's views (written again with the new view
+writer): SS setup +4.4 ps, FF hold +1.9 ps, slews and loads clean, so the
+stage kept the top unchanged. Its whole sign-off (``signoff/top-eco.toml``,
+``--record``, ``build/signoff/top-eco-19c``): ``SIGNOFF PASS top-eco``, 30
+checks, ``frozen`` with no change in outline, ports, pins, pin order, clock
+tree, placement and netlist, setup +3.9 ps at SS, hold +1.9 ps at FF, port
+registers 24.0 ps (func, SS). ``scripts/targets.py`` on ``lane-eco`` and
+``top-eco``: drop 2.207%, PASS. Scan shift passes through all nine chains
+on the ECO pair. Flat timing of the pair misses hold by 5.1 ps at FF on
+``m_axis_tready`` (TNS -27.2 ps), as the top does; setup +8.2 ps at SS,
+port registers 44.7 ps.
+
+Hand-off
+--------
+
+``make handoff`` and ``make handoff-eco`` (with ``-o`` on the stages before
+the repair, as above) wrote the odb, GDS, netlist, SPEF, LEF, three Liberty
+views and a flat SDC per mode of the lane, the top, the ECO lane and the
+top on the ECO lane into ``build/handoff``; each SDC was read back against
+its netlist and passed. The top's fast view moved 220 clock-to-output
+tables to the earliest arrival, up to 51.9 ps earlier.
