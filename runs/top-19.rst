@@ -122,7 +122,10 @@ Sign-off of ``top-19c``
    PASS  gatesim      18 of 18; lvs, rtl, equiv, mutants, levels, goals pass
    SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The run wrote its figures to ``runs/signoff.csv``. ``scripts/targets.py``
+The run wrote its figures to ``runs/signoff.csv``. A second whole run with
+``--release`` (``build/signoff/top-19c-release``) gave ``SIGNOFF PASS top``
+with 30 checks, its record check comparing 16 figures with the recorded
+ones; ``lane-7`` with ``--release`` gave ``SIGNOFF PASS lane`` (29 checks). ``scripts/targets.py``
 on ``lane-7`` and ``top-19c``: drop 0.377% + 1.829% = 2.206% against 3.0%,
 top insertion delay 807.5 ps and skew 108.7 ps at SS, PASS. Scan shift
 passes through all nine chains (``build/scan-top-19c``), SLVT share 0.70%
