@@ -19,7 +19,8 @@ signoff` from a clean checkout) has not been run, and flat timing of lane
 and top together misses hold by 5.6 ps at FF. The lane that `make` builds
 (`lane-7`, runs/lane-7.rst) gives `SIGNOFF PASS` in its whole run and in a
 `--release` run, and so does the arc-length ECO on it (`lane-eco`,
-runs/lane-eco.rst: 230 instances changed, 0.55% of the lane). The top
+runs/lane-eco.rst: 230 instances changed, 0.55% of the lane), also with
+`--release`. The top
 (`top-19c`, runs/top-19.rst) gives `SIGNOFF PASS` in a whole `--record` run and in a `--release` run, and so does the top on the ECO lane in a whole `--record` run (`top-eco`, unchanged by its ECO stage)
 (setup +3.9 ps at SS, hold +1.9 ps at FF, port registers 28.0 ps, drop
 1.83% VDD and 1.76% VSS). It was made from `top-18`'s routed layout with
