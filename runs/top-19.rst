@@ -125,7 +125,8 @@ Sign-off of ``top-19c``
 The run wrote its figures to ``runs/signoff.csv``. A second whole run with
 ``--release`` (``build/signoff/top-19c-release``) gave ``SIGNOFF PASS top``
 with 30 checks, its record check comparing 16 figures with the recorded
-ones; ``lane-7`` with ``--release`` gave ``SIGNOFF PASS lane`` (29 checks). ``scripts/targets.py``
+ones; ``lane-7`` with ``--release`` gave ``SIGNOFF PASS lane`` (29 checks).
+``scripts/targets.py``
 on ``lane-7`` and ``top-19c``: drop 0.377% + 1.829% = 2.206% against 3.0%,
 top insertion delay 807.5 ps and skew 108.7 ps at SS, PASS. Scan shift
 passes through all nine chains (``build/scan-top-19c``), SLVT share 0.70%
@@ -155,7 +156,8 @@ The top on the ECO lane
 ``make eco-top ECO_TOP_START=build/top-19c ECO_TOP_WORK=build/eco-top-19c``
 timed ``top-19c`` on the ECO lane's views (written again with the new view
 writer): SS setup +4.4 ps, FF hold +1.9 ps, slews and loads clean, so the
-stage kept the top unchanged. Its whole sign-off (``signoff/top-eco.toml``,
+stage kept the top unchanged. ``signoff/lane-eco.toml`` with ``--release``
+gave ``SIGNOFF PASS lane-eco`` (30 checks). The top's whole sign-off (``signoff/top-eco.toml``,
 ``--record``, ``build/signoff/top-eco-19c``): ``SIGNOFF PASS top-eco``, 30
 checks, ``frozen`` with no change in outline, ports, pins, pin order, clock
 tree, placement and netlist, setup +3.9 ps at SS, hold +1.9 ps at FF, port
