@@ -238,11 +238,39 @@ $(TOP_CLOSE_RESULTS)/6_final.odb: $(TOP_CLOSE_RESULTS)/6_1_fill.odb
 $(TOP_CLOSE_RESULTS)/6_final.gds: $(TOP_CLOSE_RESULTS)/6_final.odb $(LANE_FINAL)/6_final.gds
 	$(ORFS_TOP_CLOSE) $(TOP_ROUTE_FLAGS) KPD_LANE_GDS=$(LANE_FINAL)/6_final.gds do-gds
 
-# The top's result is the closed top. The closure rounds of top-14
+# Hold margin of the input ports for flat timing (flow/top/eco/port_hold.tcl):
+# for each register input that the core clock's input ports reach with less
+# than 14 ps of hold at FF, a buffer on its hold path where the path has
+# left the setup-critical ones, kept while the setup slack through it at SS
+# stays at 12 ps. Flat timing counts the input budgets from an FF mean
+# 9.1 ps earlier than the top's own (top-19c).
+TOP_PORT_HOLD_WORK ?= $(TOP_WORK)-porthold
+TOP_PORT_HOLD_RESULTS = $(TOP_PORT_HOLD_WORK)/results/asap7/kpd_top/base
+ORFS_TOP_PORT_HOLD = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_PORT_HOLD_WORK) KPD_LANE_VIEWS=$(LANE_VIEWS)
+
+$(TOP_PORT_HOLD_RESULTS)/6_1_fill.odb: $(TOP_CLOSE_RESULTS)/6_final.odb flow/top/eco/port_hold.tcl
+	mkdir -p $(TOP_PORT_HOLD_RESULTS)
+	rm -f $@
+	cp $(TOP_CLOSE_WORK)/outline.mk $(TOP_PORT_HOLD_WORK)/outline.mk
+	cp $(TOP_CLOSE_RESULTS)/1_2_yosys.v $(TOP_CLOSE_RESULTS)/1_2_yosys.sdc $(TOP_PORT_HOLD_RESULTS)/
+	$(ORFS_TOP_PORT_HOLD) $(TOP_ROUTE_FLAGS) KPD_PORT_HOLD_ODB=$< KPD_PORT_HOLD_SPEF=$(TOP_CLOSE_RESULTS)/6_final.spef \
+	  KPD_PORT_HOLD_TARGET=14 KPD_PORT_HOLD_SETUP=12 \
+	  RUN_SCRIPT=$(CURDIR)/flow/top/eco/port_hold.tcl RUN_LOG_NAME_STEM=6_0_port_hold run
+	test -s $@
+	cp $(TOP_CLOSE_RESULTS)/6_final.sdc $(TOP_PORT_HOLD_RESULTS)/6_1_fill.sdc
+	cp $(TOP_CLOSE_RESULTS)/6_final.sdc $(TOP_PORT_HOLD_RESULTS)/6_final.sdc
+
+$(TOP_PORT_HOLD_RESULTS)/6_final.odb: $(TOP_PORT_HOLD_RESULTS)/6_1_fill.odb
+	$(ORFS_TOP_PORT_HOLD) $(TOP_ROUTE_FLAGS) do-6_report
+
+$(TOP_PORT_HOLD_RESULTS)/6_final.gds: $(TOP_PORT_HOLD_RESULTS)/6_final.odb $(LANE_FINAL)/6_final.gds
+	$(ORFS_TOP_PORT_HOLD) $(TOP_ROUTE_FLAGS) KPD_LANE_GDS=$(LANE_FINAL)/6_final.gds do-gds
+
+# The top's result is the top after the port hold stage. The closure rounds of top-14
 # (flow/top/closure.mk) rerouted the nets that its grid stacks blocked, and
 # stay out of the chain since the band keeps stacks only under the lanes'
 # pin slots.
-TOP_FINAL_WORK ?= $(TOP_CLOSE_WORK)
+TOP_FINAL_WORK ?= $(TOP_PORT_HOLD_WORK)
 TOP_FINAL = $(TOP_FINAL_WORK)/results/asap7/kpd_top/base
 
 .PHONY: top-result
