@@ -432,20 +432,42 @@ slvt-final: lane-result top-result
 	KPD_ODB=$(LANE_FINAL)/6_final.odb openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
 	KPD_ODB=$(TOP_FINAL)/6_final.odb openroad -no_init -exit -threads 1 scripts/slvt_share.tcl
 
-# Every check runs, and the target fails if any of them failed
-RELEASE_CHECKS = signoff-lane signoff-top scan-shift flat-timing targets slvt-final xreset \
-  eco-lane-signoff eco-top-signoff eco-lane-count eco-lane-scan eco-top-scan eco-flat-timing eco-targets eco-slvt eco-xreset \
-  handoff handoff-eco
+# Every check runs, and the target fails if any of them failed. The checks
+# run in three chains, side by side where their inputs allow, so that the
+# whole release fits in a working day: the lane's own chain (its sign-off,
+# the reset simulations and the ECO lane) beside the top's build, then the
+# top's checks beside the ECO top. Each target writes its log in
+# build/release/ and one line here.
+RELEASE_LANE_CHECKS = signoff-lane xreset eco-lane-signoff eco-lane-count eco-lane-scan eco-xreset
+RELEASE_TOP_CHECKS = signoff-top scan-shift flat-timing targets slvt-final handoff
+RELEASE_ECO_CHECKS = eco-top-signoff eco-top-scan eco-flat-timing eco-targets eco-slvt handoff-eco
+RELEASE_CHECKS = $(RELEASE_LANE_CHECKS) $(RELEASE_TOP_CHECKS) $(RELEASE_ECO_CHECKS)
+RELEASE_LOGS = build/release
+
+release_chain = for target in $(1); do \
+	  echo "release: $$target started at $$(date -u +%H:%M)"; \
+	  if $(MAKE) $$target > $(RELEASE_LOGS)/$$target.log 2>&1; then \
+	    echo "release: $$target passed at $$(date -u +%H:%M)"; \
+	  else \
+	    echo "release: $$target FAILED at $$(date -u +%H:%M), see $(RELEASE_LOGS)/$$target.log"; \
+	    echo $$target >> $(RELEASE_LOGS)/failed; \
+	  fi; \
+	done
 
 signoff:
-	status=0; \
-	failed=""; \
-	for target in $(RELEASE_CHECKS); do \
-	  echo "release: $$target"; \
-	  $(MAKE) $$target || { status=1; failed="$$failed $$target"; }; \
-	done; \
-	echo "release: failed:$${failed:- none}"; \
-	exit $$status
+	rm -rf $(RELEASE_LOGS)
+	mkdir -p $(RELEASE_LOGS)
+	touch $(RELEASE_LOGS)/failed
+	$(call release_chain,lane-result lane-views)
+	( $(call release_chain,$(RELEASE_LANE_CHECKS)) ) & lane_chain=$$!; \
+	$(call release_chain,top-result); \
+	wait $$lane_chain; \
+	( $(call release_chain,$(RELEASE_TOP_CHECKS)) ) & top_chain=$$!; \
+	$(call release_chain,$(RELEASE_ECO_CHECKS)); \
+	wait $$top_chain
+	failed="$$(tr '\n' ' ' < $(RELEASE_LOGS)/failed)"; \
+	echo "release: failed: $${failed:-none}"; \
+	test -z "$$failed"
 
 # ---------------------------------------------------------------------------
 # Hand-off views of both levels

@@ -114,13 +114,20 @@ the arc-length ECO to the routed lane (`build/eco-lane`).
 The closure ECO rounds of `lane-5` and `top-14` (`flow/lane/closure.mk`,
 `flow/top/closure.mk`) name cells and nets of those databases and are no
 longer part of the chain.
-`make signoff` rebuilds every level to GDS, runs `signoff run` whole on the
-lane and then the top, and the project's own checks beside it: the scan
-shift simulation through every chain (`scripts/scan_shift.sh`), flat timing
-of both levels (`scripts/flat_timing.sh`), the drop of both levels against
-3% and the clock figures (`scripts/targets.py`), the SLVT share
-(`scripts/slvt_share.tcl`) and the four-state reset simulation
-(`scripts/xreset.sh`). It takes several hours.
+`make signoff` rebuilds every level to GDS, the ECO included, runs
+`signoff run` whole on `lane`, `top`, `lane-eco` and `top-eco`, and the
+project's own checks beside them: the scan shift simulation through every
+chain (`scripts/scan_shift.sh`), flat timing of both levels
+(`scripts/flat_timing.sh`), the drop of both levels against 3% and the
+clock figures (`scripts/targets.py`), the SLVT share
+(`scripts/slvt_share.tcl`), the four-state reset simulation
+(`scripts/xreset.sh`), the ECO's instance count and the hand-off views.
+The checks run in three chains, side by side where their inputs allow: the
+lane's sign-off, the reset simulations and the ECO lane beside the top's
+build, then the top's checks beside the ECO top. Each target writes its log
+in `build/release/`, and the last line names every target that failed. It
+takes about seven and a half hours on six threads a tool (estimate from the
+stage times of the top-19 and lane-7 runs).
 
 ### Required tools
 
