@@ -34,11 +34,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set target $::env(KPD_PORT_HOLD_TARGET)
 set setup_floor $::env(KPD_PORT_HOLD_SETUP)
-set buffer_cell BUFx2_ASAP7_75t_R
+# Buffers with the setup each costs at SS, with its pin, as tried: the
+# regular-threshold BUFx2 gives the most hold, the SLVT one serves pins
+# with less setup room
+set buffer_cells {{BUFx2_ASAP7_75t_R 25} {BUFx2_ASAP7_75t_SL 14}}
 set hold_corner [lindex $::env(CORNERS) end]
 set setup_corner [lindex $::env(CORNERS) 0]
-if {[get_lib_cells -quiet */$buffer_cell] eq ""} {
-  utl::error FLW 997 "port hold: no Liberty cell $buffer_cell"
+foreach item $buffer_cells {
+  if {[get_lib_cells -quiet */[lindex $item 0]] eq ""} {
+    utl::error FLW 997 "port hold: no Liberty cell [lindex $item 0]"
+  }
 }
 
 set ports [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid
@@ -189,9 +194,9 @@ if {![dict size $ends]} {
     odb::dbNet_destroy $new_net
   }
 
-  # A BUFx2 and its pin cost 13 to 37 ps of setup at SS (top-19c); a pin
-  # is tried with 25 ps above the floor, and the floor judges after
-  set buffer_cost 25
+  # A regular-threshold BUFx2 and its pin cost 13 to 37 ps of setup at SS
+  # (top-19c); a pin is tried with the cell's cost above the floor, and the
+  # floor judges after
   set refused [dict create]
   set stopped [dict create]
   for {set round 1} {$round <= 4} {incr round} {
@@ -208,19 +213,26 @@ if {![dict size $ends]} {
         continue
       }
       set pick ""
-      foreach candidate [branch_pins $end] {
-        lassign $candidate pin setup
-        if {[dict exists $refused $pin] || $setup < $setup_floor + $buffer_cost} {
-          continue
+      set candidates [branch_pins $end]
+      foreach item $buffer_cells {
+        lassign $item cell cost
+        foreach candidate $candidates {
+          lassign $candidate pin setup
+          if {[dict exists $refused "$pin $cell"] || $setup < $setup_floor + $cost} {
+            continue
+          }
+          set pick [list $end $pin $setup $cell]
+          break
         }
-        set pick $pin
-        break
+        if {$pick ne ""} {
+          break
+        }
       }
       if {$pick eq ""} {
         dict set stopped $end 1
-      } elseif {![dict exists $taken $pick]} {
-        dict set taken $pick 1
-        lappend picks [list $end $pick $setup]
+      } elseif {![dict exists $taken [lindex $pick 1]]} {
+        dict set taken [lindex $pick 1] 1
+        lappend picks $pick
       }
     }
     if {![llength $picks]} {
@@ -230,16 +242,16 @@ if {![dict size $ends]} {
     # Put the round's buffers
     set placed {}
     foreach pick $picks {
-      lassign $pick end pin setup
+      lassign $pick end pin setup cell
       set iterm [sta::sta_to_db_pin [get_pins $pin]]
       if {$iterm eq "NULL" || $iterm eq ""} {
         utl::error FLW 999 "port hold: no pin $pin in the database"
       }
       lassign [$iterm getAvgXY] ok x y
-      insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $pin] \
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $pin] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name port_hold -net_name port_hold_net
-      lappend placed [list $end $pin $setup [[[$iterm getNet] getFirstOutput] getInst]]
+      lappend placed [list $end $pin $setup $cell [[[$iterm getNet] getFirstOutput] getInst]]
     }
     read_extraction
 
@@ -247,15 +259,15 @@ if {![dict size $ends]} {
     set kept 0
     set undone 0
     foreach item $placed {
-      lassign $item end pin setup buffer
+      lassign $item end pin setup cell buffer
       set after [get_property [get_pins $pin] slack_max]
       if {$after < $setup_floor} {
-        dict set refused $pin $after
+        dict set refused "$pin $cell" $after
         undo_buffer $pin $buffer
         incr undone
       } else {
-        puts [format "port hold: round %d, %s: buffer %s at %s, setup through it %.1f -> %.1f ps" \
-          $round $end [$buffer getName] $pin $setup $after]
+        puts [format "port hold: round %d, %s: %s %s at %s, setup through it %.1f -> %.1f ps" \
+          $round $end $cell [$buffer getName] $pin $setup $after]
         incr kept
       }
     }
@@ -264,11 +276,12 @@ if {![dict size $ends]} {
     }
     puts "port hold: round $round kept $kept buffers, took out $undone"
   }
-  dict for {pin setup} $refused {
-    puts [format "port hold: no buffer at %s, setup through it would be %.1f ps" $pin $setup]
+  dict for {key setup} $refused {
+    lassign $key pin cell
+    puts [format "port hold: no %s at %s, setup through it would be %.1f ps" $cell $pin $setup]
   }
   dict for {end x} $stopped {
-    puts "port hold: $end has no branch pin left with [expr {$setup_floor + $buffer_cost}] ps of setup"
+    puts "port hold: $end has no branch pin left with setup room for a buffer"
   }
 
   set new_insts {}
