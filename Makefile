@@ -436,12 +436,15 @@ slvt-final: lane-result top-result
 # run in three chains, side by side where their inputs allow, so that the
 # whole release fits in a working day: the lane's own chain (its sign-off,
 # the reset simulations and the ECO lane) beside the top's build, then the
-# top's checks beside the ECO top. Each target writes its log in
-# build/release/ and one line here.
-RELEASE_LANE_CHECKS = signoff-lane xreset eco-lane-signoff eco-lane-count eco-lane-scan eco-xreset
+# top's checks beside the ECO top. The ECO lane's route waits for the top's
+# detailed route, since the two together need more than the machine's 47 GB
+# (top: 38 GB in its stubborn-tile passes; ECO lane: 15 GB). Each target
+# writes its log in build/release/ and one line here.
+RELEASE_LANE_CHECKS = signoff-lane xreset eco-xreset
+RELEASE_ECO_LANE_CHECKS = eco-lane-signoff eco-lane-count eco-lane-scan
 RELEASE_TOP_CHECKS = signoff-top scan-shift flat-timing targets slvt-final handoff
 RELEASE_ECO_CHECKS = eco-top-signoff eco-top-scan eco-flat-timing eco-targets eco-slvt handoff-eco
-RELEASE_CHECKS = $(RELEASE_LANE_CHECKS) $(RELEASE_TOP_CHECKS) $(RELEASE_ECO_CHECKS)
+RELEASE_CHECKS = $(RELEASE_LANE_CHECKS) $(RELEASE_ECO_LANE_CHECKS) $(RELEASE_TOP_CHECKS) $(RELEASE_ECO_CHECKS)
 RELEASE_LOGS = build/release
 
 release_chain = for target in $(1); do \
@@ -459,8 +462,11 @@ signoff:
 	mkdir -p $(RELEASE_LOGS)
 	touch $(RELEASE_LOGS)/failed
 	$(call release_chain,lane-result lane-views)
-	( $(call release_chain,$(RELEASE_LANE_CHECKS)) ) & lane_chain=$$!; \
+	( $(call release_chain,$(RELEASE_LANE_CHECKS)); \
+	  until [ -s $(TOP_RESULTS)/5_route.odb ] || [ -e $(RELEASE_LOGS)/top-result.done ]; do sleep 60; done; \
+	  $(call release_chain,$(RELEASE_ECO_LANE_CHECKS)) ) & lane_chain=$$!; \
 	$(call release_chain,top-result); \
+	touch $(RELEASE_LOGS)/top-result.done; \
 	wait $$lane_chain; \
 	( $(call release_chain,$(RELEASE_TOP_CHECKS)) ) & top_chain=$$!; \
 	$(call release_chain,$(RELEASE_ECO_CHECKS)); \
