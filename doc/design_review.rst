@@ -447,6 +447,14 @@ was reviewed in the same way, against the budgets.
        swaps where its hold buffers cost setup. On ``top-19c`` the hold
        repair stopped at the 10 ps setup margin that it keeps, 3.9 ps short
        of the extra 8 ps: sign-off passes (setup +3.9 ps, hold +1.9 ps),
-       flat timing misses hold by 5.6 ps at FF on five of these paths.
-       Open.
-     - sign-off and flat timing of ``top-19c``
+       flat timing misses hold by 5.6 ps at FF on five of these paths. The
+       repair had put its buffers on the stem that these paths share with
+       the setup-critical ones. A port hold stage after the closing round
+       now buffers each register input that the ports reach with less than
+       14 ps of hold at FF on its own branch, at the input pin with the
+       most setup slack through it, and keeps a buffer only with 12 ps of
+       setup through its pin (45 buffers on ``top-19e``). Sign-off passes
+       (setup +4.0 ps at SS, hold +1.5 ps at FF) and flat timing passes in
+       both modes at SS and FF (hold +1.5 ps at FF, on a path inside the
+       top). Closed.
+     - sign-off and flat timing of ``top-19c`` and ``top-19e``

@@ -157,10 +157,11 @@ Top ports and budgets
 
 The top's budgets count from the mean clock arrival at the block's own
 registers. Timed flat, with the lanes' registers in the mean, the budgets
-count from an earlier point at FF, and five paths from ``m_axis_tready``
-into the egress skid buffer miss hold by up to 5.6 ps (``top-19c`` with
-``lane-7``). Give ``m_axis_tready`` at least 6 ps of hold after the clock
-at the block's mean arrival until this is closed.
+count from a point 9.1 ps earlier at FF. The top's port hold stage keeps
+at least 13 ps of hold at FF on the top's own timing at every register
+that the core clock's inputs reach, so the block also meets hold flat
+(``top-19e`` with ``lane-7``: +1.5 ps at FF, on a path inside the top; the
+port paths keep about 3 ps).
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +233,8 @@ line, so the top places a pair of M7 straps there.
      - 351.5 mW
      - ``top-18-fix`` sign-off
    * - power of the block on the workload, signed-off top
-     - 351.7 mW
-     - ``top-19c`` sign-off
+     - 351.7 mW (351.8 mW on the ECO lane)
+     - ``top-19e`` and ``top-eco`` sign-off
    * - static drop inside a lane (share 1.0%)
      - 0.38% (0.38% after the ECO)
      - ``lane-7`` and ``lane-eco`` sign-off
@@ -248,7 +249,7 @@ line, so the top places a pair of M7 straps there.
      - ``top-18-fix`` sign-off
    * - static drop of the top grid, signed-off top
      - 1.83% on VDD, 1.76% on VSS (met), 2.21% with the lane
-     - ``top-19c`` sign-off
+     - ``top-19e`` sign-off
    * - both levels together (limit 3%)
      - 2.95%
      - ``lane-7`` and ``top-17``
@@ -299,11 +300,13 @@ changing the floorplan or the power plan around the block.
    * - lane clock insertion delay at SS
      - 400.7 ps
      - 401.4 ps
-   * - setup and hold slack of the top (``top-19c``; on the ECO lane the
+   * - setup and hold slack of the top (``top-19e``; on the ECO lane the
        stage found nothing failing and kept the top unchanged)
-     - setup +3.9 ps at SS, hold +1.9 ps at FF (sign-off of ``top-19c``)
-     - setup +3.9 ps at SS, hold +1.9 ps at FF (sign-off of ``top-eco``
-       on ``top-19c``)
+     - setup +4.0 ps at SS, hold +1.5 ps at FF (sign-off of ``top-19e``)
+     - setup +4.0 ps at SS, hold +1.5 ps at FF (sign-off of ``top-eco``
+       on ``top-19e``)
    * - flat timing of lane and top together
-     - setup +9.1 ps at SS, hold -5.6 ps at FF on ``m_axis_tready``
-     - setup +8.2 ps at SS, hold -5.1 ps at FF on ``m_axis_tready``
+     - setup +9.6 ps at SS, hold +1.5 ps at FF (``top-19e`` with
+       ``lane-7``)
+     - setup +8.6 ps at SS, hold +1.5 ps at FF (``top-eco`` on
+       ``top-19e`` with ``lane-eco``)

@@ -409,8 +409,28 @@ detailed placer's design area, macros included.
      - 60 (``top-18``'s route)
      - 0 (router); DRC on 355 windows and LVS clean
      - 24,268 cells
+   * - ``top-19e``
+     - 47791f9
+     - port hold stage on ``top-19c``'s closed top: a buffer on each short hold path from the input ports where it has left the setup-critical paths (45 buffers; ``top-19d``: 37, regular threshold only)
+     - GDS; whole sign-off: SIGNOFF PASS (recorded), also on the ECO lane (``top-eco``, unchanged); flat timing passes at SS and FF in both modes
+     - +4.0 (sign-off, SS)
+     - 0.0
+     - +1.5 ps at FF (sign-off and flat)
+     - 60 (``top-18``'s route)
+     - 0 (router); DRC on 355 windows and LVS clean
+     - 24,313 cells
+   * - release
+     - 47791f9
+     - ``make signoff`` from a clean checkout, three chains side by side
+     - lane sign-off PASS; the top's detailed route ended by the OOM killer; restarted
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
 
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
-and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 and top-11 <top-10.rst>`_, `lane-5 <lane-5.rst>`_, `top-12 <top-12.rst>`_, `top-13 <top-13.rst>`_, `top-14 <top-14.rst>`_, `lane-6 <lane-6.rst>`_, `top-14e-ir <top-ir.rst>`_, `top-15 <top-15.rst>`_, `lane-7 <lane-7.rst>`_, `lane-eco <lane-eco.rst>`_, `top-16 <top-16.rst>`_, `top-17 <top-17.rst>`_, `top-18 <top-18.rst>`_, `top-19 <top-19.rst>`_, `floorplan check
+and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 and top-11 <top-10.rst>`_, `lane-5 <lane-5.rst>`_, `top-12 <top-12.rst>`_, `top-13 <top-13.rst>`_, `top-14 <top-14.rst>`_, `lane-6 <lane-6.rst>`_, `top-14e-ir <top-ir.rst>`_, `top-15 <top-15.rst>`_, `lane-7 <lane-7.rst>`_, `lane-eco <lane-eco.rst>`_, `top-16 <top-16.rst>`_, `top-17 <top-17.rst>`_, `top-18 <top-18.rst>`_, `top-19 <top-19.rst>`_, `release run <release.rst>`_, `floorplan check
 on a faulty lane <check-floorplan-fault.rst>`_, `function runs
 <function.rst>`_, `cell count <cells.rst>`_.

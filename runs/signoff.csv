@@ -28,30 +28,30 @@ lane-eco,synth_cells,35967
 lane-eco,timed_endpoints,27752
 lane-eco,wire_length_um,215208
 top,bench_gpix_per_s,2.0021
-top,cell_area_um2,3248.56
+top,cell_area_um2,3251.84
 top,core_area_um2,168095
 top,die_area_um2,168924
 top,excepted_endpoints,438
 top,exceptions,15
-top,hold_slack_ns,0.001948
+top,hold_slack_ns,0.001461
 top,max_delays_ns,6
 top,period_ns,1
-top,power_mw,351.691
-top,setup_slack_ns,0.003948
+top,power_mw,351.692
+top,setup_slack_ns,0.003959
 top,synth_cells,20297
 top,timed_endpoints,17522
-top,wire_length_um,255513
+top,wire_length_um,255600
 top-eco,bench_gpix_per_s,2.0021
-top-eco,cell_area_um2,3248.56
+top-eco,cell_area_um2,3251.84
 top-eco,core_area_um2,168095
 top-eco,die_area_um2,168924
 top-eco,excepted_endpoints,438
 top-eco,exceptions,15
-top-eco,hold_slack_ns,0.001948
+top-eco,hold_slack_ns,0.001461
 top-eco,max_delays_ns,6
 top-eco,period_ns,1
-top-eco,power_mw,351.769
-top-eco,setup_slack_ns,0.003948
+top-eco,power_mw,351.77
+top-eco,setup_slack_ns,0.003959
 top-eco,synth_cells,20297
 top-eco,timed_endpoints,17522
-top-eco,wire_length_um,255513
+top-eco,wire_length_um,255600

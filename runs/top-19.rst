@@ -176,3 +176,115 @@ views and a flat SDC per mode of the lane, the top, the ECO lane and the
 top on the ECO lane into ``build/handoff``; each SDC was read back against
 its netlist and passed. The top's fast view moved 220 clock-to-output
 tables to the earliest arrival, up to 51.9 ps earlier.
+
+Port hold stage: ``top-19d`` and ``top-19e``
+--------------------------------------------
+
+Cause of the flat hold miss, read on ``top-19c``'s sign-off database and
+parasitics (per-endpoint slacks of the paths from ``m_axis_tready``, top
+frame): the five failing register inputs held +3.5 to +6.2 ps of hold at
+FF on the top and 37 to 61 ps of setup at SS, while the setup-critical
+ones (``skid_data[63]``, +3.9 ps) held more than 16 ps of hold. Both sets
+share the stem from the port (``input167``, ``u_egress/hold9046``, the
+OR4 ``_1123_``); the hold-critical paths leave it on private branches near
+their registers, where the setup slack through each input pin is 47 to
+110 ps. Flat timing reads these paths 9.1 ps worse than the top's sign-off
+(its reference is the FF mean of all registers, the lanes' included), and
+the stage's own timing reads them 0.65 ps better than sign-off. The closing
+round's blanket 8 ps of input hold uncertainty had put its hold buffers on
+the shared stems, and the threshold swaps that the setup loss then needed
+took the hold back.
+
+A new stage after the closing round (``flow/top/eco/port_hold.tcl``,
+``build/top-porthold`` in make's chain) finds every register input that the
+core clock's input ports reach with less than 14 ps of hold at FF, and puts
+a buffer in front of the input pin on its worst hold path that has the most
+setup slack through it. A round picks its pins on the round's start
+timing, puts its buffers, reads the extraction again (a net that gains or
+loses a pin loses its parasitics in the timer, which a first form of the
+stage showed as new short endpoints behind the opened nets), and takes out
+any buffer whose pin keeps less than 12 ps of setup. Only the new buffers
+are placed, with every other cell locked, and only their nets are
+rerouted. Both runs start from ``top-19c``'s closed top
+(``make TOP_CLOSE_WORK=build/top-19c TOP_PORT_HOLD_WORK=build/top-19d``,
+with ``-o`` on the stages before, ``build/o19c.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - first form (one buffer at each register's D pin)
+     - 14 of 30 register inputs kept a buffer; 16 gave it back, because a
+       BUFx2 at the D pin costs 23 to 26 ps of setup there. Stopped before
+       the route; not used.
+   * - ``top-19d`` (branch pins, regular-threshold BUFx2 only)
+     - 37 buffers in two rounds, 47 nets rerouted, route clean. Extracted:
+       SS setup +5.0 ps, FF hold +2.1 ps; 12 register inputs behind the
+       ports stay under 14 ps, the lowest ``skid_data[5]`` at 10.1 ps (its
+       branches had less than 37 ps of setup room). Flat timing on the
+       stage's extraction with ``lane-7``: PASS at SS and FF in both modes,
+       hold +0.4 ps at FF on ``skid_data[5]``.
+   * - ``top-19e`` (as ``top-19d``, and an SLVT BUFx2 where a branch has
+       room for it but not for the regular one)
+     - 45 buffers (37 regular, 8 SLVT) in two rounds, 55 nets rerouted,
+       route clean, 21 minutes on six threads. Extracted: SS setup
+       +4.9 ps, FF hold +1.5 ps; three register inputs behind the ports
+       stay under 14 ps, the lowest at 13.0 ps. Flat timing on the stage's
+       extraction with ``lane-7``: PASS at SS and FF in both modes, hold
+       +1.5 ps at FF on ``u_ingress/credit[15]``, a path inside the top.
+
+Sign-off of ``top-19e``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/top.toml -j 8 --record -D work=build/top-19e``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+           setup/func/SS: 0.003959 ns, m_axis_tready to u_egress/skid_data[63]$_DFFE_PP_/D
+           hold/func/FF: 0.001461 ns, u_egress/g_half[0].u_half_merge/u_buffer/data[28]$_DFFE_PP_/QN to u_ingress/credit[15]$_SDFF_PP0_/SI
+   PASS  clocks       16 of 16 items passed (port skew 23.9 ps at SS)
+   PASS  ir           drop/VDD: 1.829 % at u_lane3; drop/VSS: 1.7636 % at u_lane4
+   PASS  power        351.7 mW (each kpd_lane with the 42.38 mW of its own run)
+   PASS  drc          3 of 3 items passed, 4329 s (355 windows)
+   PASS  gatesim      18 of 18; lvs, rtl, equiv, mutants, levels, goals pass
+   SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing of ``top-19e`` with ``lane-7``, on both sign-off runs'
+netlists and parasitics (``build/flat-19e``):
+
+.. code-block:: text
+
+   mode   corner   setup_ps    hold_ps  port_ps     result
+   func   SS            9.6       30.2  43.7/50.0   PASS
+   func   FF          215.7        1.5  42.7/50.0   PASS
+   shift  SS          752.5       30.2  43.7/500.0  PASS
+   shift  FF          887.0        1.5  42.7/500.0  PASS
+
+``scripts/targets.py`` on ``lane-7`` and ``top-19e``: drop 0.377% + 1.829%
+= 2.206% against 3.0%, top insertion delay 807.5 ps and skew 108.7 ps at
+SS, PASS. Scan shift passes through all nine chains
+(``build/scan-top-19e``), SLVT share 0.73% (177 of 24,313 cells).
+
+``make eco-top ECO_TOP_START=build/top-19e ECO_TOP_WORK=build/eco-top-19e``
+timed ``top-19e`` on the ECO lane's views: SS setup +4.9 ps, FF hold
++1.5 ps on the stage's timing, slews and loads clean, so the stage kept the
+top unchanged. The top's whole sign-off on the ECO lane
+(``signoff/top-eco.toml``, ``--record``, ``build/signoff/top-eco-19e``):
+``SIGNOFF PASS top-eco``, 30 checks, ``frozen`` with no change in outline,
+ports, pins, pin order, clock tree, placement and netlist, setup +4.0 ps at
+SS, hold +1.5 ps at FF, drop 1.83% VDD and 1.76% VSS, 351.8 mW.
+``scripts/targets.py`` on ``lane-eco`` and ``top-eco``: drop 2.207%, PASS.
+Scan shift passes through all nine chains on the ECO pair
+(``build/scan-eco-top-19e``). Flat timing of the pair passes in both modes
+at SS and FF: setup +8.6 ps at SS, hold +1.5 ps at FF, port registers
+44.7 ps.
+
+The mutant draw of both top runs left the three lane datapath survivors
+listed in runs/function.rst (a mirror tap in ``kpd_gather``, bit 0 of the
+grid shift in ``kpd_region_index``, one window bit of the Harris column
+sums); the check passes with them.
+
+Neither ``top-19e`` run was repeated with ``--release``; the release run
+(runs/release.rst) signs off the top that make's chain builds.

@@ -1,0 +1,60 @@
+Release run: ``make signoff`` from a clean checkout
+===================================================
+
+The release run clones the repository into an empty folder under
+``/var/cache``, makes an empty ``build/`` there and runs ``make signoff``:
+every level from RTL to GDS, the ECO included, ``signoff run`` whole on
+``lane``, ``top``, ``lane-eco`` and ``top-eco``, and the project's own
+checks. Times are UTC on 2026-12-25.
+
+First attempt, in sequence
+--------------------------
+
+Started at 12:35 at commit 44d80b0, with the checks one after another. The
+stage times of the earlier runs put the whole run at about 9.5 hours, more
+than a working session, so it was stopped at 12:53 during the lane's global
+route, and ``make signoff`` was changed to run three chains side by side
+(commit 35610ae). The lane's stages through CTS were kept.
+
+Second attempt, three chains
+----------------------------
+
+Started at 12:53 at commit 35610ae (the clone later pulled ecc5277 and
+b1843f2 before the top reached its port hold stage; neither touches the
+stages that had run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``lane-result``, ``lane-views``
+     - passed at 13:48 and 13:50
+   * - ``signoff-lane``
+     - ``SIGNOFF PASS lane``, 28 checks, 10 minutes; ``lock`` not
+       applicable in the clone, which has no locked limits beside it.
+       Setup +14.2 ps, hold +4.0 ps, power 42.378 mW, die 18,478 um2: the
+       figures of ``lane-7``.
+   * - ``xreset``
+     - passed at 14:01
+   * - ``eco-lane-signoff``
+     - the ECO stage's first attempt stopped on a pin without access
+       (DRT-1231), as in the first ECO lane build, and the second attempt
+       started at 15:03
+   * - ``top-result``
+     - synthesis to global route as planned; the detailed route started at
+       14:47. At 15:07 the ECO lane's second attempt was held with SIGSTOP,
+       since its route needs 15 GB and the top's stubborn-tile passes about
+       38 GB. At 15:28 the kernel's OOM killer ended the top's detailed
+       route at 40.8 GB, with a ``top-eco`` sign-off run of ``top-19e``
+       still in its DRC windows on the same machine. Failed.
+
+Make's chain now starts the ECO lane's route only after the top's detailed
+route (commit b1843f2), and no other run shares the machine with the top's
+detailed route.
+
+Third attempt
+-------------
+
+Started at 15:35 at commit b1843f2 in the same clone, with the stages that
+had finished kept: the lane, its views, and the top through global route.

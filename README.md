@@ -13,30 +13,30 @@ partitions (`kpd_lane`, six SRAM macros each) and the top logic (`kpd_top`).
 
 ## Status
 
-Both levels have passed their whole sign-off runs on databases built by this
-repository, but **the release is not signed off**: the release run (`make
-signoff` from a clean checkout) has not been run, and flat timing of lane
-and top together misses hold by 5.6 ps at FF. The lane that `make` builds
-(`lane-7`, runs/lane-7.rst) gives `SIGNOFF PASS` in its whole run and in a
-`--release` run, and so does the arc-length ECO on it (`lane-eco`,
-runs/lane-eco.rst: 230 instances changed, 0.55% of the lane), also with
-`--release`. The top
-(`top-19c`, runs/top-19.rst) gives `SIGNOFF PASS` in a whole `--record` run and in a `--release` run, and so does the top on the ECO lane in a whole `--record` run (`top-eco`, unchanged by its ECO stage)
-(setup +3.9 ps at SS, hold +1.9 ps at FF, port registers 28.0 ps, drop
-1.83% VDD and 1.76% VSS). It was made from `top-18`'s routed layout with
-`make -o` on the stages before the repair, so its tree and route are those
-of `top-18`: a clean `make` runs every stage from synthesis and has not
-been seen end to end. The lane views that the top is timed with now give
-the clock pin the transition that the top delivers and the fast view the
-earliest clock-to-output, which took the flat hold misses at lane 6's
-record outputs (-13.5 ps on `top-18-fix`) away. Flat timing of `top-19c`
-with `lane-7` meets setup (+9.1 ps at SS) and the port-register window
-(43.7 ps against 50 ps), and misses hold on five paths from `m_axis_tready`
-into the skid buffer, because flat timing counts the input budget from the
-mean of all registers, which is earlier than the top's own (design review
-case 24; signoff/pending). `scripts/targets.py` passes (drop 2.21% of both
-levels against 3%). The RTL is frozen at commit 47791f9. Each figure below
-names the run that gave it; runs are listed in `runs/README.rst`.
+Both levels pass their whole sign-off runs on databases built by this
+repository, and flat timing of lane and top together passes at SS and FF in
+both modes, but **the release is not signed off**: the release run (`make
+signoff` from a clean checkout) has not yet finished (runs/release.rst). The
+lane that `make` builds (`lane-7`, runs/lane-7.rst) gives `SIGNOFF PASS` in
+its whole run and in a `--release` run, and so does the arc-length ECO on
+it (`lane-eco`, runs/lane-eco.rst: 230 instances changed, 0.55% of the
+lane), also with `--release`. The top (`top-19e`, runs/top-19.rst) gives
+`SIGNOFF PASS` in a whole `--record` run, and so does the top on the ECO
+lane (`top-eco` on `top-19e`, unchanged by its ECO stage): setup +4.0 ps at
+SS, hold +1.5 ps at FF, port registers 23.9 ps, drop 1.83% VDD and 1.76%
+VSS. `top-19e` is `top-19c`'s closed top after the new port hold stage,
+which buffers the hold paths from the input ports where they leave the
+setup-critical ones (45 buffers); `top-19c` had passed sign-off, also with
+`--release`, but missed hold flat by 5.6 ps at FF on five paths from
+`m_axis_tready` (design review case 24). Both were made from `top-18`'s
+routed layout with `make -o` on the stages before the repair, so their
+tree and route are those of `top-18`: a clean `make` runs every stage from
+synthesis and has not yet been seen end to end. Flat timing of `top-19e`
+with `lane-7` meets setup (+9.6 ps at SS), hold (+1.5 ps at FF) and the
+port-register window (43.7 ps against 50 ps). `scripts/targets.py` passes
+(drop 2.21% of both levels against 3%). The RTL is frozen at commit
+47791f9. Each figure below names the run that gave it; runs are listed in
+`runs/README.rst`.
 
 ![Routed top](runs/top_routed.png)
 
@@ -44,15 +44,15 @@ names the run that gave it; runs are listed in `runs/README.rst`.
 |---|---|---|---|
 | Core clock, lane, routed (SS and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +14.2 ps, hold +4.0 ps, every mode and corner | `lane-7`, sign-off (PASS) |
 | Core clock, lane after the ECO | 1.0 GHz, no negative slack | setup +15.2 ps, hold +9.2 ps | `lane-eco`, sign-off (PASS) |
-| Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +3.9 ps at SS, hold +1.9 ps at FF, every mode and corner | `top-19c`, sign-off (PASS) |
-| Core clock, top on the ECO lane | 1.0 GHz, no negative slack | setup +3.9 ps at SS, hold +1.9 ps at FF; layout unchanged from `top-19c` | `top-eco` on `top-19c`, sign-off (PASS) |
-| Top global route, band | no overflow | 60 gcells over after two extra iterations (62 on `top-17`, 1,389 with the 37-row band); `top-19c` keeps this route | `top-18` |
-| Routing, DRC and LVS, top | clean | no router marker after 17 passes and after each repair and closing reroute; DRC clean on the 355 windows drawn; LVS traces clean | `top-18`, `top-19c`, sign-off |
+| Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +4.0 ps at SS, hold +1.5 ps at FF, every mode and corner | `top-19e`, sign-off (PASS) |
+| Core clock, top on the ECO lane | 1.0 GHz, no negative slack | setup +4.0 ps at SS, hold +1.5 ps at FF; layout unchanged from `top-19e` | `top-eco` on `top-19e`, sign-off (PASS) |
+| Top global route, band | no overflow | 60 gcells over after two extra iterations (62 on `top-17`, 1,389 with the 37-row band); `top-19c` and `top-19e` keep this route | `top-18` |
+| Routing, DRC and LVS, top | clean | no router marker after 17 passes and after each repair, closing and port hold reroute; DRC clean on the 355 windows drawn; LVS traces clean | `top-18`, `top-19e`, sign-off |
 | Port registers, lane | within 50 ps of the mean arrival (35 ps as the lane's share) | 29.5 ps | `lane-7`, sign-off |
-| Port registers, top | within 50 ps of the mean arrival (40 ps as the top's share) | 28.0 ps at SS (63.6 ps on `top-17`) | `top-19c`, sign-off clocks |
-| Flat timing, lane and top together | no negative slack, port registers within 50 ps | setup +9.1 ps at SS, port registers 43.7 ps; hold -5.6 ps at FF on five paths from `m_axis_tready` (TNS -32.7 ps): fails | `top-19c` and `lane-7`, `scripts/flat_timing.sh` |
-| Clock insertion delay and skew | reported | lane 400.7 ps and 95.8 ps, top 807.5 ps and 108.7 ps at SS | `lane-7` and `top-19c`, sign-off, `scripts/targets.py` |
-| Slew, lane and top | Liberty and SDC limits (60 ps at lane inputs) | met | `lane-7`, `top-19c`, sign-off |
+| Port registers, top | within 50 ps of the mean arrival (40 ps as the top's share) | 23.9 ps at SS (63.6 ps on `top-17`) | `top-19e`, sign-off clocks |
+| Flat timing, lane and top together | no negative slack, port registers within 50 ps | setup +9.6 ps at SS, hold +1.5 ps at FF, port registers 43.7 ps, both modes (`top-19c`: hold -5.6 ps at FF on five paths from `m_axis_tready`) | `top-19e` and `lane-7`, `scripts/flat_timing.sh` |
+| Clock insertion delay and skew | reported | lane 400.7 ps and 95.8 ps, top 807.5 ps and 108.7 ps at SS | `lane-7` and `top-19e`, sign-off, `scripts/targets.py` |
+| Slew, lane and top | Liberty and SDC limits (60 ps at lane inputs) | met | `lane-7`, `top-19e`, sign-off |
 | Throughput | at least 2.0 Gpix/s | 2.0021 Gpix/s | top bench, run `workload` |
 | Lane row time, level 0 | 2W - 4 = 3,836 cycles | 3,836 cycles | lane bench |
 | Ingress and egress latency | at most 4 cycles | 3 and 4 cycles, asserted in every top run | `kpd_top` assertions |
@@ -60,15 +60,15 @@ names the run that gave it; runs are listed in `runs/README.rst`.
 | Lane outline | near 2:1 (at most 2.2:1), ports on the long edge, die at most 18,650 um2 | 184.5 x 100.2 um (1.84:1), 18,478 um2, ports north | `lane-7` |
 | Top outline | die at most 169,000 um2 | 767.7 x 220.1 um, 168,924 um2 | `top-18` |
 | Lane layers | M1 to M6 | signals M2 to M6, grid to M6 | `lane-7`, sign-off routing |
-| SLVT share | at most 25% | lane 0.75% (311 of 41,518), top 0.70% (169 of 24,268) | `lane-7`, `top-19c`, `scripts/slvt_share.tcl` |
-| Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.38%; top 1.83% VDD, 1.76% VSS; 2.21% in all | `lane-7`, `top-19c`, sign-off ir, `scripts/targets.py` |
+| SLVT share | at most 25% | lane 0.75% (311 of 41,518), top 0.73% (177 of 24,313) | `lane-7`, `top-19e`, `scripts/slvt_share.tcl` |
+| Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.38%; top 1.83% VDD, 1.76% VSS; 2.21% in all | `lane-7`, `top-19e`, sign-off ir, `scripts/targets.py` |
 | DRC and LVS, lane | clean | clean; LVS traces metal to pins (no ASAP7 LVS deck) | `lane-7`, sign-off |
 | Lane cells | 24,000 planned, 48,000 ceiling | 33,644 logic cells, 41,518 placed | `lane-7` |
 | Top cells | 11,000 planned, 22,000 ceiling | 20,271 synthesized cells, buffers and ties included | top-5 netlist, sign-off size check |
 | Coverage | 90% lines and branches | lane 99.9% and 98.0%, top 99.9% and 98.3% | `lane-7`; `runs/function.rst` |
 | Mutants | 26 of 30, 14 of 20 | lane 27 of 30, 19 of 20; top 27 of 30, 20 of 20 | `lane-4`; `runs/function.rst` |
-| Gate simulation, top | every bench test passes on the routed netlist | 18 of 18 | `top-19c`, sign-off |
-| Scan shift | every chain shifts | lane 4 chains on `lane-7` and on `lane-eco`; top 9 chains on `top-19c` with `lane-7` | `scripts/scan_shift.sh` |
+| Gate simulation, top | every bench test passes on the routed netlist | 18 of 18 | `top-19e`, sign-off |
+| Scan shift | every chain shifts | lane 4 chains on `lane-7` and on `lane-eco`; top 9 chains on `top-19e` with `lane-7` and with `lane-eco` | `scripts/scan_shift.sh` |
 | ECO | at most 3% of lane instances | 230 of 41,524 (0.55%): 171 added, 59 removed | `lane-eco`, `scripts/eco_count.py` |
 
 ## Using the repository
