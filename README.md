@@ -38,6 +38,19 @@ port-register window (43.7 ps against 50 ps). `scripts/targets.py` passes
 47791f9. Each figure below names the run that gave it; runs are listed in
 `runs/README.rst`.
 
+Open items:
+
+- The release run: `make signoff` from a clean checkout has not finished
+  (runs/release.rst), so no level is signed off from it, `--release` has
+  not run on `top-19e` or on the top that the release run builds, and no
+  commit is tagged v1.0.
+- Global route of the top: 60 gcells of overflow after two extra
+  iterations on `top-18`'s route, which `top-19e` keeps (1,389 on
+  `top-15b`, 73 on `top-16`, 62 on `top-17`; runs/top-16.rst to
+  runs/top-18.rst). The detailed route converges to zero markers on it.
+- The top that `make` builds runs every stage from synthesis; its chain has
+  not been seen end to end (`top-19e` reuses `top-18`'s tree and route).
+
 ![Routed top](runs/top_routed.png)
 
 | Target | Specification | Measured | Source |
