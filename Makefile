@@ -196,13 +196,22 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_FINAL)/6_final.gds
 TOP_REPAIR_WORK ?= $(TOP_WORK)-repair
 TOP_REPAIR_RESULTS = $(TOP_REPAIR_WORK)/results/asap7/kpd_top/base
 ORFS_TOP_REPAIR = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_REPAIR_WORK) KPD_LANE_VIEWS=$(LANE_VIEWS)
+# A run that the router stops on a pin without access (DRT-1231) is made
+# again, with that pin's net routed afresh, as for the ECO lane
+TOP_REPAIR_STOPS = $(TOP_REPAIR_WORK)/route_stops.txt
 
 $(TOP_REPAIR_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/repair.tcl flow/top/vt_swap.tcl flow/top/eco/legalize.tcl flow/top/eco/clock_slew.tcl flow/top/eco/late_leaves.tcl
 	mkdir -p $(TOP_REPAIR_RESULTS)
 	cp $(TOP_WORK)/outline.mk $(TOP_REPAIR_WORK)/outline.mk
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_REPAIR_RESULTS)/
-	$(ORFS_TOP_REPAIR) $(TOP_ROUTE_FLAGS) KPD_REPAIR_ODB=$< KPD_REPAIR_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  RUN_SCRIPT=$(CURDIR)/flow/top/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
+	rm -f $@ $(TOP_REPAIR_STOPS)
+	for attempt in 1 2 3; do \
+	  $(ORFS_TOP_REPAIR) $(TOP_ROUTE_FLAGS) KPD_REPAIR_ODB=$< KPD_REPAIR_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    KPD_REPAIR_STOPS=$(TOP_REPAIR_STOPS) RUN_SCRIPT=$(CURDIR)/flow/top/repair.tcl \
+	    RUN_LOG_NAME_STEM=6_0_repair_$$attempt run && break; \
+	  grep -q DRT-1231 $(TOP_REPAIR_WORK)/logs/asap7/kpd_top/base/6_0_repair_$$attempt.log || exit 1; \
+	done
+	test -s $@
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR_RESULTS)/6_final.sdc
 

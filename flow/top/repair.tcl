@@ -166,10 +166,53 @@ foreach net $touched_nets {
   }
 }
 puts "repair: [llength $changed] instances new, resized or moved ($moved moved only), [llength $touched_nets] nets rerouted"
+# Pins that stopped an earlier run of this stage
+# The route can stop with DRT-1231 (a pin without an access point) on a pin
+# of a net whose old wire it keeps, as the ECO lane's route did; the clean
+# build of the top stopped so at a scan-enable pin in the skid buffer's
+# pair merge. Such pins are kept in a file, and the next run of the stage
+# routes their nets again from the guides, like the repaired nets.
+set stops_file $::env(KPD_REPAIR_STOPS)
+set stops {}
+if {[file exists $stops_file]} {
+  set handle [open $stops_file]
+  set stops [lsort -unique [split [string trim [read $handle]] "\n"]]
+  close $handle
+}
+foreach pin $stops {
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    puts "repair: [$net getName] on $pin routed again"
+  }
+}
 global_route -end_incremental -allow_congestion
 
-# Route without a pass cap
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_repair_drc.rpt -drc_report_iter_step 1 -verbose 1
+# Route without a pass cap, and keep the pins that stop the router for the
+# next run
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_repair_drc.rpt -drc_report_iter_step 1 -verbose 1
+} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+  set pins {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  if {![llength $pins]} {
+    utl::error FLW 986 "the repair route stopped: $message"
+  }
+  set handle [open $stops_file a]
+  puts $handle [join $pins "\n"]
+  close $handle
+  utl::error FLW 987 "the repair route stopped at [join $pins {, }], kept in $stops_file for the next run"
+}
 if {![design_is_routed]} {
   utl::error FLW 991 "the repair route left nets unrouted"
 }
