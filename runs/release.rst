@@ -58,3 +58,33 @@ Third attempt
 
 Started at 15:35 at commit b1843f2 in the same clone, with the stages that
 had finished kept: the lane, its views, and the top through global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``signoff-lane``, ``xreset``, ``eco-xreset``
+     - passed at 15:43
+   * - ``top-result``
+     - global route 56 gcells over after its extra iterations (``top-18``:
+       60); detailed route 15:35 to 16:22 with no marker left, alone on
+       the machine. The repair stage (451 instances new or resized, 862
+       nets rerouted) then stopped at 16:35 in its incremental detailed
+       route: ``DRT-1231``, pin
+       ``u_egress/g_pair[1].u_pair_merge/u_buffer/tail[47]$_DFFE_PP_/SE``
+       has no access point. Failed.
+   * - ``eco-lane-signoff``
+     - started at 16:22, after the top's detailed route; stopped with the
+       run
+
+The repair stage had no answer to such a stop. It now keeps the pins that
+stop its route in a file and runs again with their nets routed afresh, up
+to three times, as the ECO lane's stage does (commit a7d93f7). The run was
+stopped at 16:46 to take that change.
+
+Fourth attempt
+--------------
+
+Started at 16:46 at commit a7d93f7 in the same clone, with the top's
+routed database kept.
