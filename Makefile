@@ -230,13 +230,17 @@ TOP_CLOSE_WORK ?= $(TOP_WORK)-close
 TOP_CLOSE_RESULTS = $(TOP_CLOSE_WORK)/results/asap7/kpd_top/base
 ORFS_TOP_CLOSE = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_CLOSE_WORK) KPD_LANE_VIEWS=$(LANE_VIEWS)
 
-$(TOP_CLOSE_RESULTS)/6_1_fill.odb: $(TOP_REPAIR_RESULTS)/6_final.odb flow/top/eco/eco_top.tcl flow/top/eco/repair.tcl flow/top/vt_swap.tcl flow/top/eco/legalize.tcl
+$(TOP_CLOSE_RESULTS)/6_1_fill.odb: $(TOP_REPAIR_RESULTS)/6_final.odb flow/top/eco/eco_top.tcl flow/top/eco/repair.tcl flow/top/vt_swap.tcl flow/top/eco/legalize.tcl flow/lib/route_stops.tcl
 	mkdir -p $(TOP_CLOSE_RESULTS)
-	rm -f $@
+	rm -f $@ $(TOP_CLOSE_WORK)/route_stops.txt
 	cp $(TOP_REPAIR_WORK)/outline.mk $(TOP_CLOSE_WORK)/outline.mk
 	cp $(TOP_REPAIR_RESULTS)/1_2_yosys.v $(TOP_REPAIR_RESULTS)/1_2_yosys.sdc $(TOP_CLOSE_RESULTS)/
-	$(ORFS_TOP_CLOSE) $(TOP_ROUTE_FLAGS) KPD_CLOSE=1 KPD_ECO_TOP_START=$< KPD_ECO_TOP_SPEF=$(TOP_REPAIR_RESULTS)/6_final.spef \
-	  RUN_SCRIPT=$(CURDIR)/flow/top/eco/eco_top.tcl RUN_LOG_NAME_STEM=6_0_close run
+	for attempt in 1 2 3; do \
+	  $(ORFS_TOP_CLOSE) $(TOP_ROUTE_FLAGS) KPD_CLOSE=1 KPD_ECO_TOP_START=$< KPD_ECO_TOP_SPEF=$(TOP_REPAIR_RESULTS)/6_final.spef \
+	    KPD_ROUTE_STOPS=$(TOP_CLOSE_WORK)/route_stops.txt RUN_SCRIPT=$(CURDIR)/flow/top/eco/eco_top.tcl \
+	    RUN_LOG_NAME_STEM=6_0_close_$$attempt run && break; \
+	  grep -q DRT-1231 $(TOP_CLOSE_WORK)/logs/asap7/kpd_top/base/6_0_close_$$attempt.log || exit 1; \
+	done
 	test -s $@
 	cp $(TOP_REPAIR_RESULTS)/6_final.sdc $(TOP_CLOSE_RESULTS)/6_1_fill.sdc
 	cp $(TOP_REPAIR_RESULTS)/6_final.sdc $(TOP_CLOSE_RESULTS)/6_final.sdc
@@ -257,14 +261,17 @@ TOP_PORT_HOLD_WORK ?= $(TOP_WORK)-porthold
 TOP_PORT_HOLD_RESULTS = $(TOP_PORT_HOLD_WORK)/results/asap7/kpd_top/base
 ORFS_TOP_PORT_HOLD = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_PORT_HOLD_WORK) KPD_LANE_VIEWS=$(LANE_VIEWS)
 
-$(TOP_PORT_HOLD_RESULTS)/6_1_fill.odb: $(TOP_CLOSE_RESULTS)/6_final.odb flow/top/eco/port_hold.tcl
+$(TOP_PORT_HOLD_RESULTS)/6_1_fill.odb: $(TOP_CLOSE_RESULTS)/6_final.odb flow/top/eco/port_hold.tcl flow/lib/route_stops.tcl
 	mkdir -p $(TOP_PORT_HOLD_RESULTS)
-	rm -f $@
+	rm -f $@ $(TOP_PORT_HOLD_WORK)/route_stops.txt
 	cp $(TOP_CLOSE_WORK)/outline.mk $(TOP_PORT_HOLD_WORK)/outline.mk
 	cp $(TOP_CLOSE_RESULTS)/1_2_yosys.v $(TOP_CLOSE_RESULTS)/1_2_yosys.sdc $(TOP_PORT_HOLD_RESULTS)/
-	$(ORFS_TOP_PORT_HOLD) $(TOP_ROUTE_FLAGS) KPD_PORT_HOLD_ODB=$< KPD_PORT_HOLD_SPEF=$(TOP_CLOSE_RESULTS)/6_final.spef \
-	  KPD_PORT_HOLD_TARGET=14 KPD_PORT_HOLD_SETUP=12 \
-	  RUN_SCRIPT=$(CURDIR)/flow/top/eco/port_hold.tcl RUN_LOG_NAME_STEM=6_0_port_hold run
+	for attempt in 1 2 3; do \
+	  $(ORFS_TOP_PORT_HOLD) $(TOP_ROUTE_FLAGS) KPD_PORT_HOLD_ODB=$< KPD_PORT_HOLD_SPEF=$(TOP_CLOSE_RESULTS)/6_final.spef \
+	    KPD_PORT_HOLD_TARGET=14 KPD_PORT_HOLD_SETUP=12 KPD_ROUTE_STOPS=$(TOP_PORT_HOLD_WORK)/route_stops.txt \
+	    RUN_SCRIPT=$(CURDIR)/flow/top/eco/port_hold.tcl RUN_LOG_NAME_STEM=6_0_port_hold_$$attempt run && break; \
+	  grep -q DRT-1231 $(TOP_PORT_HOLD_WORK)/logs/asap7/kpd_top/base/6_0_port_hold_$$attempt.log || exit 1; \
+	done
 	test -s $@
 	cp $(TOP_CLOSE_RESULTS)/6_final.sdc $(TOP_PORT_HOLD_RESULTS)/6_1_fill.sdc
 	cp $(TOP_CLOSE_RESULTS)/6_final.sdc $(TOP_PORT_HOLD_RESULTS)/6_final.sdc

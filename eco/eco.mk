@@ -187,13 +187,18 @@ $(ECO_TOP_COPY)/6_final.odb:
 
 # Time the start on the ECO lane's views, and repair only what fails
 $(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_COPY)/6_final.odb $(ECO_LANE_VIEWS)/kpd_lane.lef \
-    $(ECO_LANE_VIEWS)/kpd_lane_slow.lib $(ECO_LANE_VIEWS)/kpd_lane_fast.lib flow/top/eco/eco_top.tcl flow/top/eco/repair.tcl flow/top/vt_swap.tcl flow/top/eco/legalize.tcl
+    $(ECO_LANE_VIEWS)/kpd_lane_slow.lib $(ECO_LANE_VIEWS)/kpd_lane_fast.lib flow/top/eco/eco_top.tcl flow/top/eco/repair.tcl flow/top/vt_swap.tcl flow/top/eco/legalize.tcl \
+    flow/lib/route_stops.tcl
 	mkdir -p $(ECO_TOP_RESULTS)
-	rm -f $@
+	rm -f $@ $(ECO_TOP_WORK)/route_stops.txt
 	cp $(ECO_TOP_COPY)/outline.mk $(ECO_TOP_WORK)/outline.mk
 	cp $(ECO_TOP_COPY)/1_2_yosys.v $(ECO_TOP_COPY)/1_2_yosys.sdc $(ECO_TOP_RESULTS)/
-	$(ORFS_ECO_TOP) $(TOP_ROUTE_FLAGS) KPD_ECO_TOP_START=$< KPD_ECO_TOP_SPEF=$(ECO_TOP_COPY)/6_final.spef \
-	  RUN_SCRIPT=$(CURDIR)/flow/top/eco/eco_top.tcl RUN_LOG_NAME_STEM=6_0_eco_top run
+	for attempt in 1 2 3; do \
+	  $(ORFS_ECO_TOP) $(TOP_ROUTE_FLAGS) KPD_ECO_TOP_START=$< KPD_ECO_TOP_SPEF=$(ECO_TOP_COPY)/6_final.spef \
+	    KPD_ROUTE_STOPS=$(ECO_TOP_WORK)/route_stops.txt RUN_SCRIPT=$(CURDIR)/flow/top/eco/eco_top.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_top_$$attempt run && break; \
+	  grep -q DRT-1231 $(ECO_TOP_WORK)/logs/asap7/kpd_top/base/6_0_eco_top_$$attempt.log || exit 1; \
+	done
 	test -s $@
 	cp $(ECO_TOP_COPY)/6_final.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
 	cp $(ECO_TOP_COPY)/6_final.sdc $(ECO_TOP_RESULTS)/6_final.sdc

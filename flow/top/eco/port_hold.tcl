@@ -324,8 +324,10 @@ if {![dict size $ends]} {
     }
   }
   puts "port hold: [llength $new_insts] buffers, [llength $touched_nets] nets rerouted"
+  source $::env(KPD_ROOT)/flow/lib/route_stops.tcl
+  kpd_reroute_stops $::env(KPD_ROUTE_STOPS)
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_port_hold_drc.rpt -drc_report_iter_step 1 -verbose 1
+  kpd_detailed_route $::env(KPD_ROUTE_STOPS) $::env(REPORTS_DIR)/6_0_port_hold_drc.rpt
   if {![design_is_routed]} {
     utl::error FLW 984 "port hold: the route left nets unrouted"
   }

@@ -67,10 +67,12 @@ foreach net $touched_nets {
   }
 }
 puts "eco top: [llength $changed] instances new, resized or moved ($moved moved only), [llength $touched_nets] nets rerouted"
+source $::env(KPD_ROOT)/flow/lib/route_stops.tcl
+kpd_reroute_stops $::env(KPD_ROUTE_STOPS)
 global_route -end_incremental -allow_congestion
 
 # Route the touched nets
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_top_drc.rpt -drc_report_iter_step 1 -verbose 1
+kpd_detailed_route $::env(KPD_ROUTE_STOPS) $::env(REPORTS_DIR)/6_0_eco_top_drc.rpt
 if {![design_is_routed]} {
   utl::error FLW 974 "the ECO top's route left nets unrouted"
 }
