@@ -87,4 +87,33 @@ Fourth attempt
 --------------
 
 Started at 16:46 at commit a7d93f7 in the same clone, with the top's
-routed database kept.
+routed database kept. State at 18:05:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``signoff-lane``
+     - ``SIGNOFF PASS lane`` at 16:54 (28 checks; ``lock`` not applicable
+       in the clone), the figures of ``lane-7``
+   * - ``xreset``, ``eco-xreset``
+     - passed at 16:54
+   * - ``eco-lane-signoff``
+     - the ECO stage's first attempt stopped on DRT-1231 and its second
+       routed; ``SIGNOFF PASS lane-eco`` at 18:00 (29 checks): setup
+       +15.2 ps, hold +9.2 ps, 42.39 mW, the figures of ``lane-eco``
+   * - ``eco-lane-count``, ``eco-lane-scan``
+     - passed at 18:00 and 18:01: 230 of 41,524 instances changed (0.55%),
+       four chains shift
+   * - ``top-result``, repair stage
+     - first run stopped on DRT-1231 at the same pin and kept it; the
+       second routed that pin's net afresh and finished: 451 instances
+       new or resized, 862 nets rerouted; on its extraction SS setup
+       +13.7 ps, FF hold -33.4 ps (``u_ingress/credit[10]/SI`` behind a
+       clock-slew buffer that delays its capture clock by 87 ps at FF)
+   * - ``top-result``, closing round
+     - 245 instances, 476 nets; extracted: SS setup -25.5 ps (TNS
+       -197.3 ps), FF hold +3.5 ps with the 8 ps input margin; after the
+       threshold swaps, extracted: SS setup +13.8 ps, FF hold +3.5 ps with
+       the margin. Finished at 18:02; the port hold stage follows.
