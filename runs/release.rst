@@ -116,4 +116,9 @@ routed database kept. State at 18:05:
      - 245 instances, 476 nets; extracted: SS setup -25.5 ps (TNS
        -197.3 ps), FF hold +3.5 ps with the 8 ps input margin; after the
        threshold swaps, extracted: SS setup +13.8 ps, FF hold +3.5 ps with
-       the margin. Finished at 18:02; the port hold stage follows.
+       the margin. Finished at 18:02.
+   * - ``top-result``, port hold stage
+     - 5 buffers in two rounds, 8 nets rerouted; extracted: SS setup
+       +13.8 ps, FF hold +9.9 ps, no register input behind the ports under
+       14 ps. ``top-result`` passed at 18:19; ``signoff-top`` and
+       ``eco-top-signoff`` started at 18:19, side by side.

@@ -286,5 +286,8 @@ listed in runs/function.rst (a mirror tap in ``kpd_gather``, bit 0 of the
 grid shift in ``kpd_region_index``, one window bit of the Harris column
 sums); the check passes with them.
 
-Neither ``top-19e`` run was repeated with ``--release``; the release run
-(runs/release.rst) signs off the top that make's chain builds.
+A second whole run of ``top-19e`` with ``--release``
+(``build/signoff/top-19e-release``, four jobs) gave ``SIGNOFF PASS top``
+with 30 checks, its record check comparing 16 figures with the recorded
+ones. ``top-eco`` on ``top-19e`` was not repeated with ``--release``. The
+release run (runs/release.rst) signs off the top that make's chain builds.

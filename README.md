@@ -21,8 +21,8 @@ lane that `make` builds (`lane-7`, runs/lane-7.rst) gives `SIGNOFF PASS` in
 its whole run and in a `--release` run, and so does the arc-length ECO on
 it (`lane-eco`, runs/lane-eco.rst: 230 instances changed, 0.55% of the
 lane), also with `--release`. The top (`top-19e`, runs/top-19.rst) gives
-`SIGNOFF PASS` in a whole `--record` run, and so does the top on the ECO
-lane (`top-eco` on `top-19e`, unchanged by its ECO stage): setup +4.0 ps at
+`SIGNOFF PASS` in a whole `--record` run and in a `--release` run, and so
+does the top on the ECO lane in a whole `--record` run (`top-eco` on `top-19e`, unchanged by its ECO stage): setup +4.0 ps at
 SS, hold +1.5 ps at FF, port registers 23.9 ps, drop 1.83% VDD and 1.76%
 VSS. `top-19e` is `top-19c`'s closed top after the new port hold stage,
 which buffers the hold paths from the input ports where they leave the
@@ -31,7 +31,7 @@ setup-critical ones (45 buffers); `top-19c` had passed sign-off, also with
 `m_axis_tready` (design review case 24). Both were made from `top-18`'s
 routed layout with `make -o` on the stages before the repair, so their
 tree and route are those of `top-18`: a clean `make` runs every stage from
-synthesis and has not yet been seen end to end. Flat timing of `top-19e`
+synthesis, seen end to end so far only in the release run. Flat timing of `top-19e`
 with `lane-7` meets setup (+9.6 ps at SS), hold (+1.5 ps at FF) and the
 port-register window (43.7 ps against 50 ps). `scripts/targets.py` passes
 (drop 2.21% of both levels against 3%). The RTL is frozen at commit
@@ -41,15 +41,19 @@ port-register window (43.7 ps against 50 ps). `scripts/targets.py` passes
 Open items:
 
 - The release run: `make signoff` from a clean checkout has not finished
-  (runs/release.rst), so no level is signed off from it, `--release` has
-  not run on `top-19e` or on the top that the release run builds, and no
-  commit is tagged v1.0.
+  (runs/release.rst). In it the lane and the ECO lane pass their whole
+  sign-off runs, and the top's chain ran from synthesis to GDS for the
+  first time (closing round SS setup +13.8 ps; port hold stage FF hold
+  +9.9 ps); its sign-off runs had not ended when this was written.
+  `--release` has not run on the top that the release run builds nor on
+  `top-eco`, and no commit is tagged v1.0.
 - Global route of the top: 60 gcells of overflow after two extra
   iterations on `top-18`'s route, which `top-19e` keeps (1,389 on
   `top-15b`, 73 on `top-16`, 62 on `top-17`; runs/top-16.rst to
   runs/top-18.rst). The detailed route converges to zero markers on it.
-- The top that `make` builds runs every stage from synthesis; its chain has
-  not been seen end to end (`top-19e` reuses `top-18`'s tree and route).
+- `top-19e` reuses `top-18`'s tree and route; the top that the release
+  run builds is the first seen end to end from synthesis, and its figures
+  are not yet in this table.
 
 ![Routed top](runs/top_routed.png)
 
