@@ -422,7 +422,7 @@ detailed placer's design area, macros included.
    * - release
      - 47791f9
      - ``make signoff`` from a clean checkout, three chains side by side
-     - lane sign-off PASS; the top's detailed route ended by the OOM killer; restarted
+     - four attempts: the top's detailed route ended by the OOM killer, then the repair stopped on DRT-1231; in the fourth, lane and ECO lane sign-off PASS and the top's chain to GDS (SS setup +13.8 ps, FF hold +9.9 ps on its stages' timing), its sign-off runs unfinished when recorded
      - not reached
      - not reached
      - not reached

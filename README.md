@@ -50,7 +50,8 @@ Open items:
 - Global route of the top: 60 gcells of overflow after two extra
   iterations on `top-18`'s route, which `top-19e` keeps (1,389 on
   `top-15b`, 73 on `top-16`, 62 on `top-17`; runs/top-16.rst to
-  runs/top-18.rst). The detailed route converges to zero markers on it.
+  runs/top-18.rst; 56 in the release run's build). The detailed route
+  converges to zero markers on it.
 - `top-19e` reuses `top-18`'s tree and route; the top that the release
   run builds is the first seen end to end from synthesis, and its figures
   are not yet in this table.
