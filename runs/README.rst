@@ -422,7 +422,7 @@ detailed placer's design area, macros included.
    * - release
      - 47791f9
      - ``make signoff`` from a clean checkout, three chains side by side
-     - four attempts: the top's detailed route ended by the OOM killer, then the repair stopped on DRT-1231; in the fourth, lane and ECO lane sign-off PASS and the top's chain to GDS (SS setup +13.8 ps, FF hold +9.9 ps on its stages' timing), its sign-off runs unfinished when recorded
+     - four attempts: the top's detailed route ended by the OOM killer, then the repair stopped on DRT-1231; in the fourth, lane, ECO lane and top sign-off PASS (top: setup +13.8 ps SS, hold +9.9 ps FF), scan, targets, SLVT and hand-off pass; flat timing fails (setup -33.9 ps at SS, port registers 100.3 ps)
      - not reached
      - not reached
      - not reached

@@ -122,3 +122,45 @@ routed database kept. State at 18:05:
        +13.8 ps, FF hold +9.9 ps, no register input behind the ports under
        14 ps. ``top-result`` passed at 18:19; ``signoff-top`` and
        ``eco-top-signoff`` started at 18:19, side by side.
+
+State at 19:20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``signoff-top``
+     - ``SIGNOFF PASS top`` at 18:48, 29 checks (``lock`` not applicable
+       in the clone): setup +13.8 ps at SS (``u_ingress/accept_dest[0]`` to
+       ``bus_data[126]``), hold +9.9 ps at FF, port registers 33.6 ps at
+       SS, drop 1.86% VDD and 1.76% VSS, 351.9 mW
+   * - ``scan-shift``
+     - passed: four lane chains, nine top chains
+   * - ``flat-timing``
+     - **failed**: func SS setup -33.9 ps (TNS -1,276 ps) and port
+       registers 100.3 ps against 50 ps; func FF hold +0.2 ps, port
+       registers 52.8 ps; shift passes at SS and FF
+   * - ``targets``
+     - passed: drop 0.377% + 1.859% = 2.236% against 3%; top insertion
+       delay 741.7 ps and skew 139.2 ps at SS
+   * - ``slvt-final``
+     - passed: lane 0.75%, top 0.44% (104 of 23,405)
+   * - ``handoff``
+     - passed at 19:03
+   * - ``eco-top-signoff``
+     - the top on the ECO lane was written unchanged (SS setup +13.8 ps,
+       FF hold +9.3 ps on the stage's timing); its sign-off had not ended
+
+Cause of the flat miss, read in the logs: the top's clock step delays the
+register tree behind the lane clock branches until no lane wants an
+earlier clock (``flow/top/lane_clock.tcl``, judged on the lane views and
+placement estimates). In this build it stopped after 9 ``BUFx24`` steps
+(lane shifts -9 to +8 ps); ``top-18``, whose tree ``top-19e`` keeps, took
+11 steps. The top's registers at the lane boundaries then arrive 55 to
+66 ps before the lanes' registers in flat timing (``top-19e``: 4 to 27 ps),
+and the top's insertion delay at SS is 741.7 ps against 807.5 ps.
+``top-18``'s tree was built before the lane views were written again with
+the delivered clock transition and the earliest clock-to-output, and this
+build's tree on the new views; that the new views' lane insertion delay is
+what moved the step count is likely but not yet shown.

@@ -40,13 +40,16 @@ port-register window (43.7 ps against 50 ps). `scripts/targets.py` passes
 
 Open items:
 
-- The release run: `make signoff` from a clean checkout has not finished
+- The release run: `make signoff` from a clean checkout fails
   (runs/release.rst). In it the lane and the ECO lane pass their whole
-  sign-off runs, and the top's chain ran from synthesis to GDS for the
-  first time (closing round SS setup +13.8 ps; port hold stage FF hold
-  +9.9 ps); its sign-off runs had not ended when this was written.
-  `--release` has not run on the top that the release run builds nor on
-  `top-eco`, and no commit is tagged v1.0.
+  sign-off runs with the figures of `lane-7` and `lane-eco`, and the top's
+  chain ran from synthesis to GDS for the first time and passes its whole
+  sign-off (setup +13.8 ps at SS, hold +9.9 ps at FF), but flat timing of
+  that top with the lane misses setup by 33.9 ps at SS with the port
+  registers 100.3 ps apart: its clock step gave the register tree two
+  delay buffers fewer than `top-18`'s (signoff/pending). `--release` has
+  not run on the release run's top nor on `top-eco`, and no commit is
+  tagged v1.0.
 - Global route of the top: 60 gcells of overflow after two extra
   iterations on `top-18`'s route, which `top-19e` keeps (1,389 on
   `top-15b`, 73 on `top-16`, 62 on `top-17`; runs/top-16.rst to
