@@ -162,5 +162,13 @@ placement estimates). In this build it stopped after 9 ``BUFx24`` steps
 and the top's insertion delay at SS is 741.7 ps against 807.5 ps.
 ``top-18``'s tree was built before the lane views were written again with
 the delivered clock transition and the earliest clock-to-output, and this
-build's tree on the new views; that the new views' lane insertion delay is
-what moved the step count is likely but not yet shown.
+build's tree on the new views. The step's criterion (``kpd_lane_shift``)
+evens out the hold slacks at each lane's outputs and inputs on the views,
+not the mean clock arrival of lane and top registers: a later register tree
+lowers the hold slack of lane outputs caught by band registers and raises
+that of lane inputs. The new fast view gives the outputs their earliest
+clock-to-output, up to 16.4 ps earlier, which lowers the output hold slacks,
+so the balance is met two steps sooner (reasoned from the script and the
+step log; no run has yet changed the criterion). The step needs to balance
+the mean clock arrival that the flat port-register window and setup
+measure, with hold as a bound.
