@@ -458,3 +458,18 @@ was reviewed in the same way, against the budgets.
        both modes at SS and FF (hold +1.5 ps at FF, on a path inside the
        top). Closed.
      - sign-off and flat timing of ``top-19c`` and ``top-19e``
+   * - 25
+     - The top's clock step delays the register tree behind the lane clock
+       branches until the hold slacks at each lane's outputs and inputs
+       even out on the lane views. That criterion is not the balance of
+       mean clock arrival that flat timing's port-register window and
+       boundary setup measure. After the fast views took the earliest
+       clock-to-output, the step stopped two ``BUFx24`` sooner (9 against
+       ``top-18``'s 11): the release run's clean build passes the top's
+       sign-off (setup +13.8 ps) and misses flat setup by 33.9 ps at SS,
+       port registers 100.3 ps apart.
+     - serious
+     - Open. The step is to balance the mean clock arrival of lane and top
+       registers, with the hold slacks at the lane pins as a bound
+       (signoff/pending).
+     - release run, flat timing of its clean build
