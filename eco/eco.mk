@@ -212,7 +212,9 @@ $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_LANE_GDS)
 
 # Sign-off of the top on the ECO lane
 .PHONY: eco-top-signoff
-eco-top-signoff: $(ECO_TOP_RESULTS)/6_final.gds
+# The sign-off reads the ECO lane's three Liberty views, the typical one
+# for power and drop; the top's ECO stage needs only the slow and fast ones
+eco-top-signoff: $(ECO_TOP_RESULTS)/6_final.gds eco-lane-views
 	signoff run signoff/top-eco.toml -j $(ECO_TOP_CORES) -D work=$(ECO_TOP_WORK) -D start=$(ECO_TOP_START) \
 	  -D lane=$(ECO_LANE_WORK) -D lane_signoff=build/signoff/lane-eco --out build/signoff/top-eco
 
