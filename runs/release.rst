@@ -150,7 +150,19 @@ State at 19:20:
      - passed at 19:03
    * - ``eco-top-signoff``
      - the top on the ECO lane was written unchanged (SS setup +13.8 ps,
-       FF hold +9.3 ps on the stage's timing); its sign-off had not ended
+       FF hold +9.3 ps on the stage's timing). Its sign-off
+       **failed** at 19:39: the ``macros`` check found no
+       ``build/eco-lane/views/kpd_lane_typical.lib``, and the checks that
+       need the macro views (size, gatesim, equiv, rtl, slack, clocks,
+       power, ir and others) stopped with it; bench, coverage, mutants,
+       routing, LVS, DRC on 355 windows, levels and goals passed. The rule
+       built only the slow and fast views that the ECO stage reads; it now
+       asks for all three (commit 260dcf6).
+   * - ``eco-top-scan``, ``eco-slvt``
+     - passed at 19:42
+   * - ``eco-flat-timing``, ``eco-targets``
+     - failed at 19:42: they read the ``top-eco`` sign-off's outputs,
+       which were not written
 
 Cause of the flat miss, read in the logs: the top's clock step delays the
 register tree behind the lane clock branches until no lane wants an
