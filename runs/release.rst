@@ -184,3 +184,7 @@ so the balance is met two steps sooner (reasoned from the script and the
 step log; no run has yet changed the criterion). The step needs to balance
 the mean clock arrival that the flat port-register window and setup
 measure, with hold as a bound.
+
+``handoff-eco`` passed, and the run ended at 19:52 with
+``release: failed: flat-timing eco-top-signoff eco-flat-timing eco-targets``.
+Every other target passed.
