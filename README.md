@@ -47,7 +47,9 @@ Open items:
   sign-off (setup +13.8 ps at SS, hold +9.9 ps at FF), but flat timing of
   that top with the lane misses setup by 33.9 ps at SS with the port
   registers 100.3 ps apart: its clock step gave the register tree two
-  delay buffers fewer than `top-18`'s (signoff/pending). `--release` has
+  delay buffers fewer than `top-18`'s (signoff/pending, design review
+  case 25). Its `top-eco` sign-off stopped because make had not built the
+  ECO lane's typical view (rule fixed, not rerun). `--release` has
   not run on the release run's top nor on `top-eco`, and no commit is
   tagged v1.0.
 - Global route of the top: 60 gcells of overflow after two extra
