@@ -36,7 +36,7 @@ LANE_CONFIG = $(CURDIR)/flow/lane/config.mk
 LANE_RTL = $(or $(KPD_LANE_RTL),$(call KPD_RTL,designs/lane.json))
 # The view writer and the pictures are no flow step, so a change to them
 # rebuilds only what reads them
-FLOW_LIB_FILES = $(filter-out flow/lib/views.tcl flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl))
+FLOW_LIB_FILES = $(filter-out flow/lib/views.tcl flow/lib/view_clock.tcl flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl))
 LANE_FLOW_FILES = $(LANE_CONFIG) flow/common.mk $(FLOW_LIB_FILES) $(filter-out flow/lane/closure.tcl,$(wildcard flow/lane/*.tcl)) constraints/kpd_lane.sdc
 ORFS_LANE = $(ORFS) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) $(if $(LANE_QUICK),$(QUICK_SETTINGS))
 
@@ -130,6 +130,18 @@ $(LANE_VIEWS)/kpd_lane_%.lib: $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_F
 
 $(LANE_VIEWS)/kpd_lane.lef: $(LANE_VIEWS)/kpd_lane_slow.lib
 
+# Mean clock arrival inside the routed lane at each corner, from its clock
+# pin (flow/lib/view_clock.tcl): the top's repair stage sets its register
+# tree against the lanes' registers with it
+LANE_VIEW_CLOCKS = $(LANE_VIEWS)/kpd_lane_slow.clock $(LANE_VIEWS)/kpd_lane_fast.clock
+
+$(LANE_VIEWS)/kpd_lane_%.clock: $(LANE_FINAL)/6_final.odb flow/lib/view_clock.tcl
+	mkdir -p $(LANE_VIEWS)
+	KPD_VIEW_CLOCK_TRANSITION=$(LANE_VIEW_CLOCK_$*) KPD_VIEW_CORNER=$* KPD_VIEW_ODB=$< KPD_VIEW_DIR=$(LANE_VIEWS) \
+	  KPD_VIEW_SPEF=$(LANE_FINAL)/6_final.spef KPD_SDC=$(CURDIR)/constraints/kpd_lane.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  KPD_VIEW_LIBS="$$($(ORFS_LANE) $(addprefix print-,$(VIEW_LIBS_$*)) | sed 's/^[A-Z_]*: //')" \
+	  openroad -no_init -exit -threads $(NUM_CORES) flow/lib/view_clock.tcl
+
 # ---------------------------------------------------------------------------
 # Top flow
 
@@ -200,13 +212,14 @@ ORFS_TOP_REPAIR = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_REPAIR_WOR
 # again, with that pin's net routed afresh, as for the ECO lane
 TOP_REPAIR_STOPS = $(TOP_REPAIR_WORK)/route_stops.txt
 
-$(TOP_REPAIR_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/repair.tcl flow/top/vt_swap.tcl flow/top/eco/legalize.tcl flow/top/eco/clock_slew.tcl flow/top/eco/late_leaves.tcl
+$(TOP_REPAIR_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/top/repair.tcl flow/top/vt_swap.tcl flow/top/eco/legalize.tcl flow/top/eco/clock_slew.tcl flow/top/eco/late_leaves.tcl \
+  flow/top/eco/clock_balance.tcl $(LANE_VIEW_CLOCKS)
 	mkdir -p $(TOP_REPAIR_RESULTS)
 	cp $(TOP_WORK)/outline.mk $(TOP_REPAIR_WORK)/outline.mk
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_REPAIR_RESULTS)/
 	rm -f $@ $(TOP_REPAIR_STOPS)
 	for attempt in 1 2 3; do \
-	  $(ORFS_TOP_REPAIR) $(TOP_ROUTE_FLAGS) KPD_REPAIR_ODB=$< KPD_REPAIR_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  $(ORFS_TOP_REPAIR) $(TOP_ROUTE_FLAGS) KPD_REPAIR_ODB=$< KPD_REPAIR_SPEF=$(TOP_RESULTS)/6_final.spef KPD_BALANCE_VIEWS=$(LANE_VIEWS) \
 	    KPD_REPAIR_STOPS=$(TOP_REPAIR_STOPS) RUN_SCRIPT=$(CURDIR)/flow/top/repair.tcl \
 	    RUN_LOG_NAME_STEM=6_0_repair_$$attempt run && break; \
 	  grep -q DRT-1231 $(TOP_REPAIR_WORK)/logs/asap7/kpd_top/base/6_0_repair_$$attempt.log || exit 1; \

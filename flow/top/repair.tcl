@@ -67,13 +67,19 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 puts "repair: $hops scan hop buffers"
 
-# Buffer register clock pins with a slow edge
-source $::env(KPD_ROOT)/flow/top/eco/clock_slew.tcl
-kpd_buffer_slow_clock_pins 50
-
-# Speed up the leaves of late lane-boundary registers
+# Speed up the leaves of late lane-boundary registers, set the lane pins
+# and the register tree against the lanes' registers, then hang register
+# clock pins with a slow edge on leaf buffers nearby. The leaf swaps keep
+# every net, so the balance is still judged on the routed extraction; it
+# leaves out the registers that are hung elsewhere after it.
+set ::kpd_rehung_nets {}
 source $::env(KPD_ROOT)/flow/top/eco/late_leaves.tcl
 kpd_speed_late_leaves 38
+source $::env(KPD_ROOT)/flow/top/eco/clock_slew.tcl
+source $::env(KPD_ROOT)/flow/top/eco/clock_balance.tcl
+set slow_clock_pins [lmap entry [kpd_slow_clock_pins 50] {lindex $entry 0}]
+kpd_balance_register_tree $::env(KPD_BALANCE_VIEWS) $slow_clock_pins $::env(KPD_REPAIR_SPEF)
+kpd_rehang_slow_clock_pins 50
 
 # Repair slew, hold and setup at both corners
 # Slews are repaired 5% inside their limits: top-15a's trial left three lane
@@ -156,6 +162,12 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       lappend touched_nets $net
     }
+  }
+}
+foreach name $::kpd_rehung_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend touched_nets $net
   }
 }
 set touched_nets [lsort -unique $touched_nets]
