@@ -34,9 +34,9 @@ LANE_WORK ?= $(CURDIR)/build/lane
 LANE_RESULTS = $(LANE_WORK)/results/asap7/kpd_lane/base
 LANE_CONFIG = $(CURDIR)/flow/lane/config.mk
 LANE_RTL = $(or $(KPD_LANE_RTL),$(call KPD_RTL,designs/lane.json))
-# The view writer and the pictures are no flow step, so a change to them
-# rebuilds only what reads them
-FLOW_LIB_FILES = $(filter-out flow/lib/views.tcl flow/lib/view_clock.tcl flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl))
+# The view writers, the pictures and the ECO stages' route helper are no
+# step of the base flows, so a change to them rebuilds only what reads them
+FLOW_LIB_FILES = $(filter-out flow/lib/views.tcl flow/lib/view_clock.tcl flow/lib/picture.tcl flow/lib/route_stops.tcl,$(wildcard flow/lib/*.tcl))
 LANE_FLOW_FILES = $(LANE_CONFIG) flow/common.mk $(FLOW_LIB_FILES) $(filter-out flow/lane/closure.tcl,$(wildcard flow/lane/*.tcl)) constraints/kpd_lane.sdc
 ORFS_LANE = $(ORFS) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) $(if $(LANE_QUICK),$(QUICK_SETTINGS))
 
