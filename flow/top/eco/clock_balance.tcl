@@ -13,15 +13,15 @@
 # This step works on the routed top with its extraction. The lanes'
 # registers arrive at each lane's clock pin plus the lane's own mean from
 # that pin (flow/lib/view_clock.tcl, beside the lane's views). The lane
-# pins are first evened out with steps in front of the early lanes' leaf
-# buffers. Then BUFx24 steps go in front of the register tree one at a
-# time, and each number of steps, with the last one in its regular or SLVT
-# flavour, is timed at SS and FF for the two figures that flat timing holds
-# to the window: each lane's boundary registers against the top's
-# registers at that lane, and every boundary register against the mean of
-# all registers. The number with the smallest worse figure stays. Timing
-# and the parasitics of the routed top must be loaded; call it before any
-# other change to the clock nets.
+# pins are first evened out with steps behind the early lanes' leaf
+# buffers. Then BUFx24 steps go into the register tree's delay chain one
+# at a time, and each number of steps, with up to three buffers of the
+# chain in their SLVT flavour, is timed at SS and FF for the two figures
+# that flat timing holds to the window: each lane's boundary registers
+# against the top's registers at that lane, and every boundary register
+# against the mean of all registers. The setting with the smallest worse
+# figure stays. Timing and the parasitics of the routed top must be
+# loaded; call it before any other change to the clock nets.
 
 # One figure file of the lane's view folder, as a dictionary
 proc kpd_read_view_clock {path} {
@@ -142,7 +142,15 @@ proc kpd_balance_figures {top pins view groups shift} {
   return [list $difference $farthest $mean [kpd_mean_of $top_values] $where]
 }
 
-# Loads of the clock root's net that feed the register tree
+# Input pin behind the first buffer of the register tree's delay chain
+# The clock root sits at the clock port on the die edge and drives the
+# chain's first buffer in the band over about 113 um. A step put in front
+# of that buffer takes its pin off the long net: read again, the net's
+# extraction has no node for the new pin, so the trial timed the step
+# without the wire (the clean build's first trial: 36 ps earlier at SS
+# and 34 ps at FF than after routing, and 614 hold misses at FF after the
+# repair). Steps go behind the first buffer instead, on the short net to
+# the next one, so that every long net keeps its extraction.
 proc kpd_register_tree_head {} {
   set block [ord::get_db_block]
   set root ""
@@ -155,36 +163,47 @@ proc kpd_register_tree_head {} {
   if {$root eq ""} {
     utl::error FLW 957 "clock balance: no clock root buffer"
   }
-  set net [[$root findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
+  set first {}
+  foreach iterm [[[$root findITerm Y] getNet] getITerms] {
     set inst [$iterm getInst]
-    if {$inst eq $root || [string match lane_clock_* [$inst getName]]} {
-      continue
+    if {$inst ne $root && ![string match lane_clock_* [$inst getName]]} {
+      lappend first $inst
     }
-    lappend loads [list [$inst getName] [[$iterm getMTerm] getName]]
+  }
+  if {[llength $first] != 1} {
+    utl::error FLW 957 "clock balance: the clock root drives [llength $first] register tree loads, one expected"
+  }
+  set first [lindex $first 0]
+  set loads {}
+  foreach iterm [[[$first findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $first} {
+      lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
   }
   if {[llength $loads] != 1} {
-    utl::error FLW 957 "clock balance: the clock root drives [llength $loads] register tree loads, one expected"
+    utl::error FLW 957 "clock balance: [$first getName] drives [llength $loads] loads, one expected"
   }
   return [lindex $loads 0]
 }
 
 # Read the routed extraction again
 # A net that gains or loses a pin loses its parasitics in the timer; read
-# again, the old nets get back their wires (the clock root's net: 7.6 ps of
-# wire delay to the lane pins at SS), and only the new net, between two
-# buffers side by side, stays without.
+# again, the old nets get back their wires, and only the new nets, between
+# buffers side by side, stay without.
 proc kpd_balance_extraction {} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::kpd_balance_spef
   }
 }
 
-# Put a BUFx24 in front of an input pin, beside it; returns the new buffer
-proc kpd_step_in_front {inst_name pin_name name {reread 1}} {
+# Put a BUFx24 in front of an input pin, beside it or beside the instance
+# near; returns the new buffer
+proc kpd_step_in_front {inst_name pin_name name {reread 1} {near ""}} {
   set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
   lassign [$iterm getAvgXY] found x y
+  if {$near ne ""} {
+    lassign [[$near findITerm Y] getAvgXY] found x y
+  }
   insert_buffer -buffer_cell BUFx24_ASAP7_75t_R -load_pins [get_pins $inst_name/$pin_name] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name $name -net_name $name
@@ -207,9 +226,10 @@ proc kpd_balance_step {number} {
 # but its two halves differ in length: in the clean build the lane pins
 # arrived 42 ps apart at SS (lanes 0 and 4 first, 3 and 7 last), and each
 # lane's boundary registers follow their pin. A lane more than 10 ps before
-# the latest gets a BUFx24 in front of its leaf buffer, kept where it
-# brings the pin nearer the latest lane and taken out where not; two
-# rounds. Returns the steps kept.
+# the latest gets a BUFx24 between its leaf buffer and its pin, beside the
+# leaf; of the steps tried, the set that leaves the pins least apart stays
+# and the rest come out again; two rounds. The net from the lane's column
+# buffer to the leaf keeps its extraction. Returns the steps kept.
 proc kpd_balance_lane_pins {lanes corners} {
   set block [ord::get_db_block]
   set kept 0
@@ -226,7 +246,7 @@ proc kpd_balance_lane_pins {lanes corners} {
       }
       set net [[[$block findInst $lane] findITerm clk] getNet]
       set leaf [[$net getFirstOutput] getInst]
-      dict set tried $lane [list $gap [kpd_step_in_front [$leaf getName] A lane_clock_balance 0]]
+      dict set tried $lane [list $gap [kpd_step_in_front $lane clk lane_clock_balance 0 $leaf]]
     }
     if {![dict size $tried]} {
       break
@@ -234,21 +254,48 @@ proc kpd_balance_lane_pins {lanes corners} {
     kpd_balance_extraction
     lassign [kpd_balance_arrivals $lanes $corners] top after
     set after [dict get $after slow]
+
+    # Keep the set of tried steps that leaves the lane pins least apart
+    set names [dict keys $tried]
+    set best_set {}
+    set best_spread 1e9
+    for {set mask 0} {$mask < (1 << [llength $names])} {incr mask} {
+      set chosen {}
+      set values {}
+      for {set index 0} {$index < [llength $names]} {incr index} {
+        if {$mask & (1 << $index)} {
+          lappend chosen [lindex $names $index]
+        }
+      }
+      foreach lane $lanes {
+        lappend values [dict get [expr {$lane in $chosen ? $after : $arrivals}] $lane]
+      }
+      set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+      if {$spread < $best_spread - 0.05 || (abs($spread - $best_spread) <= 0.05 && [llength $chosen] < [llength $best_set])} {
+        set best_spread $spread
+        set best_set $chosen
+      }
+    }
+    set before_values [dict values $arrivals]
+    puts [format "clock balance: lane pins %.1f ps apart at slow, %.1f ps with the steps kept" \
+      [expr {[tcl::mathfunc::max {*}$before_values] - [tcl::mathfunc::min {*}$before_values]}] $best_spread]
     set undone 0
     dict for {lane entry} $tried {
       lassign $entry gap buffer
-      set new_gap [expr {$latest - [dict get $after $lane]}]
-      if {abs($new_gap) < $gap} {
-        puts [format "clock balance: %s pin %.1f ps before the latest lane, was %.1f ps: step kept" $lane $new_gap $gap]
+      if {$lane in $best_set} {
+        puts [format "clock balance: %s pin %.1f -> %.1f ps: step kept" $lane [dict get $arrivals $lane] [dict get $after $lane]]
         incr kept
       } else {
-        puts [format "clock balance: %s pin would be %.1f ps before the latest lane, is %.1f ps: step taken out" $lane $new_gap $gap]
+        puts [format "clock balance: %s pin %.1f, would be %.1f ps: step taken out" $lane [dict get $arrivals $lane] [dict get $after $lane]]
         kpd_balance_undo $buffer
         incr undone
       }
     }
     if {$undone} {
       kpd_balance_extraction
+    }
+    if {![llength $best_set]} {
+      break
     }
   }
   lassign [kpd_balance_arrivals $lanes $corners] top pins
@@ -323,44 +370,60 @@ proc kpd_balance_register_tree {views slow spef {max_steps 8}} {
 
   set lane_steps [kpd_balance_lane_pins $lanes $corners]
 
-  # Try each number of steps, and the last step in its SLVT flavour
-  # A whole BUFx24 step moves the top's registers about 31 ps at SS, and
-  # the clean build's best lay between three and four steps; the SLVT
-  # flavour of the last step gives the half step. Each trial is timed as
-  # it stands: the first step also sharpens the edge at the chain's old
-  # head, which the clock root drives over a long net (6.2 ps earlier at SS
-  # on the clean build), so the figures are measured, not predicted.
+  # Try each number of steps, with up to three buffers of the chain in
+  # their SLVT flavour
+  # A whole BUFx24 step moves the top's registers about 30 ps at SS and
+  # 17 ps at FF; an SLVT one moves them about 11 ps less at SS and 3 ps
+  # less at FF, so the flavours set SS against FF at a finer grain. The
+  # swaps keep every net. Each trial is timed as it stands.
   set db [ord::get_db]
   set regular [$db findMaster BUFx24_ASAP7_75t_R]
   set fast [$db findMaster BUFx24_ASAP7_75t_SL]
   if {$regular eq "NULL" || $fast eq "NULL"} {
     utl::error FLW 957 "clock balance: no BUFx24 master"
   }
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match register_clock_delay_* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx24_ASAP7_75t_R"} {
+      lappend chain $inst
+    }
+  }
   set buffers {}
-  set best {0 R}
+  set best {0 0}
   set best_figure [kpd_balance_trial $lanes $corners $view $groups "0 steps"]
   set previous $best_figure
-  for {set count 1} {$count <= $max_steps} {incr count} {
-    set buffer [kpd_balance_step [expr {$count - 1}]]
-    lappend buffers $buffer
-    set figure [kpd_balance_trial $lanes $corners $view $groups "$count steps"]
-    if {$figure < $best_figure - 0.05} {
-      set best [list $count R]
-      set best_figure $figure
+  for {set count 0} {$count <= $max_steps} {incr count} {
+    if {$count} {
+      lappend buffers [kpd_balance_step [expr {$count - 1}]]
     }
-    $buffer swapMaster $fast
-    set swapped [kpd_balance_trial $lanes $corners $view $groups "$count steps, the last SLVT"]
-    $buffer swapMaster $regular
-    if {$swapped < $best_figure - 0.05} {
-      set best [list $count SL]
-      set best_figure $swapped
+    set candidates [concat [lreverse $buffers] $chain]
+    set figure ""
+    for {set swaps 0} {$swaps <= min(3, [llength $candidates])} {incr swaps} {
+      if {!$count && !$swaps} {
+        set figure $best_figure
+        continue
+      }
+      foreach inst [lrange $candidates 0 [expr {$swaps - 1}]] {
+        $inst swapMaster $fast
+      }
+      set result [kpd_balance_trial $lanes $corners $view $groups "$count steps, $swaps of the chain SLVT"]
+      foreach inst [lrange $candidates 0 [expr {$swaps - 1}]] {
+        $inst swapMaster $regular
+      }
+      if {!$swaps} {
+        set figure $result
+      }
+      if {$result < $best_figure - 0.05} {
+        set best [list $count $swaps]
+        set best_figure $result
+      }
     }
-    if {$figure > $previous && $figure > $best_figure + 10.0} {
+    if {$count && $figure > $previous && $figure > $best_figure + 10.0} {
       break
     }
     set previous $figure
   }
-  lassign $best count flavour
+  lassign $best count swaps
   set undone 0
   while {[llength $buffers] > $count} {
     kpd_balance_undo [lindex $buffers end]
@@ -370,11 +433,13 @@ proc kpd_balance_register_tree {views slow spef {max_steps 8}} {
   if {$undone} {
     kpd_balance_extraction
   }
-  if {$flavour eq "SL"} {
-    [lindex $buffers end] swapMaster $fast
+  set swapped {}
+  foreach inst [lrange [concat [lreverse $buffers] $chain] 0 [expr {$swaps - 1}]] {
+    $inst swapMaster $fast
+    lappend swapped [$inst getName]
   }
-  set final [kpd_balance_trial $lanes $corners $view $groups "kept: $count steps[expr {$flavour eq {SL} ? {, the last SLVT} : {}}]"]
-  utl::info FLW 907 [format "clock balance: %d BUFx24 steps in front of lane leaf buffers, %d in front of the register tree%s, worse figure %.1f ps" \
-    $lane_steps $count [expr {$flavour eq "SL" ? " (the last SLVT)" : ""}] $final]
+  set final [kpd_balance_trial $lanes $corners $view $groups "kept: $count steps, $swaps of the chain SLVT ($swapped)"]
+  utl::info FLW 907 [format "clock balance: %d BUFx24 steps behind lane leaf buffers, %d in the register tree's delay chain, %d of its buffers SLVT, worse figure %.1f ps" \
+    $lane_steps $count $swaps $final]
   return $count
 }

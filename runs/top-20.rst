@@ -1,0 +1,77 @@
+top-20: the register tree set against the lanes' registers on the routed top
+============================================================================
+
+``top-20`` is the release run's clean build of the top (``runs/release.rst``)
+with a clock balance step at the start of the repair stage. Synthesis,
+floorplan, placement, tree and route of the release run's fourth attempt are
+kept; make ran the repair stage and what follows again, since only their
+scripts changed.
+
+Cause
+-----
+
+In the fourth attempt flat timing missed setup by 33.9 ps at SS on
+``m_axis_tready`` into the skid buffer, with the port registers 100.3 ps
+apart against 50 ps. Read on the routed top before its repair (run of
+``flow/top/eco/clock_balance.tcl``'s figures on
+``build/top/results/.../6_final.odb`` of the clone):
+
+- The top's registers arrive at 742.4 ps at SS on average, all registers at
+  791.8 ps: 93% of them are the lanes', and flat timing counts the port
+  budgets and the port-register window from their mean. The clock step
+  after the tree builder had stopped the register tree's delay chain after
+  9 ``BUFx24`` (design review case 25).
+- The lane pins arrive 40 ps apart at SS (lanes 0 and 4 at 429.7 ps, lanes
+  3 and 7 at 469.8 ps): the two halves of the lane tree differ in length.
+- The eight boundary registers that the repair stage had given a
+  ``BUFx12f`` of their own for a slow clock edge came 33 to 89 ps after the
+  top's mean, the latest boundary registers of all
+  (``u_egress/g_edge[2].u_edge_buffer/tail[36]``: 830.2 ps against 741.7 ps
+  on the fourth attempt's final top).
+
+The lane's own mean from its clock pin is written beside its views
+(``flow/lib/view_clock.tcl``, ``kpd_lane_slow.clock`` and
+``kpd_lane_fast.clock``): 6,624 registers, 344.83 ps at SS and 203.58 ps
+at FF; 198 boundary registers, 348.62 to 371.58 ps at SS (mean 362.28 ps).
+With the lane pins measured on the top, the figures that this gives for the
+fourth attempt's final top (all registers 791.8 ps at SS, boundary means
+103.3 ps apart) match its flat timing (788.9 ps, 100.3 ps) within 3 ps.
+
+First form (``top-20a``, stopped)
+---------------------------------
+
+Commit 0d24a2a put the balance into the repair stage
+(``flow/top/eco/clock_balance.tcl``): the lane pins evened out with a
+``BUFx24`` in front of the early lanes' leaf buffers, then ``BUFx24``
+steps in front of the register tree's delay chain, the step's shift
+measured on two trial steps and each number of steps predicted; the
+registers with a slow clock edge hung on leaf buffers nearby
+(``flow/top/eco/clock_slew.tcl``, 13 of 13 within 1.6 to 18.6 um). The
+repair chose four lane steps and four register-tree steps (the last SLVT)
+for a predicted worse figure of 42.2 ps at SS. The repair's route stopped
+once on DRT-1231 (``u_egress/g_pair[1].u_pair_merge/u_buffer/tail[47]``
+``/SE``) and routed clean on its second run.
+
+On the repair's own extraction (``6_0_repair.spef``) the top's registers
+came 853.0 ps at SS and 532.5 ps at FF on average against the predicted
+815.9 and 497.6 ps, the worse figure was 72.2 ps, and hold missed by
+30.3 ps at FF on 614 endpoints (TNS -7,530.6 ps), nearly all band
+registers behind the lanes' ``kp_data`` outputs; the repair's own timing
+had read them met. The run was stopped before the closing round.
+
+Cause: the clock root sits at the clock port on the die's south edge
+(y = 2.2 um) and drives the delay chain's first buffer in the band
+(y = 115 um). A step put in front of that buffer takes its pin off the
+113 um net; the extraction read again has no node for the new pin, so the
+trial timed the first step without the wire (-6.2 ps at SS and -16.9 ps at
+FF for a step that costs about +30 and +17 ps), and the repair's hold
+repair timed the same way. The steps now go behind the chain's first
+buffer, on the short net to the next one, and the lane steps between the
+leaf buffer and the lane pin, beside the leaf, so that every long net
+keeps its extraction. Two further changes came from the same trial log:
+the second round of lane steps had moved lanes 2 and 6 past the others (the
+rule kept a step that brought a lane nearer the latest one, not the lanes
+nearer each other), so the set of steps that leaves the pins least apart is
+now kept; and the steps of about 30 ps at SS were too coarse (best 51.8 ps
+at three steps, 52.4 ps at four), so up to three buffers of the chain may
+take their SLVT flavour (about 11 ps less each at SS, 3 ps at FF).
