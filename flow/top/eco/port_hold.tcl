@@ -187,7 +187,7 @@ if {![dict size $ends]} {
   proc undo_buffer {pin buffer} {
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
     set new_net [$iterm getNet]
-    set old_net [[[$buffer findITerm A] getNet]]
+    set old_net [[$buffer findITerm A] getNet]
     $iterm disconnect
     $iterm connect $old_net
     odb::dbInst_destroy $buffer
