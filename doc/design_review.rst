@@ -469,7 +469,15 @@ was reviewed in the same way, against the budgets.
        sign-off (setup +13.8 ps) and misses flat setup by 33.9 ps at SS,
        port registers 100.3 ps apart.
      - serious
-     - Open. The step is to balance the mean clock arrival of lane and top
-       registers, with the hold slacks at the lane pins as a bound
-       (signoff/pending).
-     - release run, flat timing of its clean build
+     - The repair stage, on the routed top and its extraction, sets the
+       clock against the lanes' registers (``flow/top/eco/clock_balance.tcl``):
+       the lane's mean clock arrival from its pin is written beside its
+       views, the lane pins are evened out with ``BUFx24`` steps behind the
+       early lanes' leaf buffers (40.1 to 18.3 ps apart at SS), and each
+       number of register-tree steps, with up to three chain buffers in
+       their SLVT flavour, is timed for both flat figures (``top-20``). The
+       registers with a slow clock edge go on leaf buffers nearby instead
+       of a ``BUFx12f`` of their own, which had put them 33 to 89 ps late.
+       The clock step at the tree keeps its hold criterion as the first
+       setting.
+     - release run, flat timing of its clean build; ``top-20``

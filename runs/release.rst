@@ -188,3 +188,28 @@ measure, with hold as a bound.
 ``handoff-eco`` passed, and the run ended at 19:52 with
 ``release: failed: flat-timing eco-top-signoff eco-flat-timing eco-targets``.
 Every other target passed.
+
+Fifth attempt, the clock balance
+--------------------------------
+
+In the same clone, with the lane, the ECO lane and the top through its
+detailed route kept; the locked limits were put beside the clone from here
+on, so that the sign-off's ``lock`` check compares them.
+
+- 5a, from commit 0d24a2a (20:42): the repair stage with the first form of
+  the clock balance (``runs/top-20.rst``, ``top-20a``). The lane checks
+  passed again; the repair's extraction showed 614 hold misses at FF and
+  a top 36 ps later at SS than its trial had timed, and the run was
+  stopped at 21:40 before the closing round. Commit 0609d8c first left
+  the ECO stages' route helper out of the base flows' inputs, which had
+  made make take both base flows for out of date in the clone.
+- 5b, from commit 201fe2d (22:06): the second form. The lane checks passed
+  (``signoff-lane``, ``xreset``, ``eco-xreset``, ``eco-lane-signoff``,
+  ``eco-lane-count``, ``eco-lane-scan``); the repair, its threshold swaps
+  and the closing round ran (SS setup +13.7 ps, FF hold +2.0 ps read by the
+  next stage); the port hold stage stopped at 23:47 in its second round on
+  an error in its own script, the first time that it took a buffer out
+  again (fixed in d654d29). ``top-result`` failed, and with it the top's
+  checks. The run was stopped at 23:59.
+- 5c, from commit d654d29 (00:01): the port hold stage and everything after
+  it.

@@ -12,20 +12,21 @@ Cause
 
 In the fourth attempt flat timing missed setup by 33.9 ps at SS on
 ``m_axis_tready`` into the skid buffer, with the port registers 100.3 ps
-apart against 50 ps. Read on the routed top before its repair (run of
-``flow/top/eco/clock_balance.tcl``'s figures on
-``build/top/results/.../6_final.odb`` of the clone):
+apart against 50 ps. Read on the routed top before its repair (the clone's
+``build/top/results/asap7/kpd_top/base/6_final.odb`` with its extraction):
 
 - The top's registers arrive at 742.4 ps at SS on average, all registers at
   791.8 ps: 93% of them are the lanes', and flat timing counts the port
   budgets and the port-register window from their mean. The clock step
   after the tree builder had stopped the register tree's delay chain after
   9 ``BUFx24`` (design review case 25).
-- The lane pins arrive 40 ps apart at SS (lanes 0 and 4 at 429.7 ps, lanes
-  3 and 7 at 469.8 ps): the two halves of the lane tree differ in length.
+- The lane pins arrive 40 ps apart at SS, in order of their place from
+  west to east (lanes 0 and 4 at 429.7 ps, lanes 3 and 7 at 469.8 ps); the
+  lane tree's two halves do not arrive together (its cause in
+  ``flow/top/lane_clock.tcl`` was not traced).
 - The eight boundary registers that the repair stage had given a
   ``BUFx12f`` of their own for a slow clock edge came 33 to 89 ps after the
-  top's mean, the latest boundary registers of all
+  top's mean, six of them the latest boundary registers of all
   (``u_egress/g_edge[2].u_edge_buffer/tail[36]``: 830.2 ps against 741.7 ps
   on the fourth attempt's final top).
 
@@ -33,9 +34,11 @@ The lane's own mean from its clock pin is written beside its views
 (``flow/lib/view_clock.tcl``, ``kpd_lane_slow.clock`` and
 ``kpd_lane_fast.clock``): 6,624 registers, 344.83 ps at SS and 203.58 ps
 at FF; 198 boundary registers, 348.62 to 371.58 ps at SS (mean 362.28 ps).
-With the lane pins measured on the top, the figures that this gives for the
-fourth attempt's final top (all registers 791.8 ps at SS, boundary means
-103.3 ps apart) match its flat timing (788.9 ps, 100.3 ps) within 3 ps.
+With the lane pins measured on the top, these give for the routed top
+before its repair all registers at 791.8 ps at SS and boundary means
+103.3 ps apart; flat timing of the fourth attempt's final top, whose
+repair changed the tree only at its late leaves and slow clock pins, read
+788.9 ps and 100.3 ps.
 
 First form (``top-20a``, stopped)
 ---------------------------------
@@ -75,3 +78,69 @@ nearer each other), so the set of steps that leaves the pins least apart is
 now kept; and the steps of about 30 ps at SS were too coarse (best 51.8 ps
 at three steps, 52.4 ps at four), so up to three buffers of the chain may
 take their SLVT flavour (about 11 ps less each at SS, 3 ps at FF).
+
+Second form (``top-20``)
+------------------------
+
+Commit 201fe2d, make ``signoff`` again in the same clone (fifth attempt of
+the release run). The repair's balance, in its log:
+
+- Late leaves first (``kpd_speed_late_leaves 38``): 14 leaf buffers of late
+  boundary registers to their SLVT flavour in three rounds; the latest
+  boundary register came 36.9 ps after the top's mean at SS (was 51.8 ps).
+- Lane pins: round 1 put a step behind the leaf buffers of lanes 0, 1, 2,
+  4, 5 and 6 and kept those of lanes 0, 1, 4 and 5 (pins 40.1 ps apart at
+  SS before, 18.3 ps after); round 2 tried lanes 0, 2, 4 and 6 again and
+  kept none. Pins at 459.6 to 477.9 ps at SS and 289.1 to 305.0 ps at FF.
+- Register tree, each setting timed on the extraction (worse of the two
+  figures at SS and FF, ps):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Steps
+       - 0 SLVT
+       - 1 SLVT
+       - 2 SLVT
+       - 3 SLVT
+     * - 0
+       - 105.5
+       - 115.9
+       - 126.2
+       - 136.5
+     * - 1
+       - 77.3
+       - 87.2
+       - 96.9
+       - 106.6
+     * - 2
+       - 48.7
+       - 58.6
+       - 68.2
+       - 77.9
+     * - 3
+       - 55.5
+       - 45.9
+       - 43.3
+       - 49.3
+
+  Kept: three steps with two of them SLVT. At SS the top's registers come
+  at 811.8 ps on average and all registers at 812.8 ps, the boundary means
+  35.0 ps apart at most and the farthest boundary register 39.7 ps from
+  the mean; at FF 511.3 and 500.6 ps, 13.8 and 43.3 ps (latest top register
+  at lane 1).
+- The 13 registers with a slow clock edge went on leaf buffers 1.6 to
+  18.6 um away.
+
+The repair then inserted its hold and setup buffers (974 instances new or
+resized, 1,862 nets rerouted, 8 registers short of hold after the first
+hold repair). Its route stopped once more on DRT-1231 at the same
+``tail[47]/SE`` pin and routed on the second run. On its own extraction:
+setup -11.7 ps at SS (TNS -81.0 ps), hold +2.6 ps at FF. The balance
+figures timed again on that extraction (a session that loads
+``6_1_fill.odb`` and ``6_0_repair.spef`` and calls the step's
+``kpd_balance_trial``): at SS the top 815.9 ps, all
+registers 811.5 ps, boundary means 29.2 ps apart, farthest 39.7 ps; at FF
+514.7 and 500.6 ps, 14.8 and 47.5 ps (a top register at lane 6). The worse
+figure came 4.2 ps above the trial's 43.3 ps, 2.5 ps inside the 50 ps
+window.

@@ -34,6 +34,34 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set target $::env(KPD_PORT_HOLD_TARGET)
 set setup_floor $::env(KPD_PORT_HOLD_SETUP)
+
+# Raise the target by what flat timing's reference lies before the top's
+# Flat timing counts the input budgets from the mean clock arrival of all
+# registers, the lanes' included, the top's own timing from that of the
+# top's registers. The lanes' registers arrive at each lane pin plus the
+# lane's mean from its pin, written beside its views. top-20's closed top
+# read +2.0 ps of hold at FF here and -14.9 ps flat on m_axis_tready into
+# the skid buffer, with the top's mean 14.1 ps after that of all registers.
+source $::env(KPD_ROOT)/flow/top/eco/clock_balance.tcl
+set lanes {}
+foreach inst [get_cells -filter "ref_name == kpd_lane" *] {
+  lappend lanes [get_full_name $inst]
+}
+set hold_view [kpd_read_view_clock $::env(KPD_PORT_HOLD_VIEWS)/kpd_lane_fast.clock]
+lassign [kpd_balance_arrivals $lanes {slow fast}] top_arrivals pin_arrivals
+set top_values [dict values [dict get $top_arrivals fast]]
+set total [tcl::mathop::+ {*}$top_values]
+set count [llength $top_values]
+dict for {lane arrival} [dict get $pin_arrivals fast] {
+  set total [expr {$total + [dict get $hold_view registers] * ($arrival + [dict get $hold_view mean])}]
+  incr count [dict get $hold_view registers]
+}
+set flat_mean [expr {$total / $count}]
+set top_mean [kpd_mean_of $top_values]
+set offset [expr {max(0.0, $top_mean - $flat_mean)}]
+utl::info FLW 908 [format "port hold: at FF the top's registers arrive at %.1f ps on average, all registers at %.1f ps; target %.1f + %.1f ps" \
+  $top_mean $flat_mean $target $offset]
+set target [expr {$target + $offset}]
 # Buffers with the setup each costs at SS, with its pin, as tried: the
 # regular-threshold BUFx2 gives the most hold, the SLVT one serves pins
 # with less setup room
