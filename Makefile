@@ -266,11 +266,12 @@ $(TOP_CLOSE_RESULTS)/6_final.gds: $(TOP_CLOSE_RESULTS)/6_final.odb $(LANE_FINAL)
 
 # Hold margin of the input ports for flat timing (flow/top/eco/port_hold.tcl):
 # for each register input that the core clock's input ports reach with less
-# than 14 ps of hold at FF, and as much more as the mean of all registers,
+# than 6 ps of hold at FF, and as much more as the mean of all registers,
 # the lanes' included, lies before the top's own at FF (flat timing counts
 # the input budgets from it), a buffer on its hold path where the path has
 # left the setup-critical ones, kept while the setup slack through it at SS
-# stays at 12 ps.
+# stays at 20 ps (judged before the new nets are extracted; top-20 lost up
+# to 32 ps more on a far-legalized buffer).
 TOP_PORT_HOLD_WORK ?= $(TOP_WORK)-porthold
 TOP_PORT_HOLD_RESULTS = $(TOP_PORT_HOLD_WORK)/results/asap7/kpd_top/base
 ORFS_TOP_PORT_HOLD = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_PORT_HOLD_WORK) KPD_LANE_VIEWS=$(LANE_VIEWS)
@@ -283,7 +284,7 @@ $(TOP_PORT_HOLD_RESULTS)/6_1_fill.odb: $(TOP_CLOSE_RESULTS)/6_final.odb flow/top
 	cp $(TOP_CLOSE_RESULTS)/1_2_yosys.v $(TOP_CLOSE_RESULTS)/1_2_yosys.sdc $(TOP_PORT_HOLD_RESULTS)/
 	for attempt in 1 2 3; do \
 	  $(ORFS_TOP_PORT_HOLD) $(TOP_ROUTE_FLAGS) KPD_PORT_HOLD_ODB=$< KPD_PORT_HOLD_SPEF=$(TOP_CLOSE_RESULTS)/6_final.spef \
-	    KPD_PORT_HOLD_TARGET=14 KPD_PORT_HOLD_SETUP=12 KPD_PORT_HOLD_VIEWS=$(LANE_VIEWS) KPD_ROUTE_STOPS=$(TOP_PORT_HOLD_WORK)/route_stops.txt \
+	    KPD_PORT_HOLD_TARGET=6 KPD_PORT_HOLD_SETUP=20 KPD_PORT_HOLD_VIEWS=$(LANE_VIEWS) KPD_ROUTE_STOPS=$(TOP_PORT_HOLD_WORK)/route_stops.txt \
 	    RUN_SCRIPT=$(CURDIR)/flow/top/eco/port_hold.tcl RUN_LOG_NAME_STEM=6_0_port_hold_$$attempt run && break; \
 	  grep -q DRT-1231 $(TOP_PORT_HOLD_WORK)/logs/asap7/kpd_top/base/6_0_port_hold_$$attempt.log || exit 1; \
 	done

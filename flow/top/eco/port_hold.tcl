@@ -17,6 +17,14 @@
 # slack through it at SS stays at KPD_PORT_HOLD_SETUP ps. Nothing else
 # changes: new buffers are placed with every other cell locked, and only
 # their nets are rerouted.
+#
+# The setup through a pin is judged before the new buffers are legalized
+# and their nets extracted. On top-20, with a target of 27.8 ps (14 ps and
+# the 13.8 ps by which the top's mean follows that of all registers), 375
+# buffers went in and setup at SS came out at -20.1 ps on four paths from
+# m_axis_tready: a buffer in front of an earlier one was legalized 27 ps of
+# wire away and cost 32 ps more than judged. make now gives a base target
+# of 6 ps and a setup floor of 20 ps.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(KPD_ROOT)/flow/lib/checks.tcl

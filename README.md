@@ -125,9 +125,13 @@ SLVT checks, and `signoff run --early` on both levels, six jobs side by side.
 
 `make` (the target `all`) builds both levels to GDS and writes the hand-off
 views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/handoff/`. The
-lane's result is the flow's routed database (`build/lane`). The top's result
-is its repair stage on the routed database (`build/top-repair`,
-`flow/top/repair.tcl` and `flow/top/vt_swap.tcl`), then a closing round that
+lane's result is the flow's routed database (`build/lane`), and beside its
+views the mean clock arrival of its registers from its clock pin at SS and
+FF (`flow/lib/view_clock.tcl`). The top's result is its repair stage on the
+routed database (`build/top-repair`, `flow/top/repair.tcl` and
+`flow/top/vt_swap.tcl`), which first sets the lane pins and the register
+tree against the lanes' registers on the routed extraction, as flat timing
+counts them (`flow/top/eco/clock_balance.tcl`), then a closing round that
 times both corners on the repair's extraction and repairs only what fails
 (`build/top-close`, `flow/top/eco/eco_top.tcl`), and last a stage that
 buffers the hold paths from the input ports where they branch off the
