@@ -144,3 +144,43 @@ registers 811.5 ps, boundary means 29.2 ps apart, farthest 39.7 ps; at FF
 514.7 and 500.6 ps, 14.8 and 47.5 ps (a top register at lane 6). The worse
 figure came 4.2 ps above the trial's 43.3 ps, 2.5 ps inside the 50 ps
 window.
+
+Threshold swaps and closing round
+---------------------------------
+
+After the repair's threshold swaps: setup +13.2 ps at SS, hold -7.4 ps at
+FF (TNS -29.4 ps) on the repair's timing. The closing round started from
+setup +13.4 ps at SS and hold -15.1 ps at FF (TNS -513.1 ps; the 213
+registers behind the core clock's input ports carry 8 ps more hold
+uncertainty there). Its hold repair left setup -41.7 ps at SS, and its
+threshold swaps setup +13.7 ps at SS and hold -6.0 ps at FF (TNS
+-36.5 ps) on its extraction, with the extra uncertainty; the next stage,
+without it, read hold +2.0 ps at FF.
+
+Flat timing of the closed top with the lane (``scripts/flat_timing.sh``
+on the closing round's netlist and extraction and the lane's ``--release``
+sign-off outputs, func mode, ``build/flat-close``): at SS setup +13.7 ps,
+hold +24.0 ps, port registers 42.4 ps against 50 ps, mean arrival
+810.1 ps; at FF hold -14.9 ps (TNS -353.5 ps) on ``m_axis_tready`` into
+the skid buffer, port registers 48.1 ps, mean arrival 499.6 ps. The port
+budgets now count from a flat mean that lies 13.8 ps before the top's own
+at FF, where ``top-19c``'s lay 9.1 ps before it.
+
+Port hold stage
+---------------
+
+The stage's hold target now grows by the FF offset between the top's mean
+and that of all registers, which it computes as the balance step does
+(commit 480e165; FLW-0908: top 514.8 ps, all registers 501.0 ps).
+
+- With a base target of 14 ps (27.8 ps in all) and a setup floor of
+  12 ps: 178 register inputs below the target, 375 buffers kept over four
+  rounds (47 taken out again). Extracted: hold +8.1 ps at FF, but setup
+  -20.1 ps at SS (TNS -44.1 ps) on four paths from ``m_axis_tready`` into
+  ``u_egress/m_axis_tdata`` registers; on the worst, a buffer put in front
+  of an earlier port hold buffer was legalized behind 27.3 ps of wire and
+  took 53.4 ps; its round had kept it with at least 12 ps of setup
+  through its pin, judged before legalization and extraction. The stage's first run before that had stopped in its second
+  round on an error in its own script when it took a buffer out again
+  (fixed in d654d29).
+- make now gives a base target of 6 ps and a setup floor of 20 ps.
