@@ -211,5 +211,33 @@ on, so that the sign-off's ``lock`` check compares them.
   an error in its own script, the first time that it took a buffer out
   again (fixed in d654d29). ``top-result`` failed, and with it the top's
   checks. The run was stopped at 23:59.
-- 5c, from commit d654d29 (00:01): the port hold stage and everything after
-  it.
+- 5c0, from commit 480e165 (00:17): the port hold stage with its target
+  raised by the FF offset between the means (14 + 13.8 ps) and a setup
+  floor of 12 ps put 375 buffers; on its extraction setup missed by
+  20.1 ps at SS on four paths from ``m_axis_tready``. The run was stopped
+  at 00:48 before the top's sign-off (``runs/top-20.rst``).
+- 5c, from commit 1c05df2 (00:51): base target 6 ps, setup floor 20 ps.
+  The lane chain passed again (``signoff-lane`` 01:00, ``xreset``,
+  ``eco-xreset``, ``eco-lane-signoff``, ``eco-lane-count``,
+  ``eco-lane-scan`` by 01:27). The port hold stage put 173 buffers; on its
+  extraction setup +7.1 ps at SS and hold +8.1 ps at FF, 13 register
+  inputs below the stage's 19.8 ps target (``u_egress/m_axis_tdata[27]``:
+  hold 11.9 ps, 21.0 ps of setup through its pin, no room for a buffer
+  above the floor). ``top-result`` passed at 01:25.
+
+Beside the chain, on the same clone:
+
+- ``signoff run --release`` on ``lane`` and on ``lane-eco`` (22:08, with
+  the locked limits beside the clone): ``SIGNOFF PASS lane`` (29 passed,
+  ``lock`` among them) and ``SIGNOFF PASS lane-eco`` (30 passed).
+- Flat timing of the port hold stage's top on its own extraction, with the
+  lane's ``--release`` sign-off outputs (``build/flat-porthold``): func SS
+  passes (setup +13.7 ps, hold +30.2 ps, port registers 42.4 ps, mean
+  810.1 ps); func FF fails on hold, -4.6 ps on ``m_axis_tready`` into
+  ``u_egress/m_axis_tdata[27]`` and -1.2 ps into ``skid_data[6]`` (TNS
+  -5.8 ps), port registers 48.1 ps, mean 499.6 ps. On these paths flat
+  timing reads 16.5 ps less hold than the top, where the stage allowed for
+  the 13.8 ps between the two means. The other 2.7 ps were not traced;
+  the port budgets count from one reference register near the mean, not
+  from the mean itself, which the stage does not model (reasoned, not
+  measured). Shift mode fails on the same path at FF.

@@ -13,53 +13,44 @@ partitions (`kpd_lane`, six SRAM macros each) and the top logic (`kpd_top`).
 
 ## Status
 
-Both levels pass their whole sign-off runs on databases built by this
-repository, and flat timing of lane and top together passes at SS and FF in
-both modes, but **the release is not signed off**: the release run (`make
-signoff` from a clean checkout) has not yet finished (runs/release.rst). The
-lane that `make` builds (`lane-7`, runs/lane-7.rst) gives `SIGNOFF PASS` in
-its whole run and in a `--release` run, and so does the arc-length ECO on
-it (`lane-eco`, runs/lane-eco.rst: 230 instances changed, 0.55% of the
-lane), also with `--release`. The top (`top-19e`, runs/top-19.rst) gives
-`SIGNOFF PASS` in a whole `--record` run and in a `--release` run, and so
-does the top on the ECO lane in a whole `--record` run (`top-eco` on `top-19e`, unchanged by its ECO stage): setup +4.0 ps at
-SS, hold +1.5 ps at FF, port registers 23.9 ps, drop 1.83% VDD and 1.76%
-VSS. `top-19e` is `top-19c`'s closed top after the new port hold stage,
-which buffers the hold paths from the input ports where they leave the
-setup-critical ones (45 buffers); `top-19c` had passed sign-off, also with
-`--release`, but missed hold flat by 5.6 ps at FF on five paths from
-`m_axis_tready` (design review case 24). Both were made from `top-18`'s
-routed layout with `make -o` on the stages before the repair, so their
-tree and route are those of `top-18`: a clean `make` runs every stage from
-synthesis, seen end to end so far only in the release run. Flat timing of `top-19e`
-with `lane-7` meets setup (+9.6 ps at SS), hold (+1.5 ps at FF) and the
-port-register window (43.7 ps against 50 ps). `scripts/targets.py` passes
-(drop 2.21% of both levels against 3%). The RTL is frozen at commit
-47791f9. Each figure below names the run that gave it; runs are listed in
-`runs/README.rst`.
+**The release is not signed off.** The release run (`make signoff` from a
+clean checkout, runs/release.rst) builds every level from RTL; in its fifth
+attempt the lane and the ECO lane pass their whole sign-off runs and their
+`--release` runs (`SIGNOFF PASS lane`, `SIGNOFF PASS lane-eco`, lock
+compared), and the top's chain, with the new clock balance in its repair
+stage (runs/top-20.rst), reaches GDS. Flat timing of that top with the
+lane passes at SS (setup +13.7 ps, port registers 42.4 ps against 50 ps)
+and misses hold at FF by 4.6 ps on one path from `m_axis_tready`, read on
+the port hold stage's own extraction (signoff/pending). The sign-off runs
+of the release run's top and of the top on the ECO lane were still running
+when this was written; their results are in runs/release.rst once known.
+No commit is tagged v1.0.
+
+The earlier pair, built with `make -o` on `top-18`'s tree and route, is
+signed off: `lane-7` (runs/lane-7.rst) and `top-19e` (runs/top-19.rst) give
+`SIGNOFF PASS` in whole `--record` and `--release` runs, so do the
+arc-length ECO lane (`lane-eco`, 230 instances changed, 0.55%) and the top
+on it (`top-eco` on `top-19e`), and flat timing of `top-19e` with `lane-7`
+passes at SS and FF in both modes (setup +9.6 ps, hold +1.5 ps, port
+registers 43.7 ps). The targets table below gives that pair's figures. The
+RTL is frozen at commit 47791f9. Each figure names the run that gave it;
+runs are listed in `runs/README.rst`.
 
 Open items:
 
-- The release run: `make signoff` from a clean checkout fails
-  (runs/release.rst). In it the lane and the ECO lane pass their whole
-  sign-off runs with the figures of `lane-7` and `lane-eco`, and the top's
-  chain ran from synthesis to GDS for the first time and passes its whole
-  sign-off (setup +13.8 ps at SS, hold +9.9 ps at FF), but flat timing of
-  that top with the lane misses setup by 33.9 ps at SS with the port
-  registers 100.3 ps apart: its clock step gave the register tree two
-  delay buffers fewer than `top-18`'s (signoff/pending, design review
-  case 25). Its `top-eco` sign-off stopped because make had not built the
-  ECO lane's typical view (rule fixed, not rerun). `--release` has
-  not run on the release run's top nor on `top-eco`, and no commit is
-  tagged v1.0.
-- Global route of the top: 60 gcells of overflow after two extra
-  iterations on `top-18`'s route, which `top-19e` keeps (1,389 on
-  `top-15b`, 73 on `top-16`, 62 on `top-17`; runs/top-16.rst to
-  runs/top-18.rst; 56 in the release run's build). The detailed route
-  converges to zero markers on it.
-- `top-19e` reuses `top-18`'s tree and route; the top that the release
-  run builds is the first seen end to end from synthesis, and its figures
-  are not yet in this table.
+- Flat hold at FF on the release run's top: -4.6 ps on `m_axis_tready`
+  into `u_egress/m_axis_tdata[27]`, where the top reads +11.9 ps of hold
+  with 21.0 ps of setup at SS through the pin, too little for a hold
+  buffer above the port hold stage's 20 ps floor. The setup side of that
+  path (the stem from `m_axis_tready`) needs speeding up first; not done.
+- The top's clock step at the tree (`flow/top/lane_clock.tcl`) still
+  judges the register tree's delay by hold at the lane pins, and its lane
+  tree leaves the lane pins 40 ps apart at SS; the repair stage's clock
+  balance (`flow/top/eco/clock_balance.tcl`) corrects both on the routed
+  top (design review case 25).
+- Global route of the top keeps 56 to 60 gcells of overflow (runs/top-16.rst
+  to runs/top-18.rst, the release run); the detailed route converges to
+  zero markers on it.
 
 ![Routed top](runs/top_routed.png)
 
