@@ -479,5 +479,9 @@ was reviewed in the same way, against the budgets.
        registers with a slow clock edge go on leaf buffers nearby instead
        of a ``BUFx12f`` of their own, which had put them 33 to 89 ps late.
        The clock step at the tree keeps its hold criterion as the first
-       setting.
+       setting. On the release build's top, flat timing then passes at SS
+       (setup +13.7 ps, port registers 42.4 ps) and the FF window is
+       48.1 ps; hold at FF misses by 4.6 ps on one path from
+       ``m_axis_tready`` whose setup leaves no room for a port hold
+       buffer (signoff/pending). Open for that path.
      - release run, flat timing of its clean build; ``top-20``

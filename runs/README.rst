@@ -422,7 +422,7 @@ detailed placer's design area, macros included.
    * - release
      - 47791f9
      - ``make signoff`` from a clean checkout, three chains side by side
-     - four attempts: the top's detailed route ended by the OOM killer, then the repair stopped on DRT-1231; in the fourth, lane, ECO lane and top sign-off PASS (top: setup +13.8 ps SS, hold +9.9 ps FF), scan, targets, SLVT and hand-off pass; flat timing fails (setup -33.9 ps at SS, port registers 100.3 ps)
+     - four attempts: the top's detailed route ended by the OOM killer, then the repair stopped on DRT-1231; in the fourth, lane, ECO lane and top sign-off PASS (top: setup +13.8 ps SS, hold +9.9 ps FF), scan, targets, SLVT and hand-off pass; flat timing fails (setup -33.9 ps at SS, port registers 100.3 ps); fifth attempt with the clock balance (``top-20``): lane and ECO lane also pass ``--release``, flat passes at SS and misses hold by 4.6 ps at FF
      - not reached
      - not reached
      - not reached
@@ -430,7 +430,28 @@ detailed placer's design area, macros included.
      - not reached
      - not reached
 
+   * - ``top-20a``
+     - 47791f9
+     - release build's routed top; repair stage with the first clock balance form (lane steps before the leaves, register-tree steps before the chain's head on the 113 um root net)
+     - repair stage; stopped: the trial had timed the first step without its wire, the top came 36 ps later at SS than timed
+     - +1.6 (repair's extraction, SS)
+     - 0.0
+     - -30.3 ps at FF, 614 endpoints
+     - 56 (release build's route)
+     - 0 (router)
+     - not read
+   * - ``top-20``
+     - 47791f9
+     - clock balance behind the chain's first buffer and the lane leaves (3 steps, 2 SLVT; lane pins 40.1 to 18.3 ps apart), slow clock pins on leaves; closing round; port hold with the FF offset of the means (173 buffers at 6/20 ps; 375 at 14/12 ps gave setup -20.1 ps)
+     - GDS; flat func SS passes (port registers 42.4 ps), FF misses hold by 4.6 ps on ``m_axis_tready`` (port hold stage's extraction); sign-off running when recorded
+     - +7.1 (port hold stage's extraction, SS)
+     - 0.0
+     - +8.1 ps at FF (top), -4.6 ps flat
+     - 56 (release build's route)
+     - 0 (router)
+     - not read
+
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
-and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 and top-11 <top-10.rst>`_, `lane-5 <lane-5.rst>`_, `top-12 <top-12.rst>`_, `top-13 <top-13.rst>`_, `top-14 <top-14.rst>`_, `lane-6 <lane-6.rst>`_, `top-14e-ir <top-ir.rst>`_, `top-15 <top-15.rst>`_, `lane-7 <lane-7.rst>`_, `lane-eco <lane-eco.rst>`_, `top-16 <top-16.rst>`_, `top-17 <top-17.rst>`_, `top-18 <top-18.rst>`_, `top-19 <top-19.rst>`_, `release run <release.rst>`_, `floorplan check
+and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 and top-11 <top-10.rst>`_, `lane-5 <lane-5.rst>`_, `top-12 <top-12.rst>`_, `top-13 <top-13.rst>`_, `top-14 <top-14.rst>`_, `lane-6 <lane-6.rst>`_, `top-14e-ir <top-ir.rst>`_, `top-15 <top-15.rst>`_, `lane-7 <lane-7.rst>`_, `lane-eco <lane-eco.rst>`_, `top-16 <top-16.rst>`_, `top-17 <top-17.rst>`_, `top-18 <top-18.rst>`_, `top-19 <top-19.rst>`_, `top-20 <top-20.rst>`_, `release run <release.rst>`_, `floorplan check
 on a faulty lane <check-floorplan-fault.rst>`_, `function runs
 <function.rst>`_, `cell count <cells.rst>`_.
