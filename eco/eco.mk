@@ -155,10 +155,13 @@ $(ECO_LANE_VIEWS)/kpd_lane_%.lib: $(ECO_LANE_RESULTS)/6_final.odb flow/lib/views
 $(ECO_LANE_VIEWS)/kpd_lane.lef: $(ECO_LANE_VIEWS)/kpd_lane_slow.lib
 
 # The top's ECO stage starts from a finished top, by default the repaired
-# one, copied once into the stage's own folder. Remove $(ECO_TOP_WORK)/start
-# to take a new one. As for the lane, no rule here names the start's files,
-# so make never rebuilds the top for this stage. Both folders are made
-# absolute, because the flow's make runs in its own folder.
+# one, copied into the stage's own folder. As for the lane, no rule here
+# names the start's files, so make never rebuilds the top for this stage;
+# but the copy is compared with the start at every make and taken again
+# when its content differs, so that a new top is never left behind (the
+# release run's fifth attempt signed off a copy of the fourth attempt's
+# top). Both folders are made absolute, because the flow's make runs in its
+# own folder.
 ECO_TOP_START ?= $(TOP_FINAL_WORK)
 ECO_TOP_WORK ?= $(CURDIR)/build/eco-top
 override ECO_TOP_START := $(abspath $(ECO_TOP_START))
@@ -176,14 +179,18 @@ eco-top-start: $(ECO_TOP_COPY)/6_final.odb
 eco-top-final: $(ECO_TOP_RESULTS)/6_final.odb
 eco-top: $(ECO_TOP_RESULTS)/6_final.gds
 
-# Copy the finished start
-$(ECO_TOP_COPY)/6_final.odb:
+# Copy the finished start when the copy differs from it
+.PHONY: eco-top-start-check
+eco-top-start-check: ;
+$(ECO_TOP_COPY)/6_final.odb: eco-top-start-check
 	for file in 1_2_yosys.v 1_2_yosys.sdc 6_final.odb 6_final.def 6_final.spef 6_final.sdc 6_final.gds; do \
 	  test -s $(ECO_TOP_START_RESULTS)/$$file || { echo "start lacks $$file"; exit 1; }; \
 	done
 	mkdir -p $(ECO_TOP_COPY)
-	cp $(ECO_TOP_START)/outline.mk $(addprefix $(ECO_TOP_START_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 6_final.spef 6_final.sdc) $(ECO_TOP_COPY)/
-	cp $(ECO_TOP_START_RESULTS)/6_final.odb $@
+	if ! cmp -s $(ECO_TOP_START_RESULTS)/6_final.odb $@; then \
+	  cp $(ECO_TOP_START)/outline.mk $(addprefix $(ECO_TOP_START_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 6_final.spef 6_final.sdc) $(ECO_TOP_COPY)/ && \
+	  cp $(ECO_TOP_START_RESULTS)/6_final.odb $@ && echo "eco-top: start copied from $(ECO_TOP_START)"; \
+	fi
 
 # Time the start on the ECO lane's views, and repair only what fails
 $(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_COPY)/6_final.odb $(ECO_LANE_VIEWS)/kpd_lane.lef \
