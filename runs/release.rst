@@ -225,6 +225,52 @@ on, so that the sign-off's ``lock`` check compares them.
   hold 11.9 ps, 21.0 ps of setup through its pin, no room for a buffer
   above the floor). ``top-result`` passed at 01:25.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``signoff-top``
+     - ``SIGNOFF PASS top`` at 02:10, 30 checks, ``lock`` and ``record``
+       among them: setup +6.0 ps at SS, hold +8.1 ps at FF, port
+       registers 36.4 ps, clock slew 40.7 ps, drop 1.86%, 351.9 mW, DRC on
+       355 windows and LVS traces clean
+   * - ``scan-shift``
+     - passed at 02:15
+   * - ``flat-timing``
+     - **failed** at 02:26: func and shift pass at SS (setup +13.7 ps,
+       hold +30.2 ps, port registers 42.4 ps); at FF hold -4.6 ps (TNS
+       -5.8 ps) on ``m_axis_tready`` into ``u_egress/m_axis_tdata[27]``
+       and -1.2 ps into ``skid_data[6]``, port registers 48.1 ps
+   * - ``targets``
+     - passed: drop 0.377% + 1.860% = 2.238% against 3%; top insertion
+       delay 816.0 ps and skew 89.5 ps at SS (fourth attempt: 741.7 ps and
+       139.2 ps)
+   * - ``slvt-final``
+     - passed: top 0.73% (176 of 24,198)
+   * - ``handoff``
+     - passed at 02:29
+   * - ``eco-top-signoff``
+     - **failed** at 02:09 (stopped): its ``frozen`` check found 3,344
+       netlist changes against the new top, because make had kept the ECO
+       stage's copy of the start from 5b, when the port hold stage had
+       failed and the fourth attempt's top still stood in its folder. The
+       ECO checks that followed (``eco-top-scan``, ``eco-flat-timing``,
+       ``eco-targets``, ``eco-slvt``, ``handoff-eco``) read that copy
+       too. The copy rule now compares the copy with the start at every
+       make (commit 4fb841a).
+
+The run ended at 02:29 with
+``release: failed: eco-top-signoff eco-flat-timing eco-targets flat-timing``.
+A ``signoff run --release`` of the top started at 01:27 beside the chain
+was ended by the kernel's OOM killer at about 01:30, while the chain's two
+top sign-offs, the ECO stage and two flat timing sessions shared the
+machine; it was started again at 02:27, alone beside the ECO chain. From
+4fb841a the ECO chain ran again by hand in the same clone (02:32):
+the ECO stage took the new top as its start and found nothing failing on
+the ECO lane's views (SS setup +7.1 ps, FF hold +8.6 ps), so the top on
+the ECO lane is the release run's top unchanged.
+
 Beside the chain, on the same clone:
 
 - ``signoff run --release`` on ``lane`` and on ``lane-eco`` (22:08, with
