@@ -58,14 +58,14 @@ Open items:
 |---|---|---|---|
 | Core clock, lane, routed (SS and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +14.2 ps, hold +4.0 ps, every mode and corner | `lane-7`, sign-off (PASS) |
 | Core clock, lane after the ECO | 1.0 GHz, no negative slack | setup +15.2 ps, hold +9.2 ps | `lane-eco`, sign-off (PASS) |
-| Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +4.0 ps at SS, hold +1.5 ps at FF, every mode and corner | `top-19e`, sign-off (PASS) |
+| Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | release run: setup +6.0 ps at SS, hold +8.1 ps at FF, every mode and corner (`top-19e`: +4.0 ps, +1.5 ps) | `top-20` (release run, commit 1c05df2) and `top-19e`, sign-off (PASS) |
 | Core clock, top on the ECO lane | 1.0 GHz, no negative slack | setup +4.0 ps at SS, hold +1.5 ps at FF; layout unchanged from `top-19e` | `top-eco` on `top-19e`, sign-off (PASS) |
 | Top global route, band | no overflow | 60 gcells over after two extra iterations (62 on `top-17`, 1,389 with the 37-row band); `top-19c` and `top-19e` keep this route | `top-18` |
 | Routing, DRC and LVS, top | clean | no router marker after 17 passes and after each repair, closing and port hold reroute; DRC clean on the 355 windows drawn; LVS traces clean | `top-18`, `top-19e`, sign-off |
 | Port registers, lane | within 50 ps of the mean arrival (35 ps as the lane's share) | 29.5 ps | `lane-7`, sign-off |
-| Port registers, top | within 50 ps of the mean arrival (40 ps as the top's share) | 23.9 ps at SS (63.6 ps on `top-17`) | `top-19e`, sign-off clocks |
-| Flat timing, lane and top together | no negative slack, port registers within 50 ps | setup +9.6 ps at SS, hold +1.5 ps at FF, port registers 43.7 ps, both modes (`top-19c`: hold -5.6 ps at FF on five paths from `m_axis_tready`) | `top-19e` and `lane-7`, `scripts/flat_timing.sh` |
-| Clock insertion delay and skew | reported | lane 400.7 ps and 95.8 ps, top 807.5 ps and 108.7 ps at SS | `lane-7` and `top-19e`, sign-off, `scripts/targets.py` |
+| Port registers, top | within 50 ps of the mean arrival (40 ps as the top's share) | release run 36.4 ps; `top-19e` 23.9 ps at SS (63.6 ps on `top-17`) | `top-20` and `top-19e`, sign-off clocks |
+| Flat timing, lane and top together | no negative slack, port registers within 50 ps | release run: **hold -4.6 ps at FF** on `m_axis_tready` into `u_egress/m_axis_tdata[27]` (missed), setup +13.7 ps at SS, port registers 42.4 ps at SS and 48.1 ps at FF, both modes; `top-19e`: setup +9.6 ps, hold +1.5 ps, port registers 43.7 ps (passes) | `top-20` and `top-19e` with `lane-7`, `scripts/flat_timing.sh` |
+| Clock insertion delay and skew | reported | lane 400.7 ps and 95.8 ps; top 816.0 ps and 89.5 ps at SS in the release run (`top-19e`: 807.5 ps and 108.7 ps) | `lane-7`, `top-20` and `top-19e`, sign-off, `scripts/targets.py` |
 | Slew, lane and top | Liberty and SDC limits (60 ps at lane inputs) | met | `lane-7`, `top-19e`, sign-off |
 | Throughput | at least 2.0 Gpix/s | 2.0021 Gpix/s | top bench, run `workload` |
 | Lane row time, level 0 | 2W - 4 = 3,836 cycles | 3,836 cycles | lane bench |
@@ -74,8 +74,8 @@ Open items:
 | Lane outline | near 2:1 (at most 2.2:1), ports on the long edge, die at most 18,650 um2 | 184.5 x 100.2 um (1.84:1), 18,478 um2, ports north | `lane-7` |
 | Top outline | die at most 169,000 um2 | 767.7 x 220.1 um, 168,924 um2 | `top-18` |
 | Lane layers | M1 to M6 | signals M2 to M6, grid to M6 | `lane-7`, sign-off routing |
-| SLVT share | at most 25% | lane 0.75% (311 of 41,518), top 0.73% (177 of 24,313) | `lane-7`, `top-19e`, `scripts/slvt_share.tcl` |
-| Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.38%; top 1.83% VDD, 1.76% VSS; 2.21% in all | `lane-7`, `top-19e`, sign-off ir, `scripts/targets.py` |
+| SLVT share | at most 25% | lane 0.75% (311 of 41,518); top 0.73% (176 of 24,198) in the release run, 0.73% (177 of 24,313) on `top-19e` | `lane-7`, `top-20`, `top-19e`, `scripts/slvt_share.tcl` |
+| Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.38%; top 1.86% VDD, 1.76% VSS in the release run, 2.24% in all (`top-19e`: 1.83%, 1.76%, 2.21%) | `lane-7`, `top-20`, `top-19e`, sign-off ir, `scripts/targets.py` |
 | DRC and LVS, lane | clean | clean; LVS traces metal to pins (no ASAP7 LVS deck) | `lane-7`, sign-off |
 | Lane cells | 24,000 planned, 48,000 ceiling | 33,644 logic cells, 41,518 placed | `lane-7` |
 | Top cells | 11,000 planned, 22,000 ceiling | 20,271 synthesized cells, buffers and ties included | top-5 netlist, sign-off size check |
