@@ -184,3 +184,23 @@ and that of all registers, which it computes as the balance step does
   round on an error in its own script when it took a buffer out again
   (fixed in d654d29).
 - make now gives a base target of 6 ps and a setup floor of 20 ps.
+
+Sign-off and flat timing
+------------------------
+
+With the port hold stage at 6/20 ps (173 buffers; setup +7.1 ps at SS and
+hold +8.1 ps at FF on its extraction), the release run's chain gave
+``SIGNOFF PASS top`` (30 checks): setup +6.0 ps at SS, hold +8.1 ps at
+FF, port registers 36.4 ps, clock slew 40.7 ps, insertion delay 816.0 ps
+and skew 89.5 ps at SS, drop 1.86% VDD and 1.76% VSS, 351.9 mW, 24,198
+placed cells, 176 of them SLVT. Flat timing with the lane (sign-off
+outputs of both) passes at SS in both modes (setup +13.7 ps, hold
++30.2 ps, port registers 42.4 ps) and misses hold at FF by 4.6 ps on
+``m_axis_tready`` into ``u_egress/m_axis_tdata[27]`` (-1.2 ps into
+``skid_data[6]``), with the port registers 48.1 ps apart. The top reads
+11.9 ps of hold on that path and 21.0 ps of setup at SS through its pin.
+
+.. image:: top-20_routed.png
+
+The routed top of the release run (the final report's routing picture,
+scaled with ``make top-routed-picture``'s command).

@@ -21,10 +21,13 @@ compared), and the top's chain, with the new clock balance in its repair
 stage (runs/top-20.rst), reaches GDS. Flat timing of that top with the
 lane passes at SS (setup +13.7 ps, port registers 42.4 ps against 50 ps)
 and misses hold at FF by 4.6 ps on one path from `m_axis_tready`, read on
-the port hold stage's own extraction (signoff/pending). The sign-off runs
-of the release run's top and of the top on the ECO lane were still running
-when this was written; their results are in runs/release.rst once known.
-No commit is tagged v1.0.
+the port hold stage's own extraction and again on the sign-off's
+(signoff/pending). The release run's top itself gives `SIGNOFF PASS top`
+(setup +6.0 ps at SS, hold +8.1 ps at FF, `lock` and `record` among its 30
+checks); its scan shift, `scripts/targets.py`, SLVT share and hand-off
+pass. The top on the ECO lane, which its ECO stage leaves unchanged, and a
+`--release` run of the top were run again after the release run
+(runs/release.rst). No commit is tagged v1.0.
 
 The earlier pair, built with `make -o` on `top-18`'s tree and route, is
 signed off: `lane-7` (runs/lane-7.rst) and `top-19e` (runs/top-19.rst) give
