@@ -223,9 +223,9 @@ proc kpd_balance_step {number} {
 
 # Even out the lane clock pins
 # The lane tree (flow/top/lane_clock.tcl) gives every lane the same depth,
-# but its two halves differ in length: in the clean build the lane pins
-# arrived 42 ps apart at SS (lanes 0 and 4 first, 3 and 7 last), and each
-# lane's boundary registers follow their pin. A lane more than 10 ps before
+# but in the clean build the lane pins arrived 40 ps apart at SS, from west
+# to east (lanes 0 and 4 first, 3 and 7 last), and each lane's boundary
+# registers follow their pin. A lane more than 10 ps before
 # the latest gets a BUFx24 between its leaf buffer and its pin, beside the
 # leaf; of the steps tried, the set that leaves the pins least apart stays
 # and the rest come out again; two rounds. The net from the lane's column

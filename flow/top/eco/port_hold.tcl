@@ -23,7 +23,7 @@
 # the 13.8 ps by which the top's mean follows that of all registers), 375
 # buffers went in and setup at SS came out at -20.1 ps on four paths from
 # m_axis_tready: a buffer in front of an earlier one was legalized 27 ps of
-# wire away and cost 32 ps more than judged. make now gives a base target
+# wire away and cost at least 32 ps more than judged. make now gives a base target
 # of 6 ps and a setup floor of 20 ps.
 
 source $::env(SCRIPTS_DIR)/util.tcl
