@@ -287,3 +287,10 @@ Beside the chain, on the same clone:
   the port budgets count from one reference register near the mean, not
   from the mean itself, which the stage does not model (reasoned, not
   measured). Shift mode fails on the same path at FF.
+
+At the end of the session (03:40) the ``--release`` run of the release
+run's top (started 02:27, ``build/signoff/top-release``) and the sign-off
+of the top on the ECO lane (started 02:32, ``build/release-eco``) were
+still in their DRC windows: the top's ``--release`` run had passed 25
+checks and failed none, the ``top-eco`` run 26 and none. Their verdicts,
+the ECO pair's flat timing and ``targets.py`` are not known here.

@@ -25,9 +25,10 @@ the port hold stage's own extraction and again on the sign-off's
 (signoff/pending). The release run's top itself gives `SIGNOFF PASS top`
 (setup +6.0 ps at SS, hold +8.1 ps at FF, `lock` and `record` among its 30
 checks); its scan shift, `scripts/targets.py`, SLVT share and hand-off
-pass. The top on the ECO lane, which its ECO stage leaves unchanged, and a
-`--release` run of the top were run again after the release run
-(runs/release.rst). No commit is tagged v1.0.
+pass. The sign-off of the top on the ECO lane (which its ECO stage leaves
+unchanged) and a `--release` run of the top were started again after the
+release run and had not finished, with no check failed so far, when this
+was written (runs/release.rst). No commit is tagged v1.0.
 
 The earlier pair, built with `make -o` on `top-18`'s tree and route, is
 signed off: `lane-7` (runs/lane-7.rst) and `top-19e` (runs/top-19.rst) give
