@@ -298,11 +298,48 @@ $(TOP_PORT_HOLD_RESULTS)/6_final.odb: $(TOP_PORT_HOLD_RESULTS)/6_1_fill.odb
 $(TOP_PORT_HOLD_RESULTS)/6_final.gds: $(TOP_PORT_HOLD_RESULTS)/6_final.odb $(LANE_FINAL)/6_final.gds
 	$(ORFS_TOP_PORT_HOLD) $(TOP_ROUTE_FLAGS) KPD_LANE_GDS=$(LANE_FINAL)/6_final.gds do-gds
 
-# The top's result is the top after the port hold stage. The closure rounds of top-14
+# Second pass of the port hold stage, on the first pass's routed and
+# extracted result. The first pass judges its buffers before they are
+# legalized and their nets extracted, and its route changes the wires of
+# the nets it touches: on top-20 the worst hold path into
+# u_egress/m_axis_tdata[27] moved to a branch that the first pass had not
+# buffered (+16.8 ps at FF before, +11.9 ps after), and flat timing missed
+# hold there by 4.6 ps, where the setup slack through that branch at SS was
+# 78.4 ps (flat). The second pass reads the first's extraction. Its base
+# target is 9 ps: flat timing of top-20 read these inputs 16.5 ps before
+# the top's own reference, 2.7 ps more than the 13.8 ps between the means
+# that the stage adds.
+TOP_PORT_HOLD2_WORK ?= $(TOP_WORK)-porthold2
+TOP_PORT_HOLD2_RESULTS = $(TOP_PORT_HOLD2_WORK)/results/asap7/kpd_top/base
+ORFS_TOP_PORT_HOLD2 = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_PORT_HOLD2_WORK) KPD_LANE_VIEWS=$(LANE_VIEWS)
+
+$(TOP_PORT_HOLD2_RESULTS)/6_1_fill.odb: $(TOP_PORT_HOLD_RESULTS)/6_final.odb flow/top/eco/port_hold.tcl flow/lib/route_stops.tcl \
+  flow/top/eco/clock_balance.tcl $(LANE_VIEW_CLOCKS)
+	mkdir -p $(TOP_PORT_HOLD2_RESULTS)
+	rm -f $@ $(TOP_PORT_HOLD2_WORK)/route_stops.txt
+	cp $(TOP_PORT_HOLD_WORK)/outline.mk $(TOP_PORT_HOLD2_WORK)/outline.mk
+	cp $(TOP_PORT_HOLD_RESULTS)/1_2_yosys.v $(TOP_PORT_HOLD_RESULTS)/1_2_yosys.sdc $(TOP_PORT_HOLD2_RESULTS)/
+	for attempt in 1 2 3; do \
+	  $(ORFS_TOP_PORT_HOLD2) $(TOP_ROUTE_FLAGS) KPD_PORT_HOLD_ODB=$< KPD_PORT_HOLD_SPEF=$(TOP_PORT_HOLD_RESULTS)/6_final.spef \
+	    KPD_PORT_HOLD_TARGET=9 KPD_PORT_HOLD_SETUP=20 KPD_PORT_HOLD_VIEWS=$(LANE_VIEWS) KPD_ROUTE_STOPS=$(TOP_PORT_HOLD2_WORK)/route_stops.txt \
+	    RUN_SCRIPT=$(CURDIR)/flow/top/eco/port_hold.tcl RUN_LOG_NAME_STEM=6_0_port_hold_$$attempt run && break; \
+	  grep -q DRT-1231 $(TOP_PORT_HOLD2_WORK)/logs/asap7/kpd_top/base/6_0_port_hold_$$attempt.log || exit 1; \
+	done
+	test -s $@
+	cp $(TOP_PORT_HOLD_RESULTS)/6_final.sdc $(TOP_PORT_HOLD2_RESULTS)/6_1_fill.sdc
+	cp $(TOP_PORT_HOLD_RESULTS)/6_final.sdc $(TOP_PORT_HOLD2_RESULTS)/6_final.sdc
+
+$(TOP_PORT_HOLD2_RESULTS)/6_final.odb: $(TOP_PORT_HOLD2_RESULTS)/6_1_fill.odb
+	$(ORFS_TOP_PORT_HOLD2) $(TOP_ROUTE_FLAGS) do-6_report
+
+$(TOP_PORT_HOLD2_RESULTS)/6_final.gds: $(TOP_PORT_HOLD2_RESULTS)/6_final.odb $(LANE_FINAL)/6_final.gds
+	$(ORFS_TOP_PORT_HOLD2) $(TOP_ROUTE_FLAGS) KPD_LANE_GDS=$(LANE_FINAL)/6_final.gds do-gds
+
+# The top's result is the top after the port hold stage's second pass. The closure rounds of top-14
 # (flow/top/closure.mk) rerouted the nets that its grid stacks blocked, and
 # stay out of the chain since the band keeps stacks only under the lanes'
 # pin slots.
-TOP_FINAL_WORK ?= $(TOP_PORT_HOLD_WORK)
+TOP_FINAL_WORK ?= $(TOP_PORT_HOLD2_WORK)
 TOP_FINAL = $(TOP_FINAL_WORK)/results/asap7/kpd_top/base
 
 .PHONY: top-result
