@@ -131,7 +131,9 @@ times both corners on the repair's extraction and repairs only what fails
 (`build/top-close`, `flow/top/eco/eco_top.tcl`), and last a stage that
 buffers the hold paths from the input ports where they branch off the
 setup-critical ones, so that flat timing keeps hold at FF
-(`build/top-porthold`, `flow/top/eco/port_hold.tcl`). `make eco-lane` applies
+(`build/top-porthold`, `flow/top/eco/port_hold.tcl`), and a second pass of
+that stage on the first pass's routed extraction (`build/top-porthold2`),
+which is the top's result. `make eco-lane` applies
 the arc-length ECO to the routed lane (`build/eco-lane`).
 The closure ECO rounds of `lane-5` and `top-14` (`flow/lane/closure.mk`,
 `flow/top/closure.mk`) name cells and nets of those databases and are no
