@@ -481,7 +481,15 @@ was reviewed in the same way, against the budgets.
        The clock step at the tree keeps its hold criterion as the first
        setting. On the release build's top, flat timing then passes at SS
        (setup +13.7 ps, port registers 42.4 ps) and the FF window is
-       48.1 ps; hold at FF misses by 4.6 ps on one path from
-       ``m_axis_tready`` whose setup leaves no room for a port hold
-       buffer (signoff/pending). Open for that path.
-     - release run, flat timing of its clean build; ``top-20``
+       48.1 ps; hold at FF missed by 4.6 ps on one path from
+       ``m_axis_tready``. The port hold stage had judged its buffers
+       before their nets were extracted, and after its route the worst
+       hold path into ``u_egress/m_axis_tdata[27]`` was a branch it had
+       not buffered, with 78 ps of setup through it. A second pass of the
+       stage on the first pass's extraction, with 3 ps more target for
+       the difference that flat timing read beyond the means, buffers it
+       (75 buffers): sign-off passes (setup +3.3 ps at SS, hold +8.1 ps
+       at FF) and flat timing passes in both modes at SS and FF (hold
+       +2.3 ps at FF, port registers 48.1 ps). Closed.
+     - release run, flat timing of its clean build; ``top-20``,
+       ``top-21``

@@ -157,11 +157,13 @@ Top ports and budgets
 
 The top's budgets count from the mean clock arrival at the block's own
 registers. Timed flat, with the lanes' registers in the mean, the budgets
-count from a point 9.1 ps earlier at FF. The top's port hold stage keeps
-at least 13 ps of hold at FF on the top's own timing at every register
-that the core clock's inputs reach, so the block also meets hold flat
-(``top-19e`` with ``lane-7``: +1.5 ps at FF, on a path inside the top; the
-port paths keep about 3 ps).
+count from a reference register 16.5 ps earlier at FF on the release run's
+top (``top-21``; the means differ by 13.8 ps). The top's port hold stage,
+in two passes, buffers each register input that the core clock's inputs
+reach with less than 22.8 ps of hold at FF on the top's own timing, where
+a branch of its path has 20 ps of setup to spare at SS; 15 inputs keep
+19.2 to 22.7 ps, with no such branch. The block then meets hold flat
+(``top-21`` with the release run's lane: +2.3 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +237,9 @@ line, so the top places a pair of M7 straps there.
    * - power of the block on the workload, signed-off top
      - 351.7 mW (351.8 mW on the ECO lane)
      - ``top-19e`` and ``top-eco`` sign-off
+   * - power of the block on the workload, release run's top
+     - 351.9 mW
+     - ``top-21`` sign-off
    * - static drop inside a lane (share 1.0%)
      - 0.38% (0.38% after the ECO)
      - ``lane-7`` and ``lane-eco`` sign-off
@@ -250,6 +255,9 @@ line, so the top places a pair of M7 straps there.
    * - static drop of the top grid, signed-off top
      - 1.83% on VDD, 1.76% on VSS (met), 2.21% with the lane
      - ``top-19e`` sign-off
+   * - static drop of the top grid, release run's top
+     - 1.86% on VDD, 1.76% on VSS (met), 2.24% with the lane
+     - ``top-21`` sign-off, ``scripts/targets.py``
    * - both levels together (limit 3%)
      - 2.95%
      - ``lane-7`` and ``top-17``

@@ -294,3 +294,51 @@ of the top on the ECO lane (started 02:32, ``build/release-eco``) were
 still in their DRC windows: the top's ``--release`` run had passed 25
 checks and failed none, the ``top-eco`` run 26 and none. Their verdicts,
 the ECO pair's flat timing and ``targets.py`` are not known here.
+Both runs were ended by the session's stop inside their DRC windows and
+gave no verdict.
+
+Sixth attempt, the port hold stage's second pass
+------------------------------------------------
+
+On 2026-12-26, in the same clone, from commit 944ba2a (``runs/top-21.rst``):
+the port hold stage runs a second time on the first pass's routed
+extraction, and the top's result and the ECO top's start are that pass's
+folder (``build/top-porthold2``). The pull also brought two scripts whose
+only change since 4fb841a was in comments (``flow/top/eco/clock_balance.tcl``
+and ``flow/top/eco/port_hold.tcl``, read in ``git diff``); their dates were
+set back before the results they fed, so that make ran only the new stage
+and what follows it. The lane, the ECO lane and their checks stand from
+the fifth attempt. The targets ran one by one by hand, in two chains,
+beside the ``--release`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``top-result``
+     - the second pass (04:07 to 04:29): 75 buffers, route clean on its
+       first run; on its extraction setup +4.4 ps at SS, hold +8.1 ps at
+       FF. Flat timing of its outputs with the lane's ``--release``
+       outputs passes in both modes at SS and FF (hold +2.3 ps at FF)
+   * - ``signoff-top``
+     - ``SIGNOFF PASS top`` at 05:04, 30 checks, ``lock`` and ``record``
+       among them: setup +3.3 ps at SS, hold +8.1 ps at FF, port
+       registers 36.4 ps, clock slew 40.7 ps, drop 1.86% VDD and 1.76% VSS,
+       351.9 mW
+   * - ``scan-shift``
+     - passed at 05:21
+   * - ``flat-timing``
+     - passed at 05:35: func and shift at SS (setup +11.7 ps, hold
+       +30.2 ps, port registers 42.4 ps) and FF (setup +210.3 ps, hold
+       +2.3 ps, port registers 48.1 ps)
+   * - ``targets``
+     - passed: drop 0.377% + 1.861% = 2.238% against 3%; top insertion
+       delay 816.0 ps and skew 89.5 ps at SS; lane 400.7 ps and 95.8 ps
+   * - ``slvt-final``
+     - passed: top 0.82% (200 of 24,273)
+   * - ``handoff``
+     - passed at 05:41
+   * - ``signoff run signoff/top.toml --release``
+     - ``SIGNOFF PASS top`` at 05:55 (started 05:15), 30 checks, the same figures
+
