@@ -238,8 +238,8 @@ line, so the top places a pair of M7 straps there.
      - 351.7 mW (351.8 mW on the ECO lane)
      - ``top-19e`` and ``top-eco`` sign-off
    * - power of the block on the workload, release run's top
-     - 351.9 mW
-     - ``top-21`` sign-off
+     - 351.9 mW (352.0 mW on the ECO lane)
+     - ``top-21`` and ``top-eco`` sign-off
    * - static drop inside a lane (share 1.0%)
      - 0.38% (0.38% after the ECO)
      - ``lane-7`` and ``lane-eco`` sign-off
@@ -308,13 +308,13 @@ changing the floorplan or the power plan around the block.
    * - lane clock insertion delay at SS
      - 400.7 ps
      - 401.4 ps
-   * - setup and hold slack of the top (``top-19e``; on the ECO lane the
+   * - setup and hold slack of the top (``top-21``; on the ECO lane the
        stage found nothing failing and kept the top unchanged)
-     - setup +4.0 ps at SS, hold +1.5 ps at FF (sign-off of ``top-19e``)
-     - setup +4.0 ps at SS, hold +1.5 ps at FF (sign-off of ``top-eco``
-       on ``top-19e``)
+     - setup +3.3 ps at SS, hold +8.1 ps at FF (sign-off of ``top-21``)
+     - setup +3.3 ps at SS, hold +8.6 ps at FF (sign-off of ``top-eco``
+       on ``top-21``)
    * - flat timing of lane and top together
-     - setup +9.6 ps at SS, hold +1.5 ps at FF (``top-19e`` with
-       ``lane-7``)
-     - setup +8.6 ps at SS, hold +1.5 ps at FF (``top-eco`` on
-       ``top-19e`` with ``lane-eco``)
+     - setup +11.7 ps at SS, hold +2.3 ps at FF (``top-21`` with the
+       release run's lane)
+     - setup +11.0 ps at SS, hold +3.1 ps at FF (``top-eco`` on
+       ``top-21`` with ``lane-eco``)

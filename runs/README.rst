@@ -422,7 +422,7 @@ detailed placer's design area, macros included.
    * - release
      - 47791f9
      - ``make signoff`` from a clean checkout, three chains side by side
-     - four attempts: the top's detailed route ended by the OOM killer, then the repair stopped on DRT-1231; in the fourth, lane, ECO lane and top sign-off PASS (top: setup +13.8 ps SS, hold +9.9 ps FF), scan, targets, SLVT and hand-off pass; flat timing fails (setup -33.9 ps at SS, port registers 100.3 ps); fifth attempt with the clock balance (``top-20``): lane and ECO lane also pass ``--release``, flat passes at SS and misses hold by 4.6 ps at FF
+     - four attempts: the top's detailed route ended by the OOM killer, then the repair stopped on DRT-1231; in the fourth, lane, ECO lane and top sign-off PASS (top: setup +13.8 ps SS, hold +9.9 ps FF), scan, targets, SLVT and hand-off pass; flat timing fails (setup -33.9 ps at SS, port registers 100.3 ps); fifth attempt with the clock balance (``top-20``): lane and ECO lane also pass ``--release``, flat passes at SS and misses hold by 4.6 ps at FF; sixth attempt with the port hold stage's second pass (``top-21``): ``SIGNOFF PASS`` at lane, lane-eco, top and top-eco, whole and ``--release``; flat timing of both pairs, scan, targets, SLVT and hand-off pass
      - not reached
      - not reached
      - not reached

@@ -341,4 +341,35 @@ beside the ``--release`` runs.
      - passed at 05:41
    * - ``signoff run signoff/top.toml --release``
      - ``SIGNOFF PASS top`` at 05:55 (started 05:15), 30 checks, the same figures
+   * - ``eco-top-signoff``
+     - the ECO stage copied the new start and found nothing failing on the
+       ECO lane's views (setup +4.4 ps at SS, hold +8.6 ps at FF), so the
+       top on the ECO lane is ``top-21`` unchanged; ``SIGNOFF PASS
+       top-eco`` at 06:51 (started 04:45), 31 checks, ``frozen`` among
+       them: setup +3.3 ps at SS, hold +8.6 ps at FF, port registers
+       36.4 ps, 352.0 mW
+   * - ``eco-top-scan``
+     - passed at 06:54
+   * - ``eco-flat-timing``
+     - passed at 07:08: func and shift at SS (setup +11.0 ps, hold
+       +30.2 ps, port registers 41.7 ps) and FF (setup +209.9 ps, hold
+       +3.1 ps, port registers 47.6 ps)
+   * - ``eco-targets``
+     - passed: drop 0.377% + 1.861% = 2.238%; ECO lane insertion delay
+       401.4 ps and skew 96.8 ps, top 816.0 ps and 89.5 ps
+   * - ``eco-slvt``
+     - passed: ECO lane 0.75% (311 of 41,630), top 0.82% (200 of 24,273)
+   * - ``handoff-eco``
+     - passed at 07:11
+   * - ``signoff run signoff/top-eco.toml --release``
+     - ``SIGNOFF PASS top-eco`` at 06:38 (started 05:57), 31 checks, the
+       same figures
+
+With the fifth attempt's lane chain (``signoff-lane``, ``xreset``,
+``eco-xreset``, ``eco-lane-signoff``, ``eco-lane-count``, ``eco-lane-scan``)
+and its ``--release`` runs of ``lane`` and ``lane-eco``, every target of
+the release run and every ``--release`` run now passes on one clean build:
+``SIGNOFF PASS`` at ``lane``, ``lane-eco``, ``top`` and ``top-eco``. The
+chain ran here by hand, target by target, not as one ``make signoff``; its
+targets and their inputs are those of ``make signoff``.
 

@@ -13,81 +13,71 @@ partitions (`kpd_lane`, six SRAM macros each) and the top logic (`kpd_top`).
 
 ## Status
 
-**The release is not signed off.** The release run (`make signoff` from a
-clean checkout, runs/release.rst) builds every level from RTL; in its fifth
-attempt the lane and the ECO lane pass their whole sign-off runs and their
-`--release` runs (`SIGNOFF PASS lane`, `SIGNOFF PASS lane-eco`, lock
-compared), and the top's chain, with the new clock balance in its repair
-stage (runs/top-20.rst), reaches GDS. Flat timing of that top with the
-lane passes at SS (setup +13.7 ps, port registers 42.4 ps against 50 ps)
-and misses hold at FF by 4.6 ps on one path from `m_axis_tready`, read on
-the port hold stage's own extraction and again on the sign-off's
-(signoff/pending). The release run's top itself gives `SIGNOFF PASS top`
-(setup +6.0 ps at SS, hold +8.1 ps at FF, `lock` and `record` among its 30
-checks); its scan shift, `scripts/targets.py`, SLVT share and hand-off
-pass. The sign-off of the top on the ECO lane (which its ECO stage leaves
-unchanged) and a `--release` run of the top were started again after the
-release run and had not finished, with no check failed so far, when this
-was written (runs/release.rst). No commit is tagged v1.0.
-
-The earlier pair, built with `make -o` on `top-18`'s tree and route, is
-signed off: `lane-7` (runs/lane-7.rst) and `top-19e` (runs/top-19.rst) give
-`SIGNOFF PASS` in whole `--record` and `--release` runs, so do the
-arc-length ECO lane (`lane-eco`, 230 instances changed, 0.55%) and the top
-on it (`top-eco` on `top-19e`), and flat timing of `top-19e` with `lane-7`
-passes at SS and FF in both modes (setup +9.6 ps, hold +1.5 ps, port
-registers 43.7 ps). The targets table below gives that pair's figures. The
-RTL is frozen at commit 47791f9. Each figure names the run that gave it;
-runs are listed in `runs/README.rst`.
+**Release 1.0 is signed off.** The release run (`make signoff` from a
+clean checkout, runs/release.rst) builds every level from RTL in one clean
+clone; its sixth attempt, which make restarted from the one stage that
+changed, gives `SIGNOFF PASS` at all four levels, each in a whole run and in
+a `--release` run with the locked limits compared: `lane` (29 checks),
+`lane-eco` (30), `top` (30; `top-21`, runs/top-21.rst) and `top-eco` (31).
+Flat timing of the top with the lane passes in both modes at SS and FF
+(setup +11.7 ps, hold +2.3 ps, port registers 48.1 ps against 50 ps), and
+so does that of the top on the ECO lane with the ECO lane
+(setup +11.0 ps, hold +3.1 ps, port registers 47.6 ps). Scan shift
+through every chain, the four-state reset simulation, `scripts/targets.py` (drop 2.238% against 3%), the SLVT share,
+the ECO's instance count (230 of 41,524, 0.55%) and the hand-off views
+pass on both pairs. The RTL is frozen at commit 47791f9. The figures below
+come from the release run, built from commit 944ba2a, unless a row names
+another run; each figure names the run that gave it, and runs are listed in
+`runs/README.rst`. The tag v1.0 marks the commit that records them; the
+commits between 944ba2a and v1.0 change only records and documents.
 
 Open items:
 
-- Flat hold at FF on the release run's top: -4.6 ps on `m_axis_tready`
-  into `u_egress/m_axis_tdata[27]`, where the top reads +11.9 ps of hold
-  with 21.0 ps of setup at SS through the pin, too little for a hold
-  buffer above the port hold stage's 20 ps floor. The setup side of that
-  path (the stem from `m_axis_tready`) needs speeding up first; not done.
+- Global route of the top keeps 56 gcells of overflow, one or two tracks over
+  at each, in the band (the release build's route; 56 to 60 since
+  runs/top-16.rst). The route stage holds its congestion iterations at two,
+  since more sent nets on long detours (`flow/top/route.tcl`); the detailed
+  route converges to zero markers on it, and sign-off's routing and DRC
+  checks pass.
 - The top's clock step at the tree (`flow/top/lane_clock.tcl`) still
   judges the register tree's delay by hold at the lane pins, and its lane
   tree leaves the lane pins 40 ps apart at SS; the repair stage's clock
   balance (`flow/top/eco/clock_balance.tcl`) corrects both on the routed
-  top (design review case 25).
-- Global route of the top keeps 56 to 60 gcells of overflow (runs/top-16.rst
-  to runs/top-18.rst, the release run); the detailed route converges to
-  zero markers on it.
+  top (design review case 25). The cause in the tree builder was not
+  traced.
 
-![Routed top](runs/top_routed.png)
+![Routed top, release run (`top-20`; `top-21` adds 75 buffers)](runs/top-20_routed.png)
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, lane, routed (SS and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +14.2 ps, hold +4.0 ps, every mode and corner | `lane-7`, sign-off (PASS) |
-| Core clock, lane after the ECO | 1.0 GHz, no negative slack | setup +15.2 ps, hold +9.2 ps | `lane-eco`, sign-off (PASS) |
-| Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | release run: setup +6.0 ps at SS, hold +8.1 ps at FF, every mode and corner (`top-19e`: +4.0 ps, +1.5 ps) | `top-20` (release run, commit 1c05df2) and `top-19e`, sign-off (PASS) |
-| Core clock, top on the ECO lane | 1.0 GHz, no negative slack | setup +4.0 ps at SS, hold +1.5 ps at FF; layout unchanged from `top-19e` | `top-eco` on `top-19e`, sign-off (PASS) |
-| Top global route, band | no overflow | 60 gcells over after two extra iterations (62 on `top-17`, 1,389 with the 37-row band); `top-19c` and `top-19e` keep this route | `top-18` |
-| Routing, DRC and LVS, top | clean | no router marker after 17 passes and after each repair, closing and port hold reroute; DRC clean on the 355 windows drawn; LVS traces clean | `top-18`, `top-19e`, sign-off |
-| Port registers, lane | within 50 ps of the mean arrival (35 ps as the lane's share) | 29.5 ps | `lane-7`, sign-off |
-| Port registers, top | within 50 ps of the mean arrival (40 ps as the top's share) | release run 36.4 ps; `top-19e` 23.9 ps at SS (63.6 ps on `top-17`) | `top-20` and `top-19e`, sign-off clocks |
-| Flat timing, lane and top together | no negative slack, port registers within 50 ps | release run: **hold -4.6 ps at FF** on `m_axis_tready` into `u_egress/m_axis_tdata[27]` (missed), setup +13.7 ps at SS, port registers 42.4 ps at SS and 48.1 ps at FF, both modes; `top-19e`: setup +9.6 ps, hold +1.5 ps, port registers 43.7 ps (passes) | `top-20` and `top-19e` with `lane-7`, `scripts/flat_timing.sh` |
-| Clock insertion delay and skew | reported | lane 400.7 ps and 95.8 ps; top 816.0 ps and 89.5 ps at SS in the release run (`top-19e`: 807.5 ps and 108.7 ps) | `lane-7`, `top-20` and `top-19e`, sign-off, `scripts/targets.py` |
-| Slew, lane and top | Liberty and SDC limits (60 ps at lane inputs) | met | `lane-7`, `top-19e`, sign-off |
+| Core clock, lane, routed (SS and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +14.2 ps, hold +4.0 ps, every mode and corner | release run's lane (the figures of `lane-7`), sign-off and `--release` (PASS) |
+| Core clock, lane after the ECO | 1.0 GHz, no negative slack | setup +15.2 ps, hold +9.2 ps | release run's `lane-eco`, sign-off and `--release` (PASS) |
+| Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +3.3 ps at SS, hold +8.1 ps at FF, every mode and corner | `top-21`, sign-off and `--release` (PASS) |
+| Core clock, top on the ECO lane | 1.0 GHz, no negative slack | setup +3.3 ps at SS, hold +8.6 ps at FF; layout unchanged from `top-21` (the ECO stage found nothing failing) | `top-eco` on `top-21`, sign-off and `--release` (PASS) |
+| Top global route, band | no overflow | **56 gcells over** after two extra iterations (not met; 60 on `top-18`, 1,389 with the 37-row band) | release build's route (`top-20`, `top-21`) |
+| Routing, DRC and LVS, top | clean | no router marker after the route and after each repair, closing and port hold reroute; DRC clean on every window drawn; LVS traces clean | `top-21`, sign-off |
+| Port registers, lane | within 50 ps of the mean arrival (35 ps as the lane's share) | 29.5 ps (30.0 ps after the ECO) | release run's lane and `lane-eco`, sign-off |
+| Port registers, top | within 50 ps of the mean arrival (40 ps as the top's share) | 36.4 ps (63.6 ps on `top-17`) | `top-21`, sign-off clocks |
+| Flat timing, lane and top together | no negative slack, port registers within 50 ps | setup +11.7 ps at SS, hold +2.3 ps at FF, port registers 42.4 ps at SS and 48.1 ps at FF, both modes; on the ECO pair setup +11.0 ps, hold +3.1 ps, port registers 41.7 ps at SS and 47.6 ps at FF | `top-21` with the lane, `top-eco` with `lane-eco`, `scripts/flat_timing.sh` |
+| Clock insertion delay and skew | reported | lane 400.7 ps and 95.8 ps; top 816.0 ps and 89.5 ps at SS | release run's lane, `top-21`, sign-off, `scripts/targets.py` |
+| Slew, lane and top | Liberty and SDC limits (60 ps at lane inputs) | met; clock slew at most 53.0 ps in the lane and 40.7 ps in the top | release run's lane, `top-21`, sign-off |
 | Throughput | at least 2.0 Gpix/s | 2.0021 Gpix/s | top bench, run `workload` |
 | Lane row time, level 0 | 2W - 4 = 3,836 cycles | 3,836 cycles | lane bench |
 | Ingress and egress latency | at most 4 cycles | 3 and 4 cycles, asserted in every top run | `kpd_top` assertions |
 | Lane starting utilization | 56% | 55.96% (62.9% after routing) | `lane-7` |
 | Lane outline | near 2:1 (at most 2.2:1), ports on the long edge, die at most 18,650 um2 | 184.5 x 100.2 um (1.84:1), 18,478 um2, ports north | `lane-7` |
-| Top outline | die at most 169,000 um2 | 767.7 x 220.1 um, 168,924 um2 | `top-18` |
+| Top outline | die at most 169,000 um2 | 767.7 x 220.1 um, 168,924 um2 | `top-21`, sign-off |
 | Lane layers | M1 to M6 | signals M2 to M6, grid to M6 | `lane-7`, sign-off routing |
-| SLVT share | at most 25% | lane 0.75% (311 of 41,518); top 0.73% (176 of 24,198) in the release run, 0.73% (177 of 24,313) on `top-19e` | `lane-7`, `top-20`, `top-19e`, `scripts/slvt_share.tcl` |
-| Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.38%; top 1.86% VDD, 1.76% VSS in the release run, 2.24% in all (`top-19e`: 1.83%, 1.76%, 2.21%) | `lane-7`, `top-20`, `top-19e`, sign-off ir, `scripts/targets.py` |
+| SLVT share | at most 25% | lane 0.75% (311 of 41,518); top 0.82% (200 of 24,273) | release run's lane, `top-21`, `scripts/slvt_share.tcl` |
+| Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.38%; top 1.86% VDD, 1.76% VSS; 2.24% in all (2.24% on the ECO pair) | release run's lane, `top-21`, sign-off ir, `scripts/targets.py` |
 | DRC and LVS, lane | clean | clean; LVS traces metal to pins (no ASAP7 LVS deck) | `lane-7`, sign-off |
 | Lane cells | 24,000 planned, 48,000 ceiling | 33,644 logic cells, 41,518 placed | `lane-7` |
-| Top cells | 11,000 planned, 22,000 ceiling | 20,271 synthesized cells, buffers and ties included | top-5 netlist, sign-off size check |
+| Top cells | 11,000 planned, 22,000 ceiling | 20,297 synthesized cells, buffers and ties included; 24,273 in the routed top, as `scripts/slvt_share.tcl` counts them | `top-21`, sign-off size check, `scripts/slvt_share.tcl` |
 | Coverage | 90% lines and branches | lane 99.9% and 98.0%, top 99.9% and 98.3% | `lane-7`; `runs/function.rst` |
 | Mutants | 26 of 30, 14 of 20 | lane 27 of 30, 19 of 20; top 27 of 30, 20 of 20 | `lane-4`; `runs/function.rst` |
-| Gate simulation, top | every bench test passes on the routed netlist | 18 of 18 | `top-19e`, sign-off |
-| Scan shift | every chain shifts | lane 4 chains on `lane-7` and on `lane-eco`; top 9 chains on `top-19e` with `lane-7` and with `lane-eco` | `scripts/scan_shift.sh` |
-| ECO | at most 3% of lane instances | 230 of 41,524 (0.55%): 171 added, 59 removed | `lane-eco`, `scripts/eco_count.py` |
+| Gate simulation, top | every bench test passes on the routed netlist | 18 of 18 (20 of 20 on the ECO pair) | `top-21` and `top-eco`, sign-off |
+| Scan shift | every chain shifts | lane 4 chains on the release run's lane and `lane-eco`; top 9 chains on `top-21` with the lane and on `top-eco` with `lane-eco` | `scripts/scan_shift.sh` |
+| ECO | at most 3% of lane instances | 230 of 41,524 (0.55%): 171 added, 59 removed | release run's `lane-eco`, `scripts/eco_count.py` |
 
 ## Using the repository
 
