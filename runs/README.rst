@@ -462,7 +462,18 @@ detailed placer's design area, macros included.
      - 0 (router); DRC clean (sign-off)
      - not read
 
+   * - ``top-grt10``
+     - 47791f9
+     - release build's tree (``4_cts.odb``); global route alone with 10 congestion iterations against the stage's 2, no repair
+     - global route; 0 gcells over (56 with 2), wirelength +0.6%, clock detours 115 of 166 against 118; not taken into the flow yet
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
-and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 and top-11 <top-10.rst>`_, `lane-5 <lane-5.rst>`_, `top-12 <top-12.rst>`_, `top-13 <top-13.rst>`_, `top-14 <top-14.rst>`_, `lane-6 <lane-6.rst>`_, `top-14e-ir <top-ir.rst>`_, `top-15 <top-15.rst>`_, `lane-7 <lane-7.rst>`_, `lane-eco <lane-eco.rst>`_, `top-16 <top-16.rst>`_, `top-17 <top-17.rst>`_, `top-18 <top-18.rst>`_, `top-19 <top-19.rst>`_, `top-20 <top-20.rst>`_, `top-21 <top-21.rst>`_, `release run <release.rst>`_, `floorplan check
+and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 and top-11 <top-10.rst>`_, `lane-5 <lane-5.rst>`_, `top-12 <top-12.rst>`_, `top-13 <top-13.rst>`_, `top-14 <top-14.rst>`_, `lane-6 <lane-6.rst>`_, `top-14e-ir <top-ir.rst>`_, `top-15 <top-15.rst>`_, `lane-7 <lane-7.rst>`_, `lane-eco <lane-eco.rst>`_, `top-16 <top-16.rst>`_, `top-17 <top-17.rst>`_, `top-18 <top-18.rst>`_, `top-19 <top-19.rst>`_, `top-20 <top-20.rst>`_, `top-21 <top-21.rst>`_, `top-grt10 <top-grt10.rst>`_, `release run <release.rst>`_, `floorplan check
 on a faulty lane <check-floorplan-fault.rst>`_, `function runs
 <function.rst>`_, `cell count <cells.rst>`_.

@@ -36,9 +36,12 @@ Open items:
 - Global route of the top keeps 56 gcells of overflow, one or two tracks over
   at each, in the band (the release build's route; 56 to 60 since
   runs/top-16.rst). The route stage holds its congestion iterations at two,
-  since more sent nets on long detours (`flow/top/route.tcl`); the detailed
-  route converges to zero markers on it, and sign-off's routing and DRC
-  checks pass.
+  since more sent nets on long detours on `top-13` (`flow/top/route.tcl`);
+  the detailed route converges to zero markers on it, and sign-off's
+  routing and DRC checks pass. On the release build's tree, ten iterations
+  route globally with no overflow, 0.6% more wire and no longer detours
+  (runs/top-grt10.rst); the setting is not in the flow yet, since it
+  rebuilds the top from its route on.
 - The top's clock step at the tree (`flow/top/lane_clock.tcl`) still
   judges the register tree's delay by hold at the lane pins, and its lane
   tree leaves the lane pins 40 ps apart at SS; the repair stage's clock
