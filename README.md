@@ -46,8 +46,13 @@ Open items:
   judges the register tree's delay by hold at the lane pins, and its lane
   tree leaves the lane pins 40 ps apart at SS; the repair stage's clock
   balance (`flow/top/eco/clock_balance.tcl`) corrects both on the routed
-  top (design review case 25). The cause in the tree builder was not
-  traced.
+  top (design review case 25). Read on the release build's tree: the root
+  stands at the centre channel (x = 377.2 um), while the two branch points
+  follow the lane clock pins, which sit 15 um east of each lane's centre,
+  so the trunk to the east half is longer (205.2 um against 183.6 um, as
+  placed) and carries three repeaters against two. Placing the root
+  midway between the branch points would even the halves; not done, since
+  it rebuilds the top from its tree.
 
 ![Routed top, release run (`top-20`; `top-21` adds 75 buffers)](runs/top-20_routed.png)
 
