@@ -50,7 +50,8 @@ Open items:
   stands at the centre channel (x = 377.2 um), while the two branch points
   follow the lane clock pins, which sit 15 um east of each lane's centre,
   so the trunk to the east half is longer (205.2 um against 183.6 um, as
-  placed) and carries three repeaters against two. Placing the root
+  placed) and carries three repeaters against two (read from the
+  placement; the lane pins' arrivals were not timed again). Placing the root
   midway between the branch points would even the halves; not done, since
   it rebuilds the top from its tree.
 
