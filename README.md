@@ -54,6 +54,14 @@ Open items:
   placement; the lane pins' arrivals were not timed again). Placing the root
   midway between the branch points would even the halves; not done, since
   it rebuilds the top from its tree.
+- The architecture plan splits the 50 ps port-register window and gives
+  each lane clock pin 5 ps from its target at SS and FF. The release top's
+  clock balance left the pins 18.3 ps apart at SS (459.6 to 477.9 ps) and
+  15.9 ps at FF (289.1 to 305.0 ps), read in its repair stage
+  (runs/top-20.rst), so some pins lie more than 5 ps from any one target;
+  the window itself is met flat (42.4 ps at SS, 48.1 ps at FF). The
+  balance steps of one `BUFx24` (about 30 ps at SS) are too coarse for
+  5 ps; the tree root above would remove the larger part of the spread.
 
 ![Routed top, release run (`top-20`; `top-21` adds 75 buffers)](runs/top-20_routed.png)
 
