@@ -473,7 +473,18 @@ detailed placer's design area, macros included.
      - not routed
      - not read
 
+   * - ``top-tree-root``
+     - 47791f9
+     - release build's placement; tree step alone with the lane tree's root midway between its branch points (run-time copy of ``flow/top/lane_clock.tcl``)
+     - tree; lane pins 23.7 ps apart at SS and 19.1 ps at FF (release tree: 40.7 and 26.1 ps, placement parasitics); not taken into the flow yet
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
-and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 and top-11 <top-10.rst>`_, `lane-5 <lane-5.rst>`_, `top-12 <top-12.rst>`_, `top-13 <top-13.rst>`_, `top-14 <top-14.rst>`_, `lane-6 <lane-6.rst>`_, `top-14e-ir <top-ir.rst>`_, `top-15 <top-15.rst>`_, `lane-7 <lane-7.rst>`_, `lane-eco <lane-eco.rst>`_, `top-16 <top-16.rst>`_, `top-17 <top-17.rst>`_, `top-18 <top-18.rst>`_, `top-19 <top-19.rst>`_, `top-20 <top-20.rst>`_, `top-21 <top-21.rst>`_, `top-grt10 <top-grt10.rst>`_, `release run <release.rst>`_, `floorplan check
+and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 and top-11 <top-10.rst>`_, `lane-5 <lane-5.rst>`_, `top-12 <top-12.rst>`_, `top-13 <top-13.rst>`_, `top-14 <top-14.rst>`_, `lane-6 <lane-6.rst>`_, `top-14e-ir <top-ir.rst>`_, `top-15 <top-15.rst>`_, `lane-7 <lane-7.rst>`_, `lane-eco <lane-eco.rst>`_, `top-16 <top-16.rst>`_, `top-17 <top-17.rst>`_, `top-18 <top-18.rst>`_, `top-19 <top-19.rst>`_, `top-20 <top-20.rst>`_, `top-21 <top-21.rst>`_, `top-grt10 <top-grt10.rst>`_, `top-tree-root <top-tree-root.rst>`_, `release run <release.rst>`_, `floorplan check
 on a faulty lane <check-floorplan-fault.rst>`_, `function runs
 <function.rst>`_, `cell count <cells.rst>`_.

@@ -46,14 +46,16 @@ Open items:
   judges the register tree's delay by hold at the lane pins, and its lane
   tree leaves the lane pins 40 ps apart at SS; the repair stage's clock
   balance (`flow/top/eco/clock_balance.tcl`) corrects both on the routed
-  top (design review case 25). Read on the release build's tree: the root
-  stands at the centre channel (x = 377.2 um), while the two branch points
-  follow the lane clock pins, which sit 15 um east of each lane's centre,
-  so the trunk to the east half is longer (205.2 um against 183.6 um, as
-  placed) and carries three repeaters against two (read from the
-  placement; the lane pins' arrivals were not timed again). Placing the root
-  midway between the branch points would even the halves; not done, since
-  it rebuilds the top from its tree.
+  top (design review case 25). A trial of the tree step alone
+  (runs/top-tree-root.rst) found two causes: the root stands at the centre
+  channel while the branch points follow the lane clock pins, 15 um east
+  of each lane's centre (east trunk 205.2 um with three repeaters, west
+  183.6 um with two), and the step moves each lane tree buffer 10 to 12 um
+  west to a band rail join, leaving each half's east column 21.6 um more
+  wire. The root midway between the branch points took the pins from
+  40.7 to 23.7 ps apart at SS (placement parasitics); symmetric joins
+  would take most of the rest. Not in the flow, since it rebuilds the top
+  from its tree.
 - The architecture plan splits the 50 ps port-register window and gives
   each lane clock pin 5 ps from its target at SS and FF. The release top's
   clock balance left the pins 18.3 ps apart at SS (459.6 to 477.9 ps) and
@@ -61,7 +63,7 @@ Open items:
   (runs/top-20.rst), so some pins lie more than 5 ps from any one target;
   the window itself is met flat (42.4 ps at SS, 48.1 ps at FF). The
   balance steps of one `BUFx24` (about 30 ps at SS) are too coarse for
-  5 ps; the tree root above would remove the larger part of the spread.
+  5 ps; the tree changes above would remove most of the spread.
 
 ![Routed top, release run (`top-20`; `top-21` adds 75 buffers)](runs/top-20_routed.png)
 
