@@ -476,7 +476,7 @@ detailed placer's design area, macros included.
    * - ``top-tree-root``
      - 47791f9
      - release build's placement; tree step alone with the lane tree's root midway between its branch points (run-time copy of ``flow/top/lane_clock.tcl``)
-     - tree; lane pins 23.7 ps apart at SS and 19.1 ps at FF (release tree: 40.7 and 26.1 ps, placement parasitics); not taken into the flow yet
+     - tree; lane pins 23.7 ps apart at SS and 19.1 ps at FF (release tree: 40.7 and 26.1 ps, placement parasitics); with the lane tree buffers also left off the rail joins, 9.0 and 7.6 ps (drop not read); not taken into the flow yet
      - not read
      - not read
      - not read

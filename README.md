@@ -53,9 +53,12 @@ Open items:
   183.6 um with two), and the step moves each lane tree buffer 10 to 12 um
   west to a band rail join, leaving each half's east column 21.6 um more
   wire. The root midway between the branch points took the pins from
-  40.7 to 23.7 ps apart at SS (placement parasitics); symmetric joins
-  would take most of the rest. Not in the flow, since it rebuilds the top
-  from its tree.
+  40.7 to 23.7 ps apart at SS (placement parasitics), and with the lane
+  tree buffers left where asked to 9.0 ps at SS and 7.6 ps at FF, each pin
+  within 4.5 ps of their mean; the band's drop with that tree was not read,
+  and joins chosen symmetrically about each branch point would keep the
+  buffers beside the rails. Not in the flow, since it rebuilds the top from
+  its tree.
 - The architecture plan splits the 50 ps port-register window and gives
   each lane clock pin 5 ps from its target at SS and FF. The release top's
   clock balance left the pins 18.3 ps apart at SS (459.6 to 477.9 ps) and
