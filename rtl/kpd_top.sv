@@ -508,7 +508,7 @@ module kpd_top (
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_ingress_check
     always @(posedge clk) begin
-      if (!core_rst && pix_valid[lane]) begin
+      if (!core_rst && !core_rst_async && pix_valid[lane]) begin
         ingress_latency: assert (accepted_valid[2]
                                  && accepted_data[2] == pix_data[lane]
                                  && accepted_dest[2][2:1] == 2'(lane >> 1)
@@ -540,7 +540,7 @@ module kpd_top (
   assign leaving = m_axis_tvalid & m_axis_tready;
 
   always @(posedge clk) begin
-    if (core_rst) begin
+    if (core_rst || core_rst_async) begin
       records_inside <= 6'd0;
       probe_active   <= 1'b0;
     end else begin

@@ -165,7 +165,7 @@ module kpd_top_ingress (
   // Check the credits
   for (genvar lane = 0; lane < 8; lane++) begin : g_credit_check
     always @(posedge clk) begin
-      if (!credit_rst) begin
+      if (!credit_rst && !core_rst_async) begin
         credit_underflow: assert (credit[lane] != 3'd0 || !debit[lane]);
         credit_overflow: assert (credit[lane] != 3'd4 || !credit_return[lane] || debit[lane]);
       end
