@@ -116,7 +116,7 @@ reason = "held by the engine from the acknowledge toggle until the next request;
 
 [[crossing]]
 scheme = "static"
-from = ["u_lane*.kp_data"]
+from = ["u_lane*.kp_data[28]", "u_lane*.kp_data[27]", "u_lane*.kp_data[26]", "u_lane*.kp_data[25]", "u_lane*.kp_data[24]", "u_lane*.kp_data[23]", "u_lane*.kp_data[22]", "u_lane*.kp_data[21]", "u_lane*.kp_data[20]", "u_lane*.kp_data[19]", "u_lane*.kp_data[18]", "u_lane*.kp_data[17]", "u_lane*.kp_data[16]", "u_lane*.kp_data[15]", "u_lane*.kp_data[14]", "u_lane*.kp_data[13]", "u_lane*.kp_data[4]", "u_lane*.kp_data[2]", "u_lane*.kp_data[1]", "u_lane*.kp_data[0]"]
 to = ["u_egress.g_edge[*].u_edge_buffer.data", "u_egress.g_edge[*].u_edge_buffer.tail"]
 reason = "reserved record bits 28 to 13, 4 and 2 to 0, which the lane ties low, so no lane register drives them"
 
