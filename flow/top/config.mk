@@ -54,17 +54,11 @@ export CTS_BUF_DISTANCE = 100
 export POST_CTS_TCL = $(KPD_BLOCK)/lane_clock.tcl
 
 # Global route
-# Gcells at the lane pins along the band stay one or two tracks over after the
-# extra iterations (top-5). Global route keeps them, and detailed routing
-# must clear them.
-# Two extra iterations only. After 30, some nets' guides were three times
-# their pins' half-perimeter: in top-13 the clock trunk net clknet_1_1_1_clk
-# had 581 um of wire for 195 um (473 ps on the next buffer) and the
-# order_error net3600 490 um for 141 um, which left -1,296 ps of setup and
-# -340.7 ps of hold after extraction. On top-10, two iterations read -109 ps
-# where 30 read -732 ps. After five iterations 80 gcells were one track over,
-# after 30 seven (top-13); detailed routing cleared 87 (top-13).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -verbose -allow_congestion
+# Ten extra iterations clear the band's last gcells over (56 with two) for
+# 0.6% more wire and no long detours (top-grt10). After 30 with the clock
+# nets' non-default rule, some guides were three times their pins'
+# half-perimeter (top-13), so the count stays low.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(KPD_BLOCK)/route.tcl
 # The kit has no antenna rules. Antenna repair after a congested global
 # route also drops the routes that parasitics are estimated from (EST-0005).

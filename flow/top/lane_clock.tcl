@@ -191,14 +191,22 @@ proc kpd_repeat {pins x_from x_to} {
 # Build the lane tree from the middle of the band
 # A leaf buffer at each lane pin, one buffer for each column of two lanes,
 # one branch point for each half of the band midway between its columns,
-# and a root beside the register tree's root. Repeaters every 55 um keep
+# and a root midway between the branch points. Repeaters every 55 um keep
 # the band's long wires fast. Near and far columns are the same distance
-# from their branch point, so every lane has the same depth.
+# from their branch point, and both branch points from the root, so every
+# lane has the same depth. The branch points follow the clock pins, which
+# stand east of the lanes' centres, so a root in the centre channel would
+# give the east half a longer trunk (top-tree-root).
 set ::kpd_lane_buffers 0
 set ::kpd_repeat 55.0
 set ::kpd_band_middle $band_middle
-set root_x [expr {[lindex [kpd_centre_channel] 0] + $::kpd_channel / 2.0}]
 set branches {}
+set branch_xs {}
+foreach group {{0 1} {2 3}} {
+  set xs [lmap lane $group {lindex [kpd_pin_location u_lane$lane/clk] 0}]
+  lappend branch_xs [expr {([lindex $xs 0] + [lindex $xs 1]) / 2.0}]
+}
+set root_x [expr {([lindex $branch_xs 0] + [lindex $branch_xs 1]) / 2.0}]
 foreach group {{0 1 4 5} {2 3 6 7}} {
   set columns {}
   set xs {}

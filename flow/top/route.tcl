@@ -2,14 +2,14 @@
 
 # Let every global route of the stage keep its last overflow, the incremental
 # ones after repair too, which the flow runs without the stage's arguments.
-# Their two extra iterations keep them from long detours, as the stage's own.
+# They get the stage's ten extra iterations.
 rename global_route kpd_global_route
 proc global_route {args} {
   if {"-allow_congestion" ni $args} {
     lappend args -allow_congestion
   }
   if {"-end_incremental" in $args && "-congestion_iterations" ni $args} {
-    lappend args -congestion_iterations 2
+    lappend args -congestion_iterations 10
   }
   kpd_global_route {*}$args
 }
