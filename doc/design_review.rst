@@ -231,11 +231,9 @@ port whose lane is in reset.
        top bench run ``resets`` checks this only for resets within 2.2 ns of
        the access phase, long before the answer.
      - minor
-     - Open. After the engine change of case 1 the review bench finds no
-       such access in its 16 tries, but the window has not been shown to be
-       closed. The interface (APB accesses and the core) should say that an
-       access whose answer had left the core before the reset may end
-       normally, with valid read data; this text has not been changed.
+     - Specified in the interface (APB accesses and the core). An access
+       during which the core enters reset ends normally, and a read returns
+       its data, when the core's answer had already left for the slave.
      - review bench case ``answer_reset``
    * - 3
      - The specification (Top floorplan) and first review case 10 give 79

@@ -199,8 +199,9 @@ Clocks and resets
 asynchronous. Both resets are active low and may be asserted
 asynchronously, also while their clock is stopped. ``rst_n`` must stay low
 for at least 4 ns and ``presetn`` for at least 10 ns. After ``rst_n`` rises,
-allow 18 ``clk`` cycles before the core takes traffic, and note that every
-camera is out of step until its next left-stripe start of image.
+allow 18 ``clk`` cycles before the core takes stream traffic, and 3 ``pclk``
+cycles more before the first APB access. Every camera is out of step until
+its next left-stripe start of image.
 
 Power
 -----

@@ -120,8 +120,10 @@ Both streams follow AXI4-Stream. A beat moves in a cycle in which ``tvalid``
 and ``tready`` are both high. ``s_axis_tready`` does not depend on the beat
 offered in the same cycle. ``m_axis_tvalid``, once high, stays high with its
 data unchanged until the beat moves. ``m_axis_tdata`` and ``m_axis_tlast``
-also hold their last values while ``m_axis_tvalid`` is low, and
-``apb_prdata`` and ``apb_pslverr`` change only when ``apb_pready`` rises.
+also hold their last values while ``m_axis_tvalid`` is low, except across a
+core reset, which may change them. ``apb_prdata`` and ``apb_pslverr`` change
+only when ``apb_pready`` rises, except while ``presetn`` is low and in the
+3 ``pclk`` cycles after it rises.
 
 Pixel stream
 ------------
@@ -138,9 +140,10 @@ or 30) in raster order. A beat carries eight pixels, the leftmost in bits 7:0.
 
 The source marks the first beat of a stripe's image with ``tuser[0]``, the
 last beat of the stripe's image with ``tuser[1]``, and the last beat of each
-stripe row with ``tlast``. ``tuser[3:2]`` gives the level on every beat; the
-value of the image's first beat is used. Level 3 is not allowed and is
-treated as a stripe order error.
+stripe row with ``tlast``. ``tuser[3:2]`` gives the level on every beat. The
+value of the image's first beat is used, and later beats' levels are
+ignored. Level 3 is not allowed on that beat and is treated as a stripe order
+error.
 
 Stripe order
 ~~~~~~~~~~~~
@@ -173,8 +176,8 @@ the camera's sticky bit in ``TOP_STATUS``.
   right stripe has finished row r.
 - A left-stripe start of image while the right stripe has not finished the
   previous image.
-- Level 3, or a level on a right stripe's first beat that differs from the
-  left stripe's.
+- Level 3 on a left stripe's first beat, or a level on a right stripe's
+  first beat that differs from the left stripe's.
 
 Out of step and after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,10 +186,15 @@ After a core reset, and after any stripe order error, a camera is out of
 step. The top then accepts and discards the camera's beats until a
 left-stripe beat with ``tuser[0]`` starts an image. The left stripe restarts
 its counts there, and the right stripe is taken from its next start of image
-on. Beats of the right stripe before that are discarded. Discarded beats are
-still accepted, so the stream never stops on an error. An image that is cut
-short this way gives no end-of-image record. Its records up to the error are
-valid. The lanes of the other cameras are not affected.
+on. Beats of the right stripe before that are discarded. The beat that breaks
+the order is discarded too, even a left-stripe beat with ``tuser[0]``.
+Discarded beats are still accepted, so the stream never stops on an error.
+Beats discarded while the camera is out of step set no bit in ``TOP_STATUS``,
+except a left-stripe beat with ``tuser[0]`` that cannot start an image
+(level 3, ``tlast`` or ``tuser[1]``), which is itself a stripe order error.
+An image that is cut short this way gives no end-of-image record. Its
+records up to the error are valid. The lanes of the other cameras are not
+affected.
 
 Seam copies
 ~~~~~~~~~~~
@@ -378,7 +386,8 @@ Lane ports
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low
+     - synchronous reset, active low, held low for at least 16 ``clk``
+       cycles
    * - ``lane_id``
      - in
      - 3
@@ -414,7 +423,8 @@ Lane ports
    * - ``pix_credit``
      - out
      - 1
-     - one pulse for each input FIFO entry freed
+     - high for one cycle for each input FIFO entry freed, and every high
+       cycle is one credit
    * - ``kp_valid``
      - out
      - 1
@@ -430,7 +440,8 @@ Lane ports
    * - ``kp_credit``
      - in
      - 1
-     - one pulse for each record that the top has passed on
+     - high for one cycle for each record that the top has passed on, and
+       every high cycle is one credit
    * - ``cfg_valid``
      - in
      - 1
@@ -470,9 +481,10 @@ register, so the ports carry one set of budgets in all eight positions.
 Pixel beats
 ~~~~~~~~~~~
 
-The lane has a 4-beat input FIFO. The top starts with four credits, sends a
-beat only while it holds one, and gets one back for each ``pix_credit``
-pulse. A lane row is the beats from the one after ``pix_eol`` up to the next
+The lane has a 4-beat input FIFO and raises ``pix_credit`` for one cycle for
+each entry freed. The top starts with four credits, sends a beat only while
+it holds one, and gets one back for every cycle in which ``pix_credit`` is
+high. A lane row is the beats from the one after ``pix_eol`` up to the next
 ``pix_eol``. In a left lane (``lane_id[0]`` = 0) the seam beat is the row's
 last, with ``pix_seam`` and ``pix_eol``. In a right lane it is the row's first,
 with ``pix_seam``. ``pix_sof`` marks the image's first beat, which in a right
@@ -487,8 +499,9 @@ Records
 ~~~~~~~
 
 A lane starts with two record credits, sends a record only while it holds
-one, and gets one back for each ``kp_credit`` pulse. ``kp_valid`` is high for
-exactly one cycle per record.
+one, and gets one back for every cycle in which ``kp_credit`` is high. The top
+raises ``kp_credit`` for one cycle for each record that it has passed on.
+``kp_valid`` is high for exactly one cycle per record.
 
 The lane keeps a 16-entry record FIFO. A step is not started while the FIFO
 has K = 8 or fewer free entries. At most 7 records can still be produced by
@@ -595,9 +608,16 @@ Lane word addresses (``cfg_addr``):
 Unlisted bits read as zero. Other word addresses read as zero and ignore
 writes. ``LANE_CTRL`` and ``GRID_Ln`` may be written at any time, and take
 effect when the next beat with ``pix_sof`` is taken. ``LANE_STATUS`` bit 8
-is set when a beat with ``pix_sof`` is taken and cleared when the image's
-end-of-image record is issued, so an image cut short by a reset of the source
-and not followed by a new start stays in progress.
+is set when a beat with ``pix_sof`` is taken and cleared when the lane has
+decided the image's end-of-image record, before that record leaves on
+``kp_valid``. An image cut short by a reset of the source and not followed by
+a new start therefore stays in progress.
+
+A beat is taken when the lane moves it out of its input FIFO, the cycle
+before its ``pix_credit`` pulse. A register write whose ``cfg_rvalid`` comes
+before that pulse applies to the image that the beat starts, one whose
+``cfg_rvalid`` comes after it applies from the next start of image, and one
+answered in the same cycle may do either.
 
 Region table writes
 ~~~~~~~~~~~~~~~~~~~
@@ -622,11 +642,13 @@ APB accesses and the core
 All registers are in the core domain. The APB slave passes each access to
 the core through a request toggle and takes the answer back through an
 acknowledge toggle. ``apb_pready`` rises once the answer has arrived, so
-every access has wait states. ``apb_pslverr`` is high with ``apb_pready``
-when:
+every access that the core answers has wait states. An access refused because
+the core is in reset or a time-out is pending can end in its first access
+cycle. ``apb_pslverr`` is high with ``apb_pready`` when:
 
 - the core is in reset when the access starts, or enters reset while it is
-  under way;
+  under way, unless the core's answer had already left for the slave, in
+  which case the access ends normally and a read returns its data;
 - no answer has come 256 ``pclk`` cycles after the access phase started (a
   stopped ``clk``);
 - an earlier access timed out and its late answer has not arrived yet.
@@ -655,7 +677,10 @@ Resets
        ``s_axis_tready`` and ``m_axis_tvalid`` fall as soon as ``rst_n``
        falls and stay low until the core has left reset. Every camera is out
        of step afterwards. APB accesses under way or started before the core
-       has left reset end with ``apb_pslverr``. The region tables keep their
+       has left reset end with ``apb_pslverr`` as given in `APB accesses and
+       the core`_, and so may an access that starts less than 3 ``pclk``
+       cycles after the core has left reset, because the APB slave learns of
+       the release through a synchronizer. The region tables keep their
        contents.
    * - ``presetn`` alone
      - Clears the APB slave. ``apb_pready`` falls as soon as ``presetn``
@@ -671,7 +696,7 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. The first
 access after either reset ends is served normally once the core has left
-reset.
+reset and 3 ``pclk`` cycles have passed.
 
 Latency
 -------
