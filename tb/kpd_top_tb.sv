@@ -1733,6 +1733,173 @@ module kpd_top_tb;
     recover_core("rst_n with accesses");
   endtask
 
+  // rst_n as a lone record leaves
+  // The first record of a pass is on m_axis, with m_axis_tready high, when
+  // rst_n falls 0.3 to 0.7 ns before the edge that would take it. The record
+  // must be dropped. The pass is then sent again without the reset. It must
+  // run edge for edge as before and leave a gap after its first record,
+  // which shows that the record was alone in the egress and that no other
+  // lane sent while it crossed. A record sent within four cycles of it would
+  // leave at most four cycles later, plus one for the merge it lost.
+  localparam int LONE_RECORD_GAP_EDGES = 8;
+
+  bit      lone_trace_on = 1'b0;
+  realtime lone_beat_time [$];
+
+  always @(posedge clk)
+    if (lone_trace_on && s_axis_tvalid && s_axis_tready)
+      lone_beat_time.push_back($realtime);
+
+  function automatic int total_received();
+    int total;
+    total = 0;
+    for (int l = 0; l < 8; l++)
+      total += received[l].size();
+    return total;
+  endfunction
+
+  function automatic int edges_between(realtime from, realtime to);
+    return int'((to - from) / clk_period_ns);
+  endfunction
+
+  task automatic rst_n_lone_record(string what);
+    int ready_percent;
+    int received_before;
+    bit ready_low;
+    realtime deadline;
+    realtime edge_time;
+    realtime record_time;
+    realtime pass_time;
+    realtime first_time;
+    realtime second_time;
+    realtime reset_beat_time [$];
+    logic [63:0] record;
+    logic [63:0] first_record;
+    real lead;
+
+    // Hold m_axis_tready high
+    ready_percent = sink_ready_percent;
+    sink_ready_percent = 100;
+    sink_stall_until_ns = 0.0;
+    clock_cycles(4);
+
+    // Send a pass and stop at its first record on m_axis
+    received_before = total_received();
+    lone_beat_time.delete();
+    lone_trace_on = 1'b1;
+    start_pass(0);
+    note($sformatf("%s: sending %s with m_axis_tready high", what, case_name));
+    ready_low = 1'b0;
+    deadline = $realtime + 20000.0 * clk_period_ns;
+    do begin
+      @(posedge clk);
+      edge_time = $realtime;
+      #0.05;
+      ready_low |= !m_axis_tready;
+    end while (!m_axis_tvalid && $realtime < deadline);
+    if (!m_axis_tvalid) begin
+      lone_trace_on = 1'b0;
+      fail($sformatf("%s: no record on m_axis after %0d beats", what, source_next - 1));
+      give_up("stream stopped");
+      return;
+    end
+    record = m_axis_tdata;
+    record_time = edge_time + clk_period_ns;
+    if (ready_low)
+      fail($sformatf("%s: m_axis_tready fell before the first record", what));
+    if (total_received() != received_before)
+      fail($sformatf("%s: %0d records left before the first record of the pass", what,
+                     total_received() - received_before));
+
+    // Drop rst_n under the record
+    lead = random_real(0.3, 0.7);
+    #(record_time - lead - $realtime);
+    reset_beat_time = lone_beat_time;
+    lone_trace_on = 1'b0;
+    if (!rst_n || m_axis_tvalid !== 1'b1 || m_axis_tready !== 1'b1 || m_axis_tdata !== record)
+      fail($sformatf("%s: record not held on m_axis with m_axis_tready high (m_axis_tvalid %b, m_axis_tready %b)",
+                     what, m_axis_tvalid, m_axis_tready));
+    note($sformatf("%s: rst_n falls %0.3f ns before the edge that would take %s, %0d edges after beat 1", what,
+                   lead, record_text(record), edges_between(reset_beat_time[0], record_time)));
+    fork
+      core_reset(random_real(CORE_RESET_MIN_NS, 12.0));
+      begin
+        #0.01;
+        if (m_axis_tvalid !== 1'b0)
+          fail($sformatf("%s: m_axis_tvalid stays high after rst_n fell", what));
+        @(posedge clk);
+        #0.01;
+        if (total_received() != received_before)
+          fail($sformatf("%s: the record moved at the edge after rst_n fell", what));
+      end
+    join
+    recover_core(what);
+    if (total_received() != received_before)
+      fail($sformatf("%s: %0d records left m_axis after the reset", what, total_received() - received_before));
+    else
+      note($sformatf("%s: record dropped, none left after the reset", what));
+
+    // Send the pass again without the reset
+    lone_beat_time.delete();
+    lone_trace_on = 1'b1;
+    pass_time = $realtime;
+    run_pass(0, 4.0e6, {what, ", pass again"});
+    lone_trace_on = 1'b0;
+    check_status({what, ", pass again"});
+    sink_ready_percent = ready_percent;
+
+    // Find the first two records of the second pass
+    first_time = 0;
+    second_time = 0;
+    first_record = '0;
+    for (int l = 0; l < 8; l++) begin
+      foreach (received_time[l][i]) begin
+        if (received_time[l][i] <= pass_time)
+          continue;
+        if (first_time == 0 || received_time[l][i] < first_time) begin
+          second_time = first_time;
+          first_time = received_time[l][i];
+          first_record = received[l][i];
+        end else if (second_time == 0 || received_time[l][i] < second_time) begin
+          second_time = received_time[l][i];
+        end
+      end
+    end
+
+    // Compare the two passes up to the reset
+    if (first_time == 0 || second_time == 0) begin
+      fail($sformatf("%s: the second pass gave fewer than two records", what));
+      return;
+    end
+    if (lone_beat_time.size() < reset_beat_time.size()) begin
+      fail($sformatf("%s: the second pass took %0d beats, the first %0d before the reset", what,
+                     lone_beat_time.size(), reset_beat_time.size()));
+      return;
+    end
+    foreach (reset_beat_time[i]) begin
+      int edges_again;
+      int edges_first;
+      edges_again = edges_between(lone_beat_time[0], lone_beat_time[i]);
+      edges_first = edges_between(reset_beat_time[0], reset_beat_time[i]);
+      if (edges_again != edges_first) begin
+        fail($sformatf("%s: beat %0d taken %0d edges after beat 1 in the second pass, %0d in the first", what,
+                       i + 1, edges_again, edges_first));
+        return;
+      end
+    end
+    if (first_record !== record
+        || edges_between(lone_beat_time[0], first_time) != edges_between(reset_beat_time[0], record_time))
+      fail($sformatf("%s: the second pass opens with %s %0d edges after beat 1, expected %s after %0d", what,
+                     record_text(first_record), edges_between(lone_beat_time[0], first_time), record_text(record),
+                     edges_between(reset_beat_time[0], record_time)));
+    else if (edges_between(first_time, second_time) < LONE_RECORD_GAP_EDGES)
+      fail($sformatf("%s: the next record left %0d edges after the first, so the first was not alone", what,
+                     edges_between(first_time, second_time)));
+    else
+      note($sformatf("%s: second pass matches the first over %0d beats, next record %0d edges after the first",
+                     what, reset_beat_time.size(), edges_between(first_time, second_time)));
+  endtask
+
   // Short and odd core resets
   task automatic resets_short();
     // One-cycle pulse
@@ -1778,6 +1945,9 @@ module kpd_top_tb;
                    s_axis_tready, s_axis_tvalid, m_axis_tvalid, m_axis_tready));
     core_reset(CORE_RESET_MIN_NS);
     recover_core("rst_n before an edge");
+
+    // rst_n under the first record of a pass
+    rst_n_lone_record("rst_n under a lone record");
   endtask
 
   // presetn with clk stopped
