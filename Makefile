@@ -511,7 +511,7 @@ slvt-final: lane-result top-result
 # writes its log in build/release/ and one line here.
 RELEASE_LANE_CHECKS = signoff-lane xreset eco-xreset
 RELEASE_ECO_LANE_CHECKS = eco-lane-signoff eco-lane-count eco-lane-scan
-RELEASE_TOP_CHECKS = signoff-top scan-shift flat-timing targets slvt-final handoff
+RELEASE_TOP_CHECKS = signoff-top top-check scan-shift flat-timing targets slvt-final handoff
 RELEASE_ECO_CHECKS = eco-top-signoff eco-top-scan eco-flat-timing eco-targets eco-slvt handoff-eco
 RELEASE_CHECKS = $(RELEASE_LANE_CHECKS) $(RELEASE_ECO_LANE_CHECKS) $(RELEASE_TOP_CHECKS) $(RELEASE_ECO_CHECKS)
 RELEASE_LOGS = build/release
