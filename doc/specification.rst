@@ -286,7 +286,8 @@ Top floorplan
 -------------
 
 The lanes stand in two rows of four with an 11.6 um band (43 rows) between
-the rows for the top logic and 10 um channels between neighbours. The lower row is
+the rows for the top logic, over the 10 um of the Targets table, and 10 um
+channels between neighbours. The lower row is
 placed in R0 and the upper row in MX, so every lane faces the band. Lanes 0
 to 3 form the lower row and 4 to 7 the upper row, with the two halves of each
 camera side by side. Pixels and ``clk`` enter south at the centre channel,
@@ -356,9 +357,11 @@ their distance in top pipeline stages, not in budget.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 47791f9, the last change that the first full
-pass called for (the configuration engine holds each access for two cycles
-so that an APB reset can overtake it). Every later change to ``rtl/`` needs a
-reason from a report, a review or a failing test. The arc-length change is
+The RTL is frozen at commit 8754807. The logic that synthesis reads is that
+of commit 47791f9, the last change that the first full pass called for (the
+configuration engine holds each access for two cycles so that an APB reset
+can overtake it); 8754807 changes only the simulation checks of
+``kpd_top``. Every later change to ``rtl/`` needs a reason from a report, a
+review or a failing test. The arc-length change is
 made as an ECO on the signed-off lane, with its RTL change as a patch in
 ``eco/`` that the build applies to a copy.

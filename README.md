@@ -13,62 +13,55 @@ partitions (`kpd_lane`, six SRAM macros each) and the top logic (`kpd_top`).
 
 ## Status
 
-**Release 1.0 is signed off.** The release run (`make signoff` from a
-clean checkout, runs/release.rst) builds every level from RTL in one clean
-clone; its sixth attempt, which make restarted from the one stage that
-changed, gives `SIGNOFF PASS` at all four levels, each in a whole run and in
-a `--release` run with the locked limits compared: `lane` (29 checks),
-`lane-eco` (30), `top` (30; `top-21`, runs/top-21.rst) and `top-eco` (31).
-Flat timing of the top with the lane passes in both modes at SS and FF
-(setup +11.7 ps, hold +2.3 ps, port registers 48.1 ps against 50 ps), and
-so does that of the top on the ECO lane with the ECO lane
-(setup +11.0 ps, hold +3.1 ps, port registers 47.6 ps). Scan shift
-through every chain, the four-state reset simulation, `scripts/targets.py` (drop 2.238% against 3%), the SLVT share,
-the ECO's instance count (230 of 41,524, 0.55%) and the hand-off views
-pass on both pairs. The RTL is frozen at commit 47791f9. The figures below
-come from the release run, built from commit 944ba2a, unless a row names
+**Not signed off.** The band between the two lane rows is 11.61 um
+(43 rows), against the specification's channels of at most 10 um (Targets):
+the top floorplan check (`scripts/check_floorplan.tcl`, `make top-check`,
+part of `make signoff`) fails on it, and `signoff/pending` lists it. With
+37 rows (9.99 um) global route left 834 and 1,389 gcells of overflow in the
+band (runs/top-15.rst).
+
+The last complete release run (`make signoff` from a clean checkout,
+runs/release.rst, tag v1.0, built from commit 944ba2a) gave `SIGNOFF PASS`
+at all four levels, each in a whole run and in a `--release` run with the
+locked limits compared: `lane` (29 checks), `lane-eco` (30), `top` (30;
+`top-21`, runs/top-21.rst) and `top-eco` (31). Flat timing of the top with
+the lane passed in both modes at SS and FF (setup +11.7 ps, hold +2.3 ps,
+port registers 48.1 ps against 50 ps), and so did that of the top on the
+ECO lane with the ECO lane (setup +11.0 ps, hold +3.1 ps, port registers
+47.6 ps). Scan shift through every chain, the four-state reset simulation,
+`scripts/targets.py` (drop 2.238% against 3%), the SLVT share, the ECO's
+instance count (230 of 41,524, 0.55%) and the hand-off views passed on
+both pairs. The figures below come from that run unless a row names
 another run; each figure names the run that gave it, and runs are listed in
-`runs/README.rst`. The tag v1.0 marks the commit that records them; the
-commits between 944ba2a and v1.0 change only records and documents.
+`runs/README.rst`. Since 944ba2a the tree changes `kpd_top`'s simulation
+checks (commit 8754807), the static crossing entry of the record bits in
+both top configurations (9cc96b0) and the top's route and tree steps
+(c478f2d), so that release does not stand for the current tree until a
+release run of it. The RTL is frozen at commit 8754807.
 
 Open items:
 
-- Global route of the top keeps 56 gcells of overflow, one or two tracks over
-  at each, in the band (the release build's route; 56 to 60 since
-  runs/top-16.rst). The route stage holds its congestion iterations at two,
-  since more sent nets on long detours on `top-13` (`flow/top/route.tcl`);
-  the detailed route converges to zero markers on it, and sign-off's
-  routing and DRC checks pass. On the release build's tree, ten iterations
-  route globally with no overflow, 0.6% more wire and no longer detours
-  (runs/top-grt10.rst); the setting is not in the flow yet, since it
-  rebuilds the top from its route on.
-- The top's clock step at the tree (`flow/top/lane_clock.tcl`) still
-  judges the register tree's delay by hold at the lane pins, and its lane
-  tree leaves the lane pins 40 ps apart at SS; the repair stage's clock
-  balance (`flow/top/eco/clock_balance.tcl`) corrects both on the routed
-  top (design review case 25). A trial of the tree step alone
-  (runs/top-tree-root.rst) found two causes: the root stands at the centre
-  channel while the branch points follow the lane clock pins, 15 um east
-  of each lane's centre (east trunk 205.2 um with three repeaters, west
-  183.6 um with two), and the step moves each lane tree buffer 10 to 12 um
-  west to a band rail join, leaving each half's east column 21.6 um more
-  wire. The root midway between the branch points took the pins from
-  40.7 to 23.7 ps apart at SS (placement parasitics), and with the lane
-  tree buffers left where asked to 9.0 ps at SS and 7.6 ps at FF, each pin
-  within 4.5 ps of their mean; the band's drop with that tree was not read,
-  and joins chosen symmetrically about each branch point would keep the
-  buffers beside the rails. Not in the flow, since it rebuilds the top from
-  its tree.
-- The architecture plan splits the 50 ps port-register window and gives
-  each lane clock pin 5 ps from its target at SS and FF. The release top's
-  clock balance left the pins 18.3 ps apart at SS (459.6 to 477.9 ps) and
-  15.9 ps at FF (289.1 to 305.0 ps), read in its repair stage
-  (runs/top-20.rst), so some pins lie more than 5 ps from any one target;
-  the window itself is met flat (42.4 ps at SS, 48.1 ps at FF). The
+- Global route of the v1.0 top kept 56 gcells of overflow, one or two
+  tracks over at each, in the band, with two congestion iterations; the
+  detailed route converged to zero markers, and sign-off's routing and DRC
+  checks passed. The route stage and its incremental routes now give ten
+  iterations (`flow/top/config.mk`, `flow/top/route.tcl`), which routed
+  the v1.0 tree globally with no overflow for 0.6% more wire and no longer
+  detours (runs/top-grt10.rst).
+- The architecture plan gives each lane clock pin 5 ps from its target at
+  SS and FF. The v1.0 top left the pins 18.3 ps apart at SS (459.6 to
+  477.9 ps) and 15.9 ps at FF (289.1 to 305.0 ps), read in its repair stage
+  (runs/top-20.rst); the window itself is met flat (42.4 ps at SS, 48.1 ps
+  at FF). The lane tree's root now stands midway between its two branch
+  points (`flow/top/lane_clock.tcl`), which took the pins from 40.7 to
+  23.7 ps apart at SS on the v1.0 placement (runs/top-tree-root.rst). The
+  tree step still moves each lane tree buffer 10 to 12 um west to a band
+  rail join, for the band's drop; with the buffers left where asked the
+  pins came 9.0 ps apart at SS, but the drop of that tree was not read. The
   balance steps of one `BUFx24` (about 30 ps at SS) are too coarse for
-  5 ps; the tree changes above would remove most of the spread.
+  5 ps.
 
-![Routed top, release run (`top-20`; `top-21` adds 75 buffers)](runs/top-20_routed.png)
+![Routed top, v1.0 release run (`top-20`; `top-21` adds 75 buffers)](runs/top-20_routed.png)
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -76,6 +69,7 @@ Open items:
 | Core clock, lane after the ECO | 1.0 GHz, no negative slack | setup +15.2 ps, hold +9.2 ps | release run's `lane-eco`, sign-off and `--release` (PASS) |
 | Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +3.3 ps at SS, hold +8.1 ps at FF, every mode and corner | `top-21`, sign-off and `--release` (PASS) |
 | Core clock, top on the ECO lane | 1.0 GHz, no negative slack | setup +3.3 ps at SS, hold +8.6 ps at FF; layout unchanged from `top-21` (the ECO stage found nothing failing) | `top-eco` on `top-21`, sign-off and `--release` (PASS) |
+| Top floorplan, channels and band | channels at most 10 um | channels 9.94 um; **band 11.61 um, not met** (43 rows; the 37-row band of 9.99 um overflowed in global route) | `flow/top/outline.tcl`; runs/top-15.rst |
 | Top global route, band | no overflow | **56 gcells over** after two extra iterations (not met; 60 on `top-18`, 1,389 with the 37-row band) | release build's route (`top-20`, `top-21`) |
 | Routing, DRC and LVS, top | clean | no router marker after the route and after each repair, closing and port hold reroute; DRC clean on every window drawn; LVS traces clean | `top-21`, sign-off |
 | Port registers, lane | within 50 ps of the mean arrival (35 ps as the lane's share) | 29.5 ps (30.0 ps after the ECO) | release run's lane and `lane-eco`, sign-off |
@@ -152,7 +146,8 @@ The closure ECO rounds of `lane-5` and `top-14` (`flow/lane/closure.mk`,
 longer part of the chain.
 `make signoff` rebuilds every level to GDS, the ECO included, runs
 `signoff run` whole on `lane`, `top`, `lane-eco` and `top-eco`, and the
-project's own checks beside them: the scan shift simulation through every
+project's own checks beside them: the top floorplan check
+(`scripts/check_floorplan.tcl`), the scan shift simulation through every
 chain (`scripts/scan_shift.sh`), flat timing of both levels
 (`scripts/flat_timing.sh`), the drop of both levels against 3% and the
 clock figures (`scripts/targets.py`), the SLVT share
