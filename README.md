@@ -143,7 +143,8 @@ which is the top's result. `make eco-lane` applies
 the arc-length ECO to the routed lane (`build/eco-lane`).
 The closure ECO rounds of `lane-5` and `top-14` (`flow/lane/closure.mk`,
 `flow/top/closure.mk`) name cells and nets of those databases and are no
-longer part of the chain.
+longer part of the chain; they run at commits a28a31d (`make lane-closure`)
+and 1d6db93 (`make top-closure`, `top-closure2` and `top-closure3`).
 `make signoff` rebuilds every level to GDS, the ECO included, runs
 `signoff run` whole on `lane`, `top`, `lane-eco` and `top-eco`, and the
 project's own checks beside them: the top floorplan check
