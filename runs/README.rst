@@ -484,7 +484,28 @@ detailed placer's design area, macros included.
      - not routed
      - not read
 
+   * - ``top-22``
+     - 8754807 (flow 9c7bddf)
+     - top on a rebuilt lane (``SIGNOFF PASS lane``, the figures of ``lane-7``); ten global-route iterations, lane tree root midway
+     - global route; detailed route started (see its record); repair stages and sign-off not reached
+     - +0.3 (global route, after repair)
+     - 0
+     - 13 hold buffers at global route
+     - 0
+     - not run
+     - 151,150
+   * - ``top-band37``
+     - 8754807 (flow 9c7bddf)
+     - ``top-22``'s netlist with the 37-row band (9.99 um)
+     - global route; stopped in its hold repair
+     - -51.9 (global route, after repair)
+     - -2,020.6
+     - -210.7, 2,126 endpoints (before repair)
+     - 496
+     - not run
+     - not read
+
 Records: `top-2 <top-2.rst>`_, `lane-1 <lane-1.rst>`_, `lane-adder <lane-adder.rst>`_, `top-1
-and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 and top-11 <top-10.rst>`_, `lane-5 <lane-5.rst>`_, `top-12 <top-12.rst>`_, `top-13 <top-13.rst>`_, `top-14 <top-14.rst>`_, `lane-6 <lane-6.rst>`_, `top-14e-ir <top-ir.rst>`_, `top-15 <top-15.rst>`_, `lane-7 <lane-7.rst>`_, `lane-eco <lane-eco.rst>`_, `top-16 <top-16.rst>`_, `top-17 <top-17.rst>`_, `top-18 <top-18.rst>`_, `top-19 <top-19.rst>`_, `top-20 <top-20.rst>`_, `top-21 <top-21.rst>`_, `top-grt10 <top-grt10.rst>`_, `top-tree-root <top-tree-root.rst>`_, `release run <release.rst>`_, `floorplan check
+and the top bring-up <top-1.rst>`_, `lane-2 <lane-2.rst>`_, `lane-3 <lane-3.rst>`_, `lane-4 <lane-4.rst>`_, `top-3 <top-3.rst>`_, `top-4 <top-4.rst>`_, `top-5 <top-5.rst>`_, `top-6 and top-7 <top-6-7.rst>`_, `top-8 <top-8.rst>`_, `top-9 <top-9.rst>`_, `top-10 and top-11 <top-10.rst>`_, `lane-5 <lane-5.rst>`_, `top-12 <top-12.rst>`_, `top-13 <top-13.rst>`_, `top-14 <top-14.rst>`_, `lane-6 <lane-6.rst>`_, `top-14e-ir <top-ir.rst>`_, `top-15 <top-15.rst>`_, `lane-7 <lane-7.rst>`_, `lane-eco <lane-eco.rst>`_, `top-16 <top-16.rst>`_, `top-17 <top-17.rst>`_, `top-18 <top-18.rst>`_, `top-19 <top-19.rst>`_, `top-20 <top-20.rst>`_, `top-21 <top-21.rst>`_, `top-grt10 <top-grt10.rst>`_, `top-tree-root <top-tree-root.rst>`_, `top-22 <top-22.rst>`_, `top-band37 <top-band37.rst>`_, `release run <release.rst>`_, `floorplan check
 on a faulty lane <check-floorplan-fault.rst>`_, `function runs
 <function.rst>`_, `cell count <cells.rst>`_.

@@ -1,0 +1,65 @@
+top-22: the top of commit 9c7bddf, with its lane and ECO lane
+==============================================================
+
+A rebuild from an empty build folder at commit 9c7bddf, on a new machine
+(15 cores, 47 GB), six threads a tool: the lane (``make lane-result
+lane-views``), its sign-off and reset simulations, the ECO lane and its
+sign-off, and the top from synthesis on. Against the v1.0 release run
+(commit 944ba2a) the tree changes the simulation checks of ``kpd_top``
+(8754807; synthesis reads the same logic), the static crossing entry of the
+record bits in both top configurations (9cc96b0), the top's global route
+(ten congestion iterations in the route stage and its incremental routes)
+and the lane tree's root, midway between its branch points (c478f2d).
+
+Not a release run: the chains were started target by target, and the top's
+stages after its route (repair, closing round, both port hold passes) and
+the sign-off of ``top`` and ``top-eco`` were not reached in this session.
+On this machine the lane took 132 minutes from synthesis to its views on
+six threads, against 83 for ``lane-7``, 79 of them in the detailed route
+(cpu 7 h 26 min, peak 14.7 GB), so the whole release needs more than one
+eight-hour session here.
+
+Lane
+----
+
+``make lane-result lane-views`` ran 00:59 to 03:11 UTC. The router's
+markers went 13,648 after the first pass, 2,334 and 1,769 after the next
+two, and none at the end. ``signoff run signoff/lane.toml`` (whole run):
+``SIGNOFF PASS lane``, 29 checks, 16 minutes; setup +14.2 ps, hold
++4.0 ps, 42.378 mW, die 18,478 um2, the figures of ``lane-7``. ``make
+xreset eco-xreset``: both pass.
+
+Top to global route
+-------------------
+
+Synthesis at 03:11, global route written at 04:42 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - floorplan
+     - die 767.7 x 220.1 um, band 11.61 um (43 rows); ``make top-check``
+       on the placed top fails on ``channels and band`` alone (channel
+       9.936 um, band 11.610 um) and passes its other 25 items, the nine
+       chains among them
+   * - global placement
+     - 42 minutes; final weighted congestion 1.035 (the placer's
+       routability target not reached); 150,806 um2, 90% (macros included)
+   * - tree step
+     - lane clock pins 466 to 480 ps at SS (14 ps apart) and 254 to
+       263 ps at FF (9 ps apart), placement parasitics
+       (``4_1_cts.log``, FLW-0931); 25 lane tree buffers moved beside band
+       rail joins
+   * - global route, ten iterations
+     - 0 gcells over; 292,140 um
+   * - global route repair
+     - setup -47.8 ps (120 endpoints) to +0.3 ps; 13 hold buffers
+
+The tree step's lane pins, 14 ps apart at SS, are within the window but
+not within the plan's 5 ps of one target.
+
+The band at 37 rows was tried beside this run on the same netlist
+(``runs/top-band37.rst``): 496 gcells over and setup -51.9 ps after the
+repair.

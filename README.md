@@ -18,7 +18,8 @@ partitions (`kpd_lane`, six SRAM macros each) and the top logic (`kpd_top`).
 the top floorplan check (`scripts/check_floorplan.tcl`, `make top-check`,
 part of `make signoff`) fails on it, and `signoff/pending` lists it. With
 37 rows (9.99 um) global route left 834 and 1,389 gcells of overflow in the
-band (runs/top-15.rst).
+band with two congestion iterations (runs/top-15.rst), and 496 with ten,
+with setup at -51.9 ps after its repair (runs/top-band37.rst).
 
 The last complete release run (`make signoff` from a clean checkout,
 runs/release.rst, tag v1.0, built from commit 944ba2a) gave `SIGNOFF PASS`
@@ -69,8 +70,8 @@ Open items:
 | Core clock, lane after the ECO | 1.0 GHz, no negative slack | setup +15.2 ps, hold +9.2 ps | release run's `lane-eco`, sign-off and `--release` (PASS) |
 | Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +3.3 ps at SS, hold +8.1 ps at FF, every mode and corner | `top-21`, sign-off and `--release` (PASS) |
 | Core clock, top on the ECO lane | 1.0 GHz, no negative slack | setup +3.3 ps at SS, hold +8.6 ps at FF; layout unchanged from `top-21` (the ECO stage found nothing failing) | `top-eco` on `top-21`, sign-off and `--release` (PASS) |
-| Top floorplan, channels and band | channels at most 10 um | channels 9.94 um; **band 11.61 um, not met** (43 rows; the 37-row band of 9.99 um overflowed in global route) | `flow/top/outline.tcl`; runs/top-15.rst |
-| Top global route, band | no overflow | **56 gcells over** after two extra iterations (not met; 60 on `top-18`, 1,389 with the 37-row band) | release build's route (`top-20`, `top-21`) |
+| Top floorplan, channels and band | channels at most 10 um | channels 9.94 um; **band 11.61 um, not met** (43 rows); with 37 rows (9.99 um) and ten congestion iterations, global route left 496 gcells over and setup at -51.9 ps after its repair | `top-22`, `scripts/check_floorplan.tcl` (fails on the band alone); `top-band37` (runs/top-band37.rst) |
+| Top global route, band | no overflow | 0 gcells over with ten congestion iterations, 292,140 um (`top-22`, not signed off); the v1.0 top kept **56 gcells over** with two | `top-22`; v1.0 release run (`top-20`, `top-21`) |
 | Routing, DRC and LVS, top | clean | no router marker after the route and after each repair, closing and port hold reroute; DRC clean on every window drawn; LVS traces clean | `top-21`, sign-off |
 | Port registers, lane | within 50 ps of the mean arrival (35 ps as the lane's share) | 29.5 ps (30.0 ps after the ECO) | release run's lane and `lane-eco`, sign-off |
 | Port registers, top | within 50 ps of the mean arrival (40 ps as the top's share) | 36.4 ps (63.6 ps on `top-17`) | `top-21`, sign-off clocks |
