@@ -42,7 +42,7 @@ Synthesis at 03:11, global route written at 04:42 UTC.
    * - floorplan
      - die 767.7 x 220.1 um, band 11.61 um (43 rows); ``make top-check``
        on the placed top fails on ``channels and band`` alone (channel
-       9.936 um, band 11.610 um) and passes its other 25 items, the nine
+       9.936 um, band 11.610 um) and passes its other 24 items, the nine
        chains among them
    * - global placement
      - 42 minutes; final weighted congestion 1.035 (the placer's
