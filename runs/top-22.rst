@@ -63,3 +63,28 @@ not within the plan's 5 ps of one target.
 The band at 37 rows was tried beside this run on the same netlist
 (``runs/top-band37.rst``): 496 gcells over and setup -51.9 ps after the
 repair.
+
+Crossing check
+--------------
+
+The crossing check needs a ``6_final.odb``, which the top's stages after
+its route write. To judge the narrowed ``kp_data`` entry before that, it
+ran on the global-routed top, linked as ``6_final.odb`` beside the
+synthesized netlist in a scratch folder outside the build (``signoff run
+signoff/top.toml --only crossings -D work=...``, no sign-off):
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed, 46 s
+           pass clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC
+           pass unlisted/func: 0 crossings with no [[crossing]] entry
+           pass synchroniser/u_apb_slave.request: 6 crossings
+           pass reset/rst_n: 2 crossings
+           pass reset/presetn: 2 crossings
+           pass qualified/u_apb_slave.held_write: 47 crossings
+           pass qualified/u_config_engine.core_rdata: 32 crossings
+           pass static/u_lane*.kp_data[28]: 320 crossings
+
+The static entry now covers 320 crossings, the 20 reserved bits of eight
+lanes into the edge buffers' ``data`` and ``tail``, and no record bit is
+left without an entry.
