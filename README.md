@@ -37,8 +37,13 @@ another run; each figure names the run that gave it, and runs are listed in
 `runs/README.rst`. Since 944ba2a the tree changes `kpd_top`'s simulation
 checks (commit 8754807), the static crossing entry of the record bits in
 both top configurations (9cc96b0) and the top's route and tree steps
-(c478f2d), so that release does not stand for the current tree until a
-release run of it. The RTL is frozen at commit 8754807.
+(c478f2d). The rebuild of 9c7bddf (`top-22`, runs/top-22.rst) gives
+`SIGNOFF PASS lane` with the figures of `lane-7`, and its top routes
+globally with no overflow; the top's crossing check passes on that global
+route. Its top has not reached its repair stages, and `top`, `top-eco`
+and flat timing have not been signed off on the current tree, so the v1.0
+top figures below do not stand for it. The RTL is frozen at commit
+8754807.
 
 Open items:
 
@@ -48,15 +53,17 @@ Open items:
   checks passed. The route stage and its incremental routes now give ten
   iterations (`flow/top/config.mk`, `flow/top/route.tcl`), which routed
   the v1.0 tree globally with no overflow for 0.6% more wire and no longer
-  detours (runs/top-grt10.rst).
+  detours (runs/top-grt10.rst), and `top-22` with no overflow; its
+  detailed route is not finished.
 - The architecture plan gives each lane clock pin 5 ps from its target at
   SS and FF. The v1.0 top left the pins 18.3 ps apart at SS (459.6 to
   477.9 ps) and 15.9 ps at FF (289.1 to 305.0 ps), read in its repair stage
   (runs/top-20.rst); the window itself is met flat (42.4 ps at SS, 48.1 ps
   at FF). The lane tree's root now stands midway between its two branch
   points (`flow/top/lane_clock.tcl`), which took the pins from 40.7 to
-  23.7 ps apart at SS on the v1.0 placement (runs/top-tree-root.rst). The
-  tree step still moves each lane tree buffer 10 to 12 um west to a band
+  23.7 ps apart at SS on the v1.0 placement (runs/top-tree-root.rst), and
+  on `top-22`'s tree step they lie 14 ps apart at SS and 9 ps at FF
+  (placement parasitics). The tree step still moves each lane tree buffer 10 to 12 um west to a band
   rail join, for the band's drop; with the buffers left where asked the
   pins came 9.0 ps apart at SS, but the drop of that tree was not read. The
   balance steps of one `BUFx24` (about 30 ps at SS) are too coarse for
