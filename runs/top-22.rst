@@ -11,9 +11,11 @@ record bits in both top configurations (9cc96b0), the top's global route
 (ten congestion iterations in the route stage and its incremental routes)
 and the lane tree's root, midway between its branch points (c478f2d).
 
-Not a release run: the chains were started target by target, and the top's
-stages after its route (repair, closing round, both port hold passes) and
-the sign-off of ``top`` and ``top-eco`` were not reached in this session.
+Not a release run: the chains were started target by target, the ECO lane
+beside the top so that the ECO lane could be signed off within the
+session, and the top's detailed route, its later stages (repair, closing
+round, both port hold passes) and the sign-off of ``top`` and ``top-eco``
+were not finished in this session.
 On this machine the lane took 132 minutes from synthesis to its views on
 six threads, against 83 for ``lane-7``, 79 of them in the detailed route
 (cpu 7 h 26 min, peak 14.7 GB), so the whole release needs more than one
@@ -56,6 +58,15 @@ Synthesis at 03:11, global route written at 04:42 UTC.
      - 0 gcells over; 292,140 um
    * - global route repair
      - setup -47.8 ps (120 endpoints) to +0.3 ps; 13 hold buffers
+
+The detailed route started at 04:42 beside the ECO lane's route. Its
+first pass ended at about 05:25 with 10,116 markers; at 06:01, in its
+first repair pass, the session's memory guard stopped it with 2 GB free,
+since the ECO lane's stage had stopped on a pin without access point
+(DRT-1231, ``u_harris/u_column/u_tree_yy/_1725_/B``) at 05:12 and was
+routing again. The two routes together need more than the machine's
+47 GB, as the release chain's order (ECO lane after the top's detailed
+route) already allows for.
 
 The tree step's lane pins, 14 ps apart at SS, are within the window but
 not within the plan's 5 ps of one target.
