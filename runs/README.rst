@@ -486,7 +486,7 @@ detailed placer's design area, macros included.
 
    * - ``top-22``
      - 8754807 (flow 9c7bddf)
-     - top on a rebuilt lane (``SIGNOFF PASS lane``, the figures of ``lane-7``); ten global-route iterations, lane tree root midway
+     - top on a rebuilt lane (``SIGNOFF PASS lane`` and ``lane-eco``, the figures of ``lane-7`` and ``lane-eco``); ten global-route iterations, lane tree root midway
      - global route; detailed route stopped by a memory guard in its first repair pass (10,116 markers after the first); repair stages and sign-off not reached
      - +0.3 (global route, after repair)
      - 0

@@ -31,6 +31,19 @@ two, and none at the end. ``signoff run signoff/lane.toml`` (whole run):
 +4.0 ps, 42.378 mW, die 18,478 um2, the figures of ``lane-7``. ``make
 xreset eco-xreset``: both pass.
 
+ECO lane
+--------
+
+``make eco-lane-signoff eco-lane-count eco-lane-scan`` ran 03:27 to
+07:43 UTC on the ECO stage's three threads, beside the top. The stage's
+first route stopped at 05:12 on a pin without access point (DRT-1231,
+``u_harris/u_column/u_tree_yy/_1725_/B``); the second, with that pin's
+net routed afresh, went 654, 217 and then no markers. ``signoff run
+signoff/lane-eco.toml`` (whole run): ``SIGNOFF PASS lane-eco``, 30 checks;
+setup +15.2 ps, hold +9.2 ps, 42.387 mW, the figures of ``lane-eco``. The
+ECO changed 230 of 41,524 instances (0.55% against 3%), and all four
+lane chains shift on the ECO lane.
+
 Top to global route
 -------------------
 

@@ -38,7 +38,9 @@ another run; each figure names the run that gave it, and runs are listed in
 checks (commit 8754807), the static crossing entry of the record bits in
 both top configurations (9cc96b0) and the top's route and tree steps
 (c478f2d). The rebuild of 9c7bddf (`top-22`, runs/top-22.rst) gives
-`SIGNOFF PASS lane` with the figures of `lane-7`, and its top routes
+`SIGNOFF PASS lane` and `SIGNOFF PASS lane-eco` (whole runs) with the
+figures of `lane-7` and `lane-eco`, the ECO's count and scan shift on the
+ECO lane pass, and its top routes
 globally with no overflow; the top's crossing check passes on that global
 route. Its top has not reached its repair stages, and `top`, `top-eco`
 and flat timing have not been signed off on the current tree, so the v1.0
