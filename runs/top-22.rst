@@ -109,6 +109,10 @@ signoff/top.toml --only crossings -D work=...``, no sign-off):
            pass qualified/u_config_engine.core_rdata: 32 crossings
            pass static/u_lane*.kp_data[28]: 320 crossings
 
+The same run of ``signoff/top-eco.toml`` on that database, with the ECO
+lane's views (``make eco-lane-views``) in place of the lane's, gave the
+same eight items and the same counts.
+
 The static entry now covers 320 crossings, the 20 reserved bits of eight
 lanes into the edge buffers' ``data`` and ``tail``, and no record bit is
 left without an entry.
