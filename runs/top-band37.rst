@@ -47,5 +47,5 @@ name ``kp_data`` nets, egress edge buffer nets, configuration port nets
 and a lane clock net. The cause of the hold figure was not traced.
 
 Decision: the band stays at 43 rows. The 10 um target is not met, and the
-item is listed in ``signoff/pending`` (``kpd:floorplan:band``) and in the
+item is listed in ``signoff/pending`` (``floorplan_band``) and in the
 README's targets table.
