@@ -13,9 +13,10 @@ and the lane tree's root, midway between its branch points (c478f2d).
 
 Not a release run: the chains were started target by target, the ECO lane
 beside the top so that the ECO lane could be signed off within the
-session, and the top's detailed route, its later stages (repair, closing
+session. The top's detailed route, its later stages (repair, closing
 round, both port hold passes) and the sign-off of ``top`` and ``top-eco``
-were not finished in this session.
+ran in a second session on the same machine and build folder (section
+"Top from the detailed route on").
 On this machine the lane took 132 minutes from synthesis to its views on
 six threads, against 83 for ``lane-7``, 79 of them in the detailed route
 (cpu 7 h 26 min, peak 14.7 GB), so the whole release needs more than one
@@ -116,3 +117,27 @@ same eight items and the same counts.
 The static entry now covers 320 crossings, the 20 reserved bits of eight
 lanes into the edge buffers' ``data`` and ``tail``, and no record bit is
 left without an entry.
+
+Top from the detailed route on
+------------------------------
+
+Second session, 2026-12-27 from 08:53 UTC, same machine and build folder.
+The checkout was new, so the dates of the tracked files were set back
+before the build's results; ``git diff 9c7bddf`` shows changes only in
+``README.md``, ``doc/``, ``runs/`` and ``signoff/pending``, none of which
+a stage reads. ``make top-result`` started from the global-routed database,
+alone on the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - detailed route
+     - 08:53 to 10:28 UTC (1 h 35 min, cpu 8 h 8 min, peak 35.7 GB). Markers
+       10,116 after the first pass, 1,695 and 1,326 after the next two,
+       79 after the third, then 35 and 34 through the guide-tile passes,
+       all in the band (M3 shorts and spacing against the band's grid
+       stacks, one on M2); the stubborn-tile passes from the seventh took
+       them to none after the 21st. 253,260 um. The first session's run
+       had reached the same 34 markers when it was stopped.
