@@ -42,7 +42,8 @@ both top configurations (9cc96b0) and the top's route and tree steps
 figures of `lane-7` and `lane-eco`, the ECO's count and scan shift on the
 ECO lane pass, and its top routes
 globally with no overflow; the top's crossing check passes on that global
-route. Its top has not reached its repair stages, and `top`, `top-eco`
+route, and its detailed route ends with no marker. Its later stages
+(repair, closing round, port hold) are not finished, and `top`, `top-eco`
 and flat timing have not been signed off on the current tree, so the v1.0
 top figures below do not stand for it. The RTL is frozen at commit
 8754807.
@@ -56,7 +57,7 @@ Open items:
   iterations (`flow/top/config.mk`, `flow/top/route.tcl`), which routed
   the v1.0 tree globally with no overflow for 0.6% more wire and no longer
   detours (runs/top-grt10.rst), and `top-22` with no overflow; its
-  detailed route is not finished.
+  detailed route then ends with no marker.
 - The architecture plan gives each lane clock pin 5 ps from its target at
   SS and FF. The v1.0 top left the pins 18.3 ps apart at SS (459.6 to
   477.9 ps) and 15.9 ps at FF (289.1 to 305.0 ps), read in its repair stage
