@@ -141,3 +141,16 @@ alone on the machine.
        stacks, one on M2); the stubborn-tile passes from the seventh took
        them to none after the 21st. 253,260 um. The first session's run
        had reached the same 34 markers when it was stopped.
+   * - repair stage
+     - 10:35 to 12:02 UTC, first run (no pin without access). 24 scan hop
+       buffers, 174 hold buffers, 24 buffers for slew; 430 instances new,
+       resized or moved, 845 nets rerouted; markers 1,492, 123, 88, then
+       12 to 10 through the guide-tile passes and none after the first
+       stubborn-tile pass. On its own extraction setup +3.2 ps and hold
+       -6.7 ps (TNS -45.4 ps, the stage's own corner set), then after the
+       threshold swaps and their reroute setup +10.8 ps.
+   * - closing round, first reading
+     - the repaired top on its extraction, the lane's views: SS setup
+       +10.3 ps, hold +7.4 ps; FF setup +218.1 ps, hold -14.7 ps
+       (TNS -277.7 ps, 220 endpoints), with 8 ps more hold uncertainty on
+       the 213 registers behind the core clock's input ports
