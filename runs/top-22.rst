@@ -154,3 +154,18 @@ alone on the machine.
        +10.3 ps, hold +7.4 ps; FF setup +218.1 ps, hold -14.7 ps
        (TNS -277.7 ps, 220 endpoints), with 8 ps more hold uncertainty on
        the 213 registers behind the core clock's input ports
+   * - closing round
+     - 12:02 to 13:19 UTC, first run. Hold repair at FF (2 hold buffers;
+       the resizer could not meet every hold check within its margin),
+       292 instances new, resized or moved, 538 nets rerouted, markers
+       477 to none. Extracted: SS setup -15.0 ps (TNS -93.5 ps), FF hold
+       -6.4 ps with the input margin. Threshold swaps for setup at SS and
+       hold at FF (56 instances, 47 of them to another threshold) and
+       their reroute (373 markers to none); extracted: SS setup +2.3 ps,
+       hold +24.3 ps; FF hold -8.1 ps with the input margin (TNS
+       -32.1 ps), so the stage ends with FLW-0975 (hold at FF still
+       failing) and hands over
+   * - port hold stage, first pass, reading of the closed top
+     - without the input margin: SS setup +2.3 ps, FF hold -0.0 ps
+       (``u_egress/skid_data[59]``); seven register inputs of the egress
+       skid buffer below the 6 ps target (-0.0 to 11.7 ps)
