@@ -169,3 +169,9 @@ alone on the machine.
      - without the input margin: SS setup +2.3 ps, FF hold -0.0 ps
        (``u_egress/skid_data[59]``); seven register inputs of the egress
        skid buffer below the 6 ps target (-0.0 to 11.7 ps)
+   * - port hold stage, first pass
+     - 13:19 to 14:22 UTC, first run. 14 buffers on the seven skid buffer
+       inputs in two rounds (``skid_data[55]`` then had no branch left
+       with setup room), 16 nets rerouted, markers 46 to none. Extracted:
+       SS setup +1.8 ps, hold +36.3 ps; FF setup +198.9 ps, hold +6.4 ps;
+       no register input below the target
