@@ -487,10 +487,10 @@ detailed placer's design area, macros included.
    * - ``top-22``
      - 8754807 (flow 9c7bddf)
      - top on a rebuilt lane (``SIGNOFF PASS lane`` and ``lane-eco``, the figures of ``lane-7`` and ``lane-eco``); ten global-route iterations, lane tree root midway
-     - routed, repaired, closed and through the first port hold pass (second session; the first session's detailed route was stopped by a memory guard); second port hold pass and sign-off not reached
-     - +1.8 (first port hold pass, extracted, flow's own timing)
+     - routed, repaired, closed and through both port hold passes (second session; the first session's detailed route was stopped by a memory guard); sign-off not finished
+     - +2.2 (second port hold pass, extracted, flow's own timing)
      - 0
-     - +6.4 at FF (first port hold pass, extracted)
+     - +6.4 at FF (second port hold pass, extracted)
      - 0
      - not run
      - 151,150

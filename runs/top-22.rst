@@ -175,3 +175,12 @@ alone on the machine.
        with setup room), 16 nets rerouted, markers 46 to none. Extracted:
        SS setup +1.8 ps, hold +36.3 ps; FF setup +198.9 ps, hold +6.4 ps;
        no register input below the target
+   * - port hold stage, second pass
+     - 14:22 to 14:46 UTC, first run; target 9 ps plus the 7.5 ps between
+       the top's mean register arrival at FF (505.5 ps) and that of all
+       registers (498.0 ps). 19 register inputs of the egress below it
+       (13.6 to 16.5 ps); 21 buffers in three rounds, 27 nets rerouted,
+       markers 89 to none. Extracted: SS setup +2.2 ps, hold +36.3 ps; FF
+       setup +196.8 ps, hold +6.4 ps; five inputs still 0.5 to 1.1 ps
+       below the target. ``make top-result`` finished at 14:46, and the
+       top's sign-off and the ECO top's stage started side by side.

@@ -43,11 +43,10 @@ figures of `lane-7` and `lane-eco`, the ECO's count and scan shift on the
 ECO lane pass, and its top routes
 globally with no overflow; the top's crossing check passes on that global
 route, and its detailed route ends with no marker. Its repair, closing
-round and first port hold pass end with clean routes (extracted: SS setup
-+1.8 ps, FF hold +6.4 ps, the flow's own timing); the second port hold
-pass is not finished, and `top`, `top-eco` and flat timing have not been
-signed off on the current tree, so the v1.0 top figures below do not
-stand for it. The RTL is frozen at commit
+round and both port hold passes end with clean routes (extracted: SS setup
++2.2 ps, FF hold +6.4 ps, the flow's own timing), but `top`, `top-eco`
+and flat timing have not been signed off on the current tree, so the v1.0
+top figures below do not stand for it. The RTL is frozen at commit
 8754807.
 
 Open items:
