@@ -184,3 +184,63 @@ alone on the machine.
        setup +196.8 ps, hold +6.4 ps; five inputs still 0.5 to 1.1 ps
        below the target. ``make top-result`` finished at 14:46, and the
        top's sign-off and the ECO top's stage started side by side.
+
+Sign-off of the top
+-------------------
+
+``make signoff-top`` (``signoff run signoff/top.toml``, whole run, not
+``--release``) ran 14:46 to 15:49 UTC beside the ECO top's sign-off:
+``SIGNOFF PASS top``, 30 checks passed, ``lock`` and ``record`` among
+them; not applicable: ``frozen``, ``antenna``, ``rebuilt``, ``faults``.
+The DRC windows took 60 minutes of it.
+
+.. code-block:: text
+
+   setup/func/SS   +0.7 ps   m_axis_tready to u_egress/m_axis_tdata[34]
+   hold/func/FF    +6.4 ps   u_lane7/kp_data[48] to u_egress/g_edge[7].u_edge_buffer/tail[48]
+   setup/func/TT   +130.1 ps, hold/func/TT +21.3 ps, setup/func/FF +197.4 ps
+   port_skew/func/SS/clk   43.4 ps (at most 50), 0 of 207 port registers over
+   port_skew/func/FF/clk   43.0 ps
+   slew/func/TT            41.4 ps (at most 60)
+   drop/VDD  1.829 % (at most 2), 12.8 mV at u_lane3
+   drop/VSS  1.763 % (at most 2), 12.3 mV at u_lane4
+   power 351.7 mW (workload, TT), wire 254,244 um, 259,939 vias
+   die 767.664 x 220.05 um, 168,924 um2; 18,501 logic cells, 23,803 placed
+   gate simulation 18 of 18; routing, DRC (258 rules) and LVS traces clean
+
+The top's port registers lie 43.4 ps apart at SS: within the sign-off's
+50 ps, but over the 40 ps that the plan gives the top as its share
+(``v1.0``: 36.4 ps). Setup at SS is +0.7 ps, on the egress's input path
+from ``m_axis_tready``, against +3.3 ps on ``top-21``.
+
+Project checks on this top
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make top-check``
+     - fails on ``channels and band`` alone (channel 9.936 um, band
+       11.610 um); 24 items pass, the nine chains among them
+   * - ``make scan-shift``
+     - passes: lane 4 chains (longest 1,656), top 9 chains (longest
+       7,301, 14,666 cycles)
+   * - ``make slvt-final``
+     - passes: lane 0.75% (311 of 41,518), top 0.65% (154 of 23,803)
+   * - ``make targets``
+     - passes: drop lane 0.377% + top 1.829% = 2.207% against 3%; top
+       insertion delay 808.6 ps and skew 94.0 ps at SS; lane 400.7 ps and
+       95.8 ps; utilization lane 62.88%, top 89.95%
+   * - ``make eco-slvt``
+     - passes: ECO lane 0.75% (311 of 41,630), ECO top 0.65% (154 of
+       23,803)
+
+ECO top
+-------
+
+``make eco-top`` (14:46 to 14:54 UTC) timed the finished top on the ECO
+lane's views: SS setup +2.2 ps, FF hold +7.2 ps, slew and capacitance
+clean, so the stage changed nothing and wrote the top as it was. ``make
+eco-top-signoff`` started at 14:54 on four jobs.
