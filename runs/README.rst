@@ -487,12 +487,12 @@ detailed placer's design area, macros included.
    * - ``top-22``
      - 8754807 (flow 9c7bddf)
      - top on a rebuilt lane (``SIGNOFF PASS lane`` and ``lane-eco``, the figures of ``lane-7`` and ``lane-eco``); ten global-route iterations, lane tree root midway
-     - routed, repaired, closed and through both port hold passes (second session; the first session's detailed route was stopped by a memory guard); sign-off not finished
-     - +2.2 (second port hold pass, extracted, flow's own timing)
+     - signed off: ``SIGNOFF PASS top`` (whole run, 30 checks; second session, after the first session's detailed route was stopped by a memory guard); flat timing with the lane passes in the func mode; ``--release`` and ``top-eco`` sign-off not finished
+     - +0.7 (sign-off, SS)
      - 0
-     - +6.4 at FF (second port hold pass, extracted)
+     - +6.4 at FF (sign-off)
      - 0
-     - not run
+     - clean (sign-off, 258 rules)
      - 151,150
    * - ``top-band37``
      - 8754807 (flow 9c7bddf)
