@@ -233,9 +233,26 @@ Project checks on this top
      - passes: drop lane 0.377% + top 1.829% = 2.207% against 3%; top
        insertion delay 808.6 ps and skew 94.0 ps at SS; lane 400.7 ps and
        95.8 ps; utilization lane 62.88%, top 89.95%
+   * - ``make flat-timing``
+     - passes, 15:49 to 16:06 UTC, on the outputs of the lane's and the
+       top's whole sign-off runs (``build/flat``)
+   * - ``make handoff``
+     - passes: views of the lane and the top at three corners, and the
+       func and shift constraints of both, each read back
    * - ``make eco-slvt``
      - passes: ECO lane 0.75% (311 of 41,630), ECO top 0.65% (154 of
        23,803)
+
+Flat timing of the top with the lane (worst across the lane boundaries
+and inside both levels):
+
+.. code-block:: text
+
+   mode   corner  setup (ps)  TNS   hold (ps)  TNS   mean arrival (ps)  port registers (ps)
+   func   SS           5.0    0.0      30.2    0.0        805.8          39.3 / 50.0   PASS
+   func   FF         208.0    0.0       4.0    0.0        496.4          41.7 / 50.0   PASS
+   shift  SS         754.5    0.0      30.2    0.0        805.8          39.3 / 500.0  PASS
+   shift  FF         887.3    0.0       4.0    0.0        496.4          41.7 / 500.0  PASS
 
 ECO top
 -------

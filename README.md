@@ -25,7 +25,7 @@ On the current tree (RTL frozen at commit 8754807, flow of commit
 9c7bddf; run `top-22`, runs/top-22.rst, built target by target, not a
 release run) the whole sign-off runs give `SIGNOFF PASS lane` (29 checks),
 `SIGNOFF PASS lane-eco` (30) and `SIGNOFF PASS top` (30). Flat timing of
-the top with the lane passes in the func mode at SS and FF (setup +5.0 ps,
+the top with the lane passes in both modes at SS and FF (setup +5.0 ps,
 hold +4.0 ps, port registers 41.7 ps against 50 ps); scan shift through
 every chain, the four-state reset simulation, `scripts/targets.py` (drop
 2.207% against 3%), the SLVT share, the ECO's instance count (230 of
@@ -79,7 +79,7 @@ Open items:
 | Routing, DRC and LVS, top | clean | no router marker after the route and after each repair, closing and port hold reroute; DRC clean on every window drawn (258 rules); LVS traces clean | `top-22`, sign-off |
 | Port registers, lane | within 50 ps of the mean arrival (35 ps as the lane's share) | 29.5 ps (30.0 ps after the ECO) | release run's lane and `lane-eco`, sign-off |
 | Port registers, top | within 50 ps of the mean arrival (40 ps as the top's share) | 43.4 ps at SS, **over the 40 ps share** (36.4 ps on `top-21`) | `top-22`, sign-off clocks |
-| Flat timing, lane and top together | no negative slack, port registers within 50 ps | func mode: setup +5.0 ps at SS, hold +4.0 ps at FF, port registers 39.3 ps at SS and 41.7 ps at FF; v1.0 ECO pair: setup +11.0 ps, hold +3.1 ps, port registers 41.7 ps at SS and 47.6 ps at FF | `top-22` with its lane; `top-eco` with `lane-eco` on the release run; `scripts/flat_timing.sh` |
+| Flat timing, lane and top together | no negative slack, port registers within 50 ps | setup +5.0 ps at SS, hold +4.0 ps at FF, port registers 39.3 ps at SS and 41.7 ps at FF, both modes; v1.0 ECO pair: setup +11.0 ps, hold +3.1 ps, port registers 41.7 ps at SS and 47.6 ps at FF | `top-22` with its lane; `top-eco` with `lane-eco` on the release run; `scripts/flat_timing.sh` |
 | Clock insertion delay and skew | reported | lane 400.7 ps and 95.8 ps; top 808.6 ps and 94.0 ps at SS | `top-22`, sign-off, `scripts/targets.py` |
 | Slew, lane and top | Liberty and SDC limits (60 ps at lane inputs) | met; clock slew at most 53.0 ps in the lane and 41.4 ps in the top | `top-22`, sign-off |
 | Throughput | at least 2.0 Gpix/s | 2.0021 Gpix/s | top bench, run `workload` |
