@@ -262,8 +262,7 @@ lane's views: SS setup +2.2 ps, FF hold +7.2 ps, slew and capacitance
 clean, so the stage changed nothing and wrote the top as it was. ``make
 eco-top-signoff`` started at 14:54 on the stage's four jobs. At 16:07 UTC
 it had passed 26 checks and failed none (``frozen``, ``crossings``,
-``slack``, ``clocks``, ``ir``, ``lvs``, ``gatesim`` and ``mutants`` among
-them) and was in its DRC windows (window 65 of 355), so it gives no
+``slack``, ``clocks``, ``ir``, ``lvs`` and ``gatesim`` among them) and was in its DRC windows (window 65 of 355), so it gives no
 verdict in this record. The ECO pair's flat timing, scan shift, targets
 and hand-off views read that run's outputs and were not run. ``make
 eco-slvt`` passed (above). No ``--release`` run was made on this tree.
