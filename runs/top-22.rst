@@ -266,3 +266,68 @@ it had passed 26 checks and failed none (``frozen``, ``crossings``,
 verdict in this record. The ECO pair's flat timing, scan shift, targets
 and hand-off views read that run's outputs and were not run. ``make
 eco-slvt`` passed (above). No ``--release`` run was made on this tree.
+
+Rebuild at commit 60c704e
+-------------------------
+
+On 2026-12-27 the build folder was gone with the machine, so every level
+was built again from an empty folder at commit 60c704e (the flow and RTL
+of 9c7bddf; later commits change only documents, ``runs/`` and
+``signoff/pending``), on a replaced machine (15 cores, 47 GB), six threads a tool, the
+ECO lane on its three and the ECO top on its four. Target by target, as
+before, not as one ``make signoff``. Each stage below repeated the figures
+above exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (UTC)
+     - Result, against the first build
+   * - lane, synthesis to views
+     - 16:42 to 17:37 (detailed route 31 min 44 s, peak 15.2 GB)
+     - markers 13,648, 2,334, ... none; the same
+   * - ``make signoff-lane``, ``xreset``, ``eco-xreset``
+     - 17:39 to 17:45
+     - ``SIGNOFF PASS lane``, 29 checks, setup +14.2 ps, hold +4.0 ps,
+       port registers 29.5 ps, 42.378 mW; the four reset simulations pass
+   * - ECO lane stage
+     - 17:39 to 18:21
+     - markers 654, 217, 212, none; see below
+   * - ``make eco-lane-signoff eco-lane-count eco-lane-scan``
+     - 18:21 to 18:41
+     - ``SIGNOFF PASS lane-eco``, 30 checks, setup +15.2 ps, hold +9.2 ps,
+       port registers 30.0 ps, 42.387 mW; 171 instances added and 59
+       removed (230 of 41,524); the four chains shift
+   * - top, synthesis to global route
+     - 17:39 to 18:09
+     - 0 gcells over, 292,140 um, 13 hold buffers; the same
+   * - top, detailed route
+     - 18:22 to 18:57 (35 min, peak 35.6 GB)
+     - markers 10,116, 1,695, 1,326, 79, 35, 34, ... none after the 21st
+       pass, 253,260 um; the same
+
+The ECO lane's first build stopped its first route on a pin without access
+point (``u_harris/u_column/u_tree_yy/_1725_/B``, DRT-1231), and make's
+second attempt routed that pin's net afresh. Here the stop file
+(``build/eco-lane/route_stops.txt``) was written with that pin before the
+stage, so its first attempt had the second attempt's inputs. It gave that
+attempt's markers and the same sign-off figures.
+
+``--release`` runs
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/lane.toml --release``
+     - ``SIGNOFF PASS lane`` (17:45 to 17:58), 29 checks, ``lock`` among
+       them, the whole run's figures
+   * - ``signoff run signoff/lane-eco.toml --release``
+     - ``SIGNOFF PASS lane-eco`` (18:41 to 18:59), 30 checks, the whole
+       run's figures
+
+Neither run printed the band's row (``floorplan_band``), whose key names
+the project's own floorplan check.

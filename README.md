@@ -31,9 +31,12 @@ every chain, the four-state reset simulation, `scripts/targets.py` (drop
 2.207% against 3%), the SLVT share, the ECO's instance count (230 of
 41,524, 0.55%) and the hand-off views of the lane and the top pass. The
 top's ECO stage finds nothing failing on the ECO lane's views and leaves
-the top as it is. Not yet run to their end on this tree: the `--release`
-runs of all four levels, the sign-off of `top-eco`, and the flat timing,
-scan shift and hand-off views of the ECO pair.
+the top as it is. The lane and the ECO lane were rebuilt from an empty
+build folder at commit 60c704e with the same figures, and their
+`--release` runs give `SIGNOFF PASS lane` and `SIGNOFF PASS lane-eco`. Not
+yet run to their end on this tree: the `--release` runs of `top` and
+`top-eco`, the sign-off of `top-eco`, and the flat timing, scan shift and
+hand-off views of the ECO pair.
 
 The last complete release run (`make signoff` from a clean checkout,
 runs/release.rst, tag v1.0, built from commit 944ba2a) gave `SIGNOFF PASS`
@@ -70,14 +73,14 @@ Open items:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, lane, routed (SS and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +14.2 ps, hold +4.0 ps, every mode and corner | `top-22`'s lane and the release run's lane (the figures of `lane-7`), sign-off (PASS); `--release` on the release run |
-| Core clock, lane after the ECO | 1.0 GHz, no negative slack | setup +15.2 ps, hold +9.2 ps | `top-22`'s `lane-eco` and the release run's, sign-off (PASS); `--release` on the release run |
+| Core clock, lane, routed (SS and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +14.2 ps, hold +4.0 ps, every mode and corner | `top-22`'s lane (the figures of `lane-7`), sign-off and `--release` (PASS) |
+| Core clock, lane after the ECO | 1.0 GHz, no negative slack | setup +15.2 ps, hold +9.2 ps | `top-22`'s `lane-eco`, sign-off and `--release` (PASS) |
 | Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +0.7 ps at SS, hold +6.4 ps at FF, every mode and corner | `top-22`, sign-off (PASS); `--release` not run on this tree |
 | Core clock, top on the ECO lane | 1.0 GHz, no negative slack | v1.0: setup +3.3 ps at SS, hold +8.6 ps at FF. On `top-22` the ECO stage reads setup +2.2 ps at SS and hold +7.2 ps at FF (flow's own timing) and changes nothing; its sign-off is not finished | `top-eco` on `top-21`, sign-off and `--release` (PASS); `top-22`, `make eco-top` |
 | Top floorplan, channels and band | channels at most 10 um | channels 9.94 um; **band 11.61 um, not met** (43 rows); with 37 rows (9.99 um) and ten congestion iterations, global route left 496 gcells over and setup at -51.9 ps after its repair | `top-22`, `scripts/check_floorplan.tcl` (fails on the band alone); `top-band37` (runs/top-band37.rst) |
 | Top global route, band | no overflow | 0 gcells over with ten congestion iterations, 292,140 um; the v1.0 top kept **56 gcells over** with two | `top-22`; v1.0 release run (`top-20`, `top-21`) |
 | Routing, DRC and LVS, top | clean | no router marker after the route and after each repair, closing and port hold reroute; DRC clean on every window drawn (258 rules); LVS traces clean | `top-22`, sign-off |
-| Port registers, lane | within 50 ps of the mean arrival (35 ps as the lane's share) | 29.5 ps (30.0 ps after the ECO) | release run's lane and `lane-eco`, sign-off |
+| Port registers, lane | within 50 ps of the mean arrival (35 ps as the lane's share) | 29.5 ps (30.0 ps after the ECO) | `top-22`'s lane and `lane-eco`, sign-off clocks |
 | Port registers, top | within 50 ps of the mean arrival (40 ps as the top's share) | 43.4 ps at SS, **over the 40 ps share** (36.4 ps on `top-21`) | `top-22`, sign-off clocks |
 | Flat timing, lane and top together | no negative slack, port registers within 50 ps | setup +5.0 ps at SS, hold +4.0 ps at FF, port registers 39.3 ps at SS and 41.7 ps at FF, both modes; v1.0 ECO pair: setup +11.0 ps, hold +3.1 ps, port registers 41.7 ps at SS and 47.6 ps at FF | `top-22` with its lane; `top-eco` with `lane-eco` on the release run; `scripts/flat_timing.sh` |
 | Clock insertion delay and skew | reported | lane 400.7 ps and 95.8 ps; top 808.6 ps and 94.0 ps at SS | `top-22`, sign-off, `scripts/targets.py` |
