@@ -306,6 +306,18 @@ above exactly.
      - 18:22 to 18:57 (35 min, peak 35.6 GB)
      - markers 10,116, 1,695, 1,326, 79, 35, 34, ... none after the 21st
        pass, 253,260 um; the same
+   * - top, repair stage
+     - 18:58 to 19:32
+     - 430 instances new, resized or moved, 845 nets rerouted, markers to
+       none; the same
+   * - top, closing round
+     - 19:32 to 20:02
+     - 292 instances, 538 nets rerouted, ends with FLW-0975 (hold at FF
+       with the input margin); the same
+   * - top, port hold stage, both passes
+     - 20:02 to 20:39
+     - first pass no register input below its target, second pass five
+       still below, 254,244 um; the same
 
 The ECO lane's first build stopped its first route on a pin without access
 point (``u_harris/u_column/u_tree_yy/_1725_/B``, DRT-1231), and make's
