@@ -319,6 +319,15 @@ above exactly.
      - first pass no register input below its target, second pass five
        still below, 254,244 um; the same
 
+On the rebuilt top, ``make signoff-top`` (whole run, 20:40 to 21:11)
+gave ``SIGNOFF PASS top``, 30 checks, with the figures of the section
+"Sign-off of the top" (setup +0.7 ps at SS, hold +6.4 ps at FF, port
+registers 43.4 ps, drop 1.829% VDD and 1.763% VSS, 351.7 mW, gate
+simulation 18 of 18). From 21:11 to 21:30 ``make top-check`` failed on
+``channels and band`` alone (24 items pass), and ``scan-shift``,
+``flat-timing``, ``targets``, ``slvt-final`` and ``handoff`` passed with
+the figures of the section "Project checks on this top".
+
 The ECO lane's first build stopped its first route on a pin without access
 point (``u_harris/u_column/u_tree_yy/_1725_/B``, DRT-1231), and make's
 second attempt routed that pin's net afresh. Here the stop file

@@ -32,7 +32,8 @@ every chain, the four-state reset simulation, `scripts/targets.py` (drop
 41,524, 0.55%) and the hand-off views of the lane and the top pass. The
 top's ECO stage finds nothing failing on the ECO lane's views and leaves
 the top as it is. The lane, the ECO lane and the top were rebuilt from an
-empty build folder at commit 60c704e with the same figures, and the lanes'
+empty build folder at commit 60c704e, and their whole sign-off runs and the
+project's checks gave the same figures. The lanes'
 `--release` runs give `SIGNOFF PASS lane` and `SIGNOFF PASS lane-eco`. Not
 yet run to their end on this tree: the `--release` runs of `top` and
 `top-eco`, the sign-off of `top-eco`, and the flat timing, scan shift and
