@@ -349,6 +349,10 @@ attempt's markers and the same sign-off figures.
    * - ``signoff run signoff/lane-eco.toml --release``
      - ``SIGNOFF PASS lane-eco`` (18:41 to 18:59), 30 checks, the whole
        run's figures
+   * - ``signoff run signoff/top.toml --release``
+     - ``SIGNOFF PASS top`` (21:30 to 22:07), 30 checks, ``lock`` among
+       them, the whole run's figures (setup +0.7 ps at SS, hold +6.4 ps at
+       FF)
 
-Neither run printed the band's row (``floorplan_band``), whose key names
+None of these runs printed the band's row (``floorplan_band``), whose key names
 the project's own floorplan check.

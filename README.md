@@ -33,11 +33,11 @@ every chain, the four-state reset simulation, `scripts/targets.py` (drop
 top's ECO stage finds nothing failing on the ECO lane's views and leaves
 the top as it is. The lane, the ECO lane and the top were rebuilt from an
 empty build folder at commit 60c704e, and their whole sign-off runs and the
-project's checks gave the same figures. The lanes'
-`--release` runs give `SIGNOFF PASS lane` and `SIGNOFF PASS lane-eco`. Not
-yet run to their end on this tree: the `--release` runs of `top` and
-`top-eco`, the sign-off of `top-eco`, and the flat timing, scan shift and
-hand-off views of the ECO pair.
+project's checks gave the same figures. The `--release` runs give
+`SIGNOFF PASS lane`, `SIGNOFF PASS lane-eco` and `SIGNOFF PASS top`. Not
+yet run to their end on this tree: the sign-off of `top-eco`, whole and
+`--release`, and the flat timing, scan shift and hand-off views of the ECO
+pair.
 
 The last complete release run (`make signoff` from a clean checkout,
 runs/release.rst, tag v1.0, built from commit 944ba2a) gave `SIGNOFF PASS`
@@ -76,7 +76,7 @@ Open items:
 |---|---|---|---|
 | Core clock, lane, routed (SS and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +14.2 ps, hold +4.0 ps, every mode and corner | `top-22`'s lane (the figures of `lane-7`), sign-off and `--release` (PASS) |
 | Core clock, lane after the ECO | 1.0 GHz, no negative slack | setup +15.2 ps, hold +9.2 ps | `top-22`'s `lane-eco`, sign-off and `--release` (PASS) |
-| Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +0.7 ps at SS, hold +6.4 ps at FF, every mode and corner | `top-22`, sign-off (PASS); `--release` not run on this tree |
+| Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +0.7 ps at SS, hold +6.4 ps at FF, every mode and corner | `top-22`, sign-off and `--release` (PASS) |
 | Core clock, top on the ECO lane | 1.0 GHz, no negative slack | v1.0: setup +3.3 ps at SS, hold +8.6 ps at FF. On `top-22` the ECO stage reads setup +2.2 ps at SS and hold +7.2 ps at FF (flow's own timing) and changes nothing; its sign-off is not finished | `top-eco` on `top-21`, sign-off and `--release` (PASS); `top-22`, `make eco-top` |
 | Top floorplan, channels and band | channels at most 10 um | channels 9.94 um; **band 11.61 um, not met** (43 rows); with 37 rows (9.99 um) and ten congestion iterations, global route left 496 gcells over and setup at -51.9 ps after its repair | `top-22`, `scripts/check_floorplan.tcl` (fails on the band alone); `top-band37` (runs/top-band37.rst) |
 | Top global route, band | no overflow | 0 gcells over with ten congestion iterations, 292,140 um; the v1.0 top kept **56 gcells over** with two | `top-22`; v1.0 release run (`top-20`, `top-21`) |
