@@ -262,10 +262,10 @@ lane's views: SS setup +2.2 ps, FF hold +7.2 ps, slew and capacitance
 clean, so the stage changed nothing and wrote the top as it was. ``make
 eco-top-signoff`` started at 14:54 on the stage's four jobs. At 16:07 UTC
 it had passed 26 checks and failed none (``frozen``, ``crossings``,
-``slack``, ``clocks``, ``ir``, ``lvs`` and ``gatesim`` among them) and was in its DRC windows (window 65 of 355), so it gives no
-verdict in this record. The ECO pair's flat timing, scan shift, targets
-and hand-off views read that run's outputs and were not run. ``make
-eco-slvt`` passed (above). No ``--release`` run was made on this tree.
+``slack``, ``clocks``, ``ir``, ``lvs`` and ``gatesim`` among them) and was in its DRC windows (window 65 of 355)
+when the session ended, and gave no verdict. ``make eco-slvt`` passed
+(above). Its verdict and the ECO pair's checks come from the rebuild
+(section "Top on the ECO lane, rebuilt").
 
 Rebuild at commit 60c704e
 -------------------------
@@ -334,6 +334,57 @@ second attempt routed that pin's net afresh. Here the stop file
 (``build/eco-lane/route_stops.txt``) was written with that pin before the
 stage, so its first attempt had the second attempt's inputs. It gave that
 attempt's markers and the same sign-off figures.
+
+Top on the ECO lane, rebuilt
+----------------------------
+
+``make eco-top-signoff`` ran 20:40 to 22:28 UTC on the stage's four jobs,
+beside the top's sign-off and checks. The ECO stage copied the rebuilt top and read it on the ECO lane's views
+(setup +2.2 ps at SS, hold +7.2 ps at FF, slew and capacitance clean), so
+it wrote the top unchanged (FLW-0972). ``SIGNOFF PASS top-eco``, 31 checks
+passed, ``frozen`` (no change to outline, ports, pins, tree, placement or
+netlist) and ``levels`` (the ECO lane's sign-off says PASS) among them;
+not applicable: ``antenna``, ``rebuilt``, ``faults``.
+
+.. code-block:: text
+
+   setup/func/SS   +0.7 ps   m_axis_tready to u_egress/m_axis_tdata[34]
+   hold/func/FF    +7.2 ps   u_lane7/kp_data[48] to u_egress/g_edge[7].u_edge_buffer/tail[48]
+   port_skew/func/SS/clk   43.4 ps (at most 50), 0 of 207 port registers over
+   drop/VDD  1.830 % (at most 2), drop/VSS 1.764 %
+   power 351.8 mW (workload, TT), wire 254,244 um, 23,803 placed cells
+   gate simulation 20 of 20; routing, DRC (258 rules) and LVS traces clean
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco-top-scan``
+     - passes: top 9 chains with the ECO lane (14,672 cycles)
+   * - ``make eco-flat-timing``
+     - passes, 22:31 to 22:42 UTC, on the outputs of the ``lane-eco`` and
+       ``top-eco`` sign-off runs (``build/flat-eco``)
+   * - ``make eco-targets``
+     - passes: drop lane 0.377% + top 1.830% = 2.207% against 3%; top
+       insertion delay 808.6 ps and skew 94.0 ps at SS; ECO lane 401.4 ps
+       and 96.8 ps; utilization ECO lane 62.96%, top 89.95%
+   * - ``make eco-slvt``
+     - passes: ECO lane 0.75% (311 of 41,630), top 0.65% (154 of 23,803)
+   * - ``make handoff-eco``
+     - passes, 22:42 to 22:47 UTC: views of the ECO lane and the ECO top
+       at three corners, and the func and shift constraints of both, each
+       read back
+
+Flat timing of the top with the ECO lane:
+
+.. code-block:: text
+
+   mode   corner  setup (ps)  TNS   hold (ps)  TNS   mean arrival (ps)  port registers (ps)
+   func   SS           2.7    0.0      30.2    0.0        806.5          38.6 / 50.0   PASS
+   func   FF         207.3    0.0       5.8    0.0        497.0          41.1 / 50.0   PASS
+   shift  SS         754.5    0.0      30.2    0.0        806.5          38.6 / 500.0  PASS
+   shift  FF         887.3    0.0       5.8    0.0        497.0          41.1 / 500.0  PASS
 
 ``--release`` runs
 ------------------

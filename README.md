@@ -22,29 +22,27 @@ band with two congestion iterations (runs/top-15.rst), and 496 with ten,
 with setup at -51.9 ps after its repair (runs/top-band37.rst).
 
 On the current tree (RTL frozen at commit 8754807, flow of commit
-9c7bddf; run `top-22`, runs/top-22.rst, built target by target, not a
-release run) the whole sign-off runs give `SIGNOFF PASS lane` (29 checks),
-`SIGNOFF PASS lane-eco` (30) and `SIGNOFF PASS top` (30). Flat timing of
-the top with the lane passes in both modes at SS and FF (setup +5.0 ps,
-hold +4.0 ps, port registers 41.7 ps against 50 ps); scan shift through
-every chain, the four-state reset simulation, `scripts/targets.py` (drop
-2.207% against 3%), the SLVT share, the ECO's instance count (230 of
-41,524, 0.55%) and the hand-off views of the lane and the top pass. The
-top's ECO stage finds nothing failing on the ECO lane's views and leaves
-the top as it is. The lane, the ECO lane and the top were rebuilt from an
-empty build folder at commit 60c704e, and their whole sign-off runs and the
-project's checks gave the same figures. The `--release` runs give
-`SIGNOFF PASS lane`, `SIGNOFF PASS lane-eco` and `SIGNOFF PASS top`. Not
-yet run to their end on this tree: the sign-off of `top-eco`, whole and
-`--release`, and the flat timing, scan shift and hand-off views of the ECO
-pair.
+9c7bddf; run `top-22`, runs/top-22.rst) every level was built from an
+empty build folder at commit 60c704e, target by target, not as one
+`make signoff`. The whole sign-off runs give `SIGNOFF PASS lane`
+(29 checks), `SIGNOFF PASS lane-eco` (30), `SIGNOFF PASS top` (30) and
+`SIGNOFF PASS top-eco` (31), and the `--release` runs of `lane`,
+`lane-eco` and `top` give `SIGNOFF PASS` with the same figures. Flat
+timing passes in both modes at SS and FF for the top with the lane (setup
++5.0 ps, hold +4.0 ps, port registers 41.7 ps against 50 ps) and for the
+ECO top with the ECO lane (setup +2.7 ps, hold +5.8 ps, port registers
+41.1 ps). Scan shift through every chain, the four-state reset simulation,
+`scripts/targets.py` (drop 2.207% against 3% on both pairs), the SLVT
+share, the ECO's instance count (230 of 41,524, 0.55%) and the hand-off
+views of all four levels pass. The top's ECO stage finds nothing failing
+on the ECO lane's views and leaves the top as it is. The `--release` run
+of `top-eco` has not finished on this tree.
 
 The last complete release run (`make signoff` from a clean checkout,
 runs/release.rst, tag v1.0, built from commit 944ba2a) gave `SIGNOFF PASS`
 at all four levels, each in a whole run and in a `--release` run with the
 locked limits compared, and passed every project check on both pairs. Rows
-below that name `top-21` or the release run give its figures; the ECO
-top's rows are of that run until `top-eco` is signed off on this tree.
+below that name `top-21` or the release run give its figures.
 Each figure names the run that gave it, and runs are listed in
 `runs/README.rst`.
 
@@ -77,13 +75,13 @@ Open items:
 | Core clock, lane, routed (SS and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +14.2 ps, hold +4.0 ps, every mode and corner | `top-22`'s lane (the figures of `lane-7`), sign-off and `--release` (PASS) |
 | Core clock, lane after the ECO | 1.0 GHz, no negative slack | setup +15.2 ps, hold +9.2 ps | `top-22`'s `lane-eco`, sign-off and `--release` (PASS) |
 | Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +0.7 ps at SS, hold +6.4 ps at FF, every mode and corner | `top-22`, sign-off and `--release` (PASS) |
-| Core clock, top on the ECO lane | 1.0 GHz, no negative slack | v1.0: setup +3.3 ps at SS, hold +8.6 ps at FF. On `top-22` the ECO stage reads setup +2.2 ps at SS and hold +7.2 ps at FF (flow's own timing) and changes nothing; its sign-off is not finished | `top-eco` on `top-21`, sign-off and `--release` (PASS); `top-22`, `make eco-top` |
+| Core clock, top on the ECO lane | 1.0 GHz, no negative slack | setup +0.7 ps at SS, hold +7.2 ps at FF; the ECO stage changes nothing | `top-22`'s `top-eco`, sign-off (PASS); `--release` not finished |
 | Top floorplan, channels and band | channels at most 10 um | channels 9.94 um; **band 11.61 um, not met** (43 rows); with 37 rows (9.99 um) and ten congestion iterations, global route left 496 gcells over and setup at -51.9 ps after its repair | `top-22`, `scripts/check_floorplan.tcl` (fails on the band alone); `top-band37` (runs/top-band37.rst) |
 | Top global route, band | no overflow | 0 gcells over with ten congestion iterations, 292,140 um; the v1.0 top kept **56 gcells over** with two | `top-22`; v1.0 release run (`top-20`, `top-21`) |
 | Routing, DRC and LVS, top | clean | no router marker after the route and after each repair, closing and port hold reroute; DRC clean on every window drawn (258 rules); LVS traces clean | `top-22`, sign-off |
 | Port registers, lane | within 50 ps of the mean arrival (35 ps as the lane's share) | 29.5 ps (30.0 ps after the ECO) | `top-22`'s lane and `lane-eco`, sign-off clocks |
 | Port registers, top | within 50 ps of the mean arrival (40 ps as the top's share) | 43.4 ps at SS, **over the 40 ps share** (36.4 ps on `top-21`) | `top-22`, sign-off clocks |
-| Flat timing, lane and top together | no negative slack, port registers within 50 ps | setup +5.0 ps at SS, hold +4.0 ps at FF, port registers 39.3 ps at SS and 41.7 ps at FF, both modes; v1.0 ECO pair: setup +11.0 ps, hold +3.1 ps, port registers 41.7 ps at SS and 47.6 ps at FF | `top-22` with its lane; `top-eco` with `lane-eco` on the release run; `scripts/flat_timing.sh` |
+| Flat timing, lane and top together | no negative slack, port registers within 50 ps | setup +5.0 ps at SS, hold +4.0 ps at FF, port registers 39.3 ps at SS and 41.7 ps at FF, both modes; after the ECO setup +2.7 ps, hold +5.8 ps, port registers 38.6 ps at SS and 41.1 ps at FF | `top-22` with its lane, and its `top-eco` with `lane-eco`; `scripts/flat_timing.sh` |
 | Clock insertion delay and skew | reported | lane 400.7 ps and 95.8 ps; top 808.6 ps and 94.0 ps at SS | `top-22`, sign-off, `scripts/targets.py` |
 | Slew, lane and top | Liberty and SDC limits (60 ps at lane inputs) | met; clock slew at most 53.0 ps in the lane and 41.4 ps in the top | `top-22`, sign-off |
 | Throughput | at least 2.0 Gpix/s | 2.0021 Gpix/s | top bench, run `workload` |
@@ -94,15 +92,15 @@ Open items:
 | Top outline | die at most 169,000 um2 | 767.7 x 220.1 um, 168,924 um2 | `top-22`, sign-off |
 | Lane layers | M1 to M6 | signals M2 to M6, grid to M6 | `lane-7`, sign-off routing |
 | SLVT share | at most 25% | lane 0.75% (311 of 41,518); top 0.65% (154 of 23,803) | `top-22`, `scripts/slvt_share.tcl` |
-| Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.38%; top 1.83% VDD, 1.76% VSS; 2.21% in all (2.24% on the v1.0 ECO pair) | `top-22`, sign-off ir, `scripts/targets.py`; release run |
+| Static IR drop | 1.0% lane, 2.0% top, 3% in all | lane 0.38%; top 1.83% VDD, 1.76% VSS; 2.21% in all, before and after the ECO | `top-22`, sign-off ir, `scripts/targets.py` |
 | DRC and LVS, lane | clean | clean; LVS traces metal to pins (no ASAP7 LVS deck) | `lane-7`, sign-off |
 | Lane cells | 24,000 planned, 48,000 ceiling | 33,644 logic cells, 41,518 placed | `lane-7` |
 | Top cells | 11,000 planned, 22,000 ceiling | 20,297 synthesized cells, buffers and ties included (18,501 logic cells); 23,803 in the routed top, as `scripts/slvt_share.tcl` counts them | `top-22`, sign-off size check, `scripts/slvt_share.tcl` |
 | Coverage | 90% lines and branches | lane 99.9% and 98.0%, top 99.7% and 98.3% | `top-22`'s lane and top, sign-off coverage; `runs/function.rst` |
 | Mutants | 26 of 30, 14 of 20 | lane 27 of 30, 19 of 20; top 27 of 30, 20 of 20 | `lane-4`; `runs/function.rst` |
-| Gate simulation, top | every bench test passes on the routed netlist | 18 of 18 (20 of 20 on the v1.0 ECO pair) | `top-22`, sign-off; `top-eco` on the release run |
-| Scan shift | every chain shifts | lane 4 chains on `top-22`'s lane and `lane-eco`; top 9 chains on `top-22` with the lane; on the ECO top with `lane-eco` on the release run | `scripts/scan_shift.sh` |
-| ECO | at most 3% of lane instances | 230 of 41,524 (0.55%): 171 added, 59 removed | release run's `lane-eco`, `scripts/eco_count.py` |
+| Gate simulation, top | every bench test passes on the routed netlist | 18 of 18; 20 of 20 on the ECO top | `top-22` and its `top-eco`, sign-off |
+| Scan shift | every chain shifts | lane 4 chains on `top-22`'s lane and `lane-eco`; top 9 chains on `top-22` with the lane and on its ECO top with `lane-eco` | `scripts/scan_shift.sh` |
+| ECO | at most 3% of lane instances | 230 of 41,524 (0.55%): 171 added, 59 removed | `top-22`'s `lane-eco`, `scripts/eco_count.py` |
 
 ## Using the repository
 
