@@ -487,7 +487,7 @@ detailed placer's design area, macros included.
    * - ``top-22``
      - 8754807 (flow 9c7bddf)
      - top on a rebuilt lane (``SIGNOFF PASS lane`` and ``lane-eco``, the figures of ``lane-7`` and ``lane-eco``); ten global-route iterations, lane tree root midway
-     - signed off: ``SIGNOFF PASS top`` (whole run, 30 checks; second session, after the first session's detailed route was stopped by a memory guard); flat timing with the lane passes in both modes; rebuilt at 60c704e with the same figures: ``SIGNOFF PASS`` at ``lane``, ``lane-eco`` and ``top`` (whole and ``--release``) and ``top-eco`` (whole, 31 checks, hold +7.2 ps at FF), flat timing of both pairs passes
+     - signed off: ``SIGNOFF PASS top`` (whole run, 30 checks; second session, after the first session's detailed route was stopped by a memory guard); flat timing with the lane passes in both modes; rebuilt at 60c704e with the same figures: ``SIGNOFF PASS`` at ``lane``, ``lane-eco``, ``top`` and ``top-eco`` (31 checks, hold +7.2 ps at FF), whole and ``--release``, flat timing of both pairs passes
      - +0.7 (sign-off, SS)
      - 0
      - +6.4 at FF (sign-off)

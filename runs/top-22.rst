@@ -404,6 +404,10 @@ Flat timing of the top with the ECO lane:
      - ``SIGNOFF PASS top`` (21:30 to 22:07), 30 checks, ``lock`` among
        them, the whole run's figures (setup +0.7 ps at SS, hold +6.4 ps at
        FF)
+   * - ``signoff run signoff/top-eco.toml --release``
+     - ``SIGNOFF PASS top-eco`` (22:08 to 23:46, four jobs), 31 checks,
+       ``lock`` and ``frozen`` among them, the whole run's figures (setup
+       +0.7 ps at SS, hold +7.2 ps at FF)
 
 None of these runs printed the band's row (``floorplan_band``), whose key names
 the project's own floorplan check.

@@ -26,8 +26,8 @@ On the current tree (RTL frozen at commit 8754807, flow of commit
 empty build folder at commit 60c704e, target by target, not as one
 `make signoff`. The whole sign-off runs give `SIGNOFF PASS lane`
 (29 checks), `SIGNOFF PASS lane-eco` (30), `SIGNOFF PASS top` (30) and
-`SIGNOFF PASS top-eco` (31), and the `--release` runs of `lane`,
-`lane-eco` and `top` give `SIGNOFF PASS` with the same figures. Flat
+`SIGNOFF PASS top-eco` (31), and the `--release` runs of all four give
+`SIGNOFF PASS` with the same figures. Flat
 timing passes in both modes at SS and FF for the top with the lane (setup
 +5.0 ps, hold +4.0 ps, port registers 41.7 ps against 50 ps) and for the
 ECO top with the ECO lane (setup +2.7 ps, hold +5.8 ps, port registers
@@ -35,8 +35,7 @@ ECO top with the ECO lane (setup +2.7 ps, hold +5.8 ps, port registers
 `scripts/targets.py` (drop 2.207% against 3% on both pairs), the SLVT
 share, the ECO's instance count (230 of 41,524, 0.55%) and the hand-off
 views of all four levels pass. The top's ECO stage finds nothing failing
-on the ECO lane's views and leaves the top as it is. The `--release` run
-of `top-eco` has not finished on this tree.
+on the ECO lane's views and leaves the top as it is.
 
 The last complete release run (`make signoff` from a clean checkout,
 runs/release.rst, tag v1.0, built from commit 944ba2a) gave `SIGNOFF PASS`
@@ -75,7 +74,7 @@ Open items:
 | Core clock, lane, routed (SS and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +14.2 ps, hold +4.0 ps, every mode and corner | `top-22`'s lane (the figures of `lane-7`), sign-off and `--release` (PASS) |
 | Core clock, lane after the ECO | 1.0 GHz, no negative slack | setup +15.2 ps, hold +9.2 ps | `top-22`'s `lane-eco`, sign-off and `--release` (PASS) |
 | Core clock, top, routed (SS, TT and FF, 5% OCV, extracted) | 1.0 GHz, no negative slack | setup +0.7 ps at SS, hold +6.4 ps at FF, every mode and corner | `top-22`, sign-off and `--release` (PASS) |
-| Core clock, top on the ECO lane | 1.0 GHz, no negative slack | setup +0.7 ps at SS, hold +7.2 ps at FF; the ECO stage changes nothing | `top-22`'s `top-eco`, sign-off (PASS); `--release` not finished |
+| Core clock, top on the ECO lane | 1.0 GHz, no negative slack | setup +0.7 ps at SS, hold +7.2 ps at FF; the ECO stage changes nothing | `top-22`'s `top-eco`, sign-off and `--release` (PASS) |
 | Top floorplan, channels and band | channels at most 10 um | channels 9.94 um; **band 11.61 um, not met** (43 rows); with 37 rows (9.99 um) and ten congestion iterations, global route left 496 gcells over and setup at -51.9 ps after its repair | `top-22`, `scripts/check_floorplan.tcl` (fails on the band alone); `top-band37` (runs/top-band37.rst) |
 | Top global route, band | no overflow | 0 gcells over with ten congestion iterations, 292,140 um; the v1.0 top kept **56 gcells over** with two | `top-22`; v1.0 release run (`top-20`, `top-21`) |
 | Routing, DRC and LVS, top | clean | no router marker after the route and after each repair, closing and port hold reroute; DRC clean on every window drawn (258 rules); LVS traces clean | `top-22`, sign-off |
